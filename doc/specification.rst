@@ -1,0 +1,244 @@
+Flameback-HDR specification
+===========================
+
+Flameback-HDR estimates optical flow between the long and the short exposure of a staggered HDR pair, warps the long W plane by that flow, merges it with the short W plane and remosaics the RGBW frame to Bayer. It is one flat block, ``flameback_hdr``, in the ASAP7 kit, clocked at 1.125 GHz (``clk``, 889 ps) with a 200 MHz register clock (``cfg_clk``). What is seen at the ports and registers is specified in the interface document (Flameback-HDR interface). This document gives the arithmetic, the schedule, the memories, the pipeline, the floorplan and the clocking.
+
+The Jacobi update, the 4.10 flow format and the column sweep follow the reference paper on the VLSI derivation of optical flow (Mémin and Risset, sections 2 and 3.2). Its robust reweighting and incremental registration are not used.
+
+Levels and tiles
+----------------
+
+Flow runs on up to three levels of the W plane. At 1080p60 these are 960x540 (level 0, the finest), 480x270 and 240x135. Each level is cut into 64x32 tiles that overlap by 8, so the tile step is 56x24.
+
+For a level of width ``W`` and height ``H`` (``W`` a multiple of 4, both at least 16):
+
+- tile columns ``TX = ceil((W - 8) / 56)`` and tile rows ``TY = ceil((H - 8) / 24)``;
+- tile ``(tx, ty)`` covers level pixels ``(56 tx + i, 24 ty + j)`` for tile pixels ``i`` in 0..63 and ``j`` in 0..31;
+- the core of a tile, which is the part that the block writes out, is ``i`` in ``[c0x, c1x)`` and ``j`` in ``[c0y, c1y)`` with ``c0x = 0`` for ``tx = 0`` and 4 otherwise, ``c1x = W - 56 tx`` for the last column and 60 otherwise, and likewise ``c0y = 0`` for ``ty = 0`` and 4 otherwise, ``c1y = H - 24 ty`` for the last row and 28 otherwise.
+
+Interior cores are 56x24. Cores at the frame edge extend to the edge, so the cores of a level cover every pixel exactly once. At 960x540 the first and last tile columns have cores 60 wide, and the last tile row has a core 8 rows high. The core width ``CW = c1x - c0x`` is always a multiple of 4 and lies between 8 and 64, and the core height ``CH`` lies between 9 and 32.
+
+A frame visits the levels coarsest first and the tiles of a level in raster order. Each tile has one slot, and the slot index ``k`` counts from 0 at the first tile of the frame. At 1080p60 this gives 5x6 + 9x11 + 17x23 = 520 slots.
+
+Schedule
+--------
+
+At 60 frames per second and 1.125 GHz a frame lasts 18.75 M cycles, which is 36,058 cycles for each of the 520 slots. The slot period is a register (``SLOT_PERIOD``), and it is a minimum: a slot lasts at least that many cycles and longer if its work is not done.
+
+Slot ``k`` contains the following work:
+
+- setup of tile ``k``: the pyramid packet brings the long and short W of the tile with a one-pixel halo, and normalize and gradient writes the gradient tile. At the same time the seed packet arrives on flow in and seeding writes the initial flow into one flow field;
+- flow out of tile ``k - 1`` from the other flow field (from slot 1 on);
+- merge of tile ``k - 1`` when that tile is of level 0 and merging is enabled. Its merge packet follows the seed packet of tile ``k`` on flow in, and its mosaic packet arrives on mosaic in;
+- relaxation of tile ``k``: ``N`` iterations (``N`` from ``ITERATIONS`` for the tile's level). The first iteration starts when the setup of tile ``k`` and the flow out of tile ``k - 1`` are both complete, because it writes the field that flow out reads.
+
+Slot ``k`` ends when ``SLOT_PERIOD`` cycles have passed since it began and all four kinds of work are complete. The next slot then begins. A stalled flow-out or Bayer stream therefore stretches the slot and never lets a later tile overwrite data still in use. After the last slot of a frame a frame-end phase runs the flow out of the last tile and its merge. Only then is the sequencer idle, the frame counter incremented and the next configuration loaded.
+
+The setup takes about 2,300 cycles, because normalize and gradient takes one pixel per cycle of the 66x34 halo tile (2,244 pixels). One iteration with ``LANES`` lanes takes ``2048 / LANES`` pixel cycles, one prefill cycle and the lane latency, which must not exceed 16 cycles in all. With four lanes and a 10-cycle lane, an iteration takes 523 cycles, within the 528 that the limit allows, and
+
+    (36,058 - 2,300) / 528 = 63.9
+
+gives 63 iterations for each tile, about 16 per lane. The merge of a 56x24 core takes about 6,000 cycles (512 cycles to load the warp window and one Bayer pixel per cycle for 5,376 pixels) and runs beside the iterations.
+
+Flow fields
+~~~~~~~~~~~
+
+There are two flow fields, A (F0 and F1) and B (F2 and F3). The seed of tile ``k`` goes into field ``s(k)``, and iteration ``n`` reads the field that iteration ``n - 1`` wrote and writes the other. The result of tile ``k`` is in field ``f(k) = s(k)`` when ``N`` is even and in the other field when ``N`` is odd. Tile 0 of a frame is seeded into field A, and tile ``k`` into the field that does not hold the result of tile ``k - 1``. Flow out of tile ``k - 1`` therefore reads one field while tile ``k`` is seeded into the other.
+
+Arithmetic
+----------
+
+Every figure below is exact. ``>>>`` is an arithmetic shift of a two's complement value (a floor division), ``>>`` a shift of an unsigned value, and ``sat14(x)`` clamps ``x`` to -8192..8191. Flow components are 14-bit two's complement with 10 fraction bits (4.10), in pixels of the level.
+
+Normalize and gradient
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pyramid packet gives, for each halo pixel ``(p, q)`` with ``p`` in 0..65 and ``q`` in 0..33, a 10-bit long W ``L`` and a 10-bit short W ``S``. Halo pixel ``(p, q)`` is tile pixel ``(p - 1, q - 1)``. The long W is scaled to the short exposure by the 12-bit ratio ``R`` (register ``RATIO``, the ratio of exposures times 4096):
+
+    Ln = (L * R + 2048) >> 12
+
+For each tile pixel ``(i, j)``, with ``Ln`` and ``S`` taken at halo coordinates:
+
+    Ix = (Ln[i+2, j+1] - Ln[i, j+1] + S[i+2, j+1] - S[i, j+1]) >>> 2
+    Iy = (Ln[i+1, j+2] - Ln[i+1, j] + S[i+1, j+2] - S[i+1, j]) >>> 2
+    It = S[i+1, j+1] - Ln[i+1, j+1], clamped to -512..511
+    D  = ALPHA + Ix^2 + Iy^2, taken as 1 when it is 0
+
+``Ix`` and ``Iy`` lie in -511..511 and need no clamp. ``D`` is below 2^20. The reciprocal of ``D`` is kept with 16 significant bits as the bit length ``E`` of ``D`` (1 to 20) and the mantissa
+
+    M = floor((2^(E + 15) - 1) / D),  which lies in 32768..65535
+
+so that ``1 / D`` is about ``M * 2^-(E + 15)``.
+
+Relaxation
+~~~~~~~~~~
+
+One iteration updates every pixel of the tile from the previous field (Jacobi). For pixel ``(i, j)`` with flow ``(U, V)``, a neighbour outside the 64x32 tile is replaced by the pixel itself, and
+
+    Ub = (U[i-1, j] + U[i+1, j] + U[i, j-1] + U[i, j+1] + 2) >>> 2
+    Vb = (V[i-1, j] + V[i+1, j] + V[i, j-1] + V[i, j+1] + 2) >>> 2
+    T  = Ix * Ub + Iy * Vb + It * 1024
+    Q  = (T * M) >>> (E + 7), clamped to -2^23..2^23 - 1
+    U' = sat14(((Ub * 256) - Ix * Q + 128) >>> 8)
+    V' = sat14(((Vb * 256) - Iy * Q + 128) >>> 8)
+
+``T`` fits in 25 bits, and ``T * M`` in 41 bits. ``Q`` is ``T / D`` with 8 fraction bits, so the last step is the Horn-Schunck update ``u = ub - Ix (Ix ub + Iy vb + It) / D`` rounded half up to 10 fraction bits and saturated. The result does not depend on ``LANES``.
+
+Seeding
+~~~~~~~
+
+Each level has a seed mode (``CTRL.SEED_MODE``). In copy mode the seed packet holds the 64x32 flow of the tile, for example the previous frame's flow at the same level. In upsample mode it holds the 33x17 coarse flow ``C(a, b)`` from the next coarser level whose sample ``(a, b)`` lies on tile pixel ``(2a, 2b)``, and the seed is the bilinear upsample with the vectors doubled. For tile pixel ``(i, j)`` with ``a = i >> 1`` and ``b = j >> 1``:
+
+=================  ==============================================================
+pixel              seed
+=================  ==============================================================
+i even, j even     sat14(2 C(a, b))
+i odd, j even      sat14(C(a, b) + C(a+1, b))
+i even, j odd      sat14(C(a, b) + C(a, b+1))
+i odd, j odd       sat14((C(a, b) + C(a+1, b) + C(a, b+1) + C(a+1, b+1) + 1) >>> 1)
+=================  ==============================================================
+
+Each flow value that enters on flow in is a 16-bit two's complement number and is saturated to 14 bits on entry.
+
+Warp and merge
+~~~~~~~~~~~~~~
+
+The merge of a level-0 tile reads a 96x64 window of long W whose pixel ``(x, y)`` is tile pixel ``(x - 16, y - 16)``, its merge packet (the final flow of its core) and the short RGBW mosaic of its core. For each core pixel ``(i, j)`` with flow ``(U, V)``:
+
+    xi = i + 16 + (U >>> 10),  fx = U mod 1024
+    yi = j + 16 + (V >>> 10),  fy = V mod 1024
+    top = Wl[xi, yi] * (1024 - fx) + Wl[xi+1, yi] * fx
+    bot = Wl[xi, yi+1] * (1024 - fx) + Wl[xi+1, yi+1] * fx
+    warped = (top * (1024 - fy) + bot * fy + 2^19) >> 20
+    Lw = (warped * R + 2048) >> 12
+    Sw = (Qtl + Qbr + 1) >> 1
+    r  = |Lw - Sw|
+    w  = 16 - min(16, r >> MERGE_SHIFT)
+    Wm = (Lw * w + Sw * (16 - w) + 8) >> 4
+
+``Qtl`` and ``Qbr`` are the two W samples of the pixel's mosaic quad. Because ``U >>> 10`` lies in -8..7, the footprint stays in columns 8..87 and rows 8..55 of the window. Its four pixels have the four parities of ``(x, y)``, so they lie in W0 to W3, one each, and are read in one cycle. The weight falls from 16 to 0 as the residual grows, so a ghost (a large residual) takes the short W.
+
+Infill
+~~~~~~
+
+The mosaic at Bayer resolution has, in each 2x2 quad that belongs to W pixel ``(X, Y)`` of level 0, W at the top left and bottom right. The top right holds red when ``X`` is even and green when ``X`` is odd, and the bottom left holds green when ``X`` is even and blue when ``X`` is odd. Infill writes the RGGB Bayer quad (red top left, green top right and bottom left, blue bottom right). Because the tile step is even, ``X`` has the parity of ``i``.
+
+A sample that already has the wanted colour is passed through. Every other output is the merged W of its own pixel plus the mean colour difference of the wanted colour within its 3x3 Bayer neighbourhood, where the difference at a sample of quad ``(i', j')`` is that sample minus ``Wm'(i', j')``. ``Wm'`` is the merged W with its column clamped to the strip and its row clamped to the core, so that strips are independent. With ``TR``, ``BL`` naming the colour samples of a quad and ``m = Wm(i, j)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - i even
+     - i odd
+   * - red (top left)
+     - TR(i, j)
+     - m + TR(i-1, j) - Wm'(i-1, j)
+   * - green (top right)
+     - m + ((BL(i, j) - m) + (BL(i, j-1) - Wm'(i, j-1))) >>> 1
+     - TR(i, j)
+   * - green (bottom left)
+     - BL(i, j)
+     - m + ((TR(i, j) - m) + (TR(i, j+1) - Wm'(i, j+1))) >>> 1
+   * - blue (bottom right)
+     - m + BL(i+1, j) - Wm'(i+1, j)
+     - BL(i, j)
+
+Every output is clamped to 0..1023.
+
+Strips
+~~~~~~
+
+Merge and infill work through the core in strips of 16 W pixels (32 Bayer pixels), starting at ``c0x``. The last strip holds the rest of the core, a multiple of 4 pixels. Within a strip, rows go from top to bottom and pixels from left to right, and each W row gives two Bayer rows. Infill keeps three rows of quads and merged W, which is why the core is cut into strips.
+
+Packet errors
+-------------
+
+Every input packet carries the slot index of its tile in ``_tuser``. Each input waits for one expected packet at a time. When a packet begins (its first beat is valid):
+
+- if it is the expected packet, it is taken. Beats beyond the expected length are dropped up to ``tlast`` (a long packet). If ``tlast`` comes early (a short packet), the missing beats are taken as zero;
+- if it is the packet that follows the expected one, the expected packet is taken as missing and as all zero, and the packet that arrived waits for its own turn;
+- otherwise it is stale and is dropped up to ``tlast``.
+
+Each case sets an error bit (``ERROR``). Every tile therefore still produces its flow and Bayer output in order, one bad packet costs at most one tile, and the streams realign after a reset of the core alone. The last packet of a frame is followed by the first packet of the next frame (slot index 0, or the first level-0 tile on mosaic in).
+
+Memories
+--------
+
+All ten SRAMs are kit macros behind wrappers that assert chip enable only on an access.
+
+=====================  ==================  ===========  =====================================================================
+macros                 kit cell            size (um)    contents and mapping
+=====================  ==================  ===========  =====================================================================
+F0, F1 (A), F2, F3 (B) fakeram_256x128     16.72 x 84   four horizontally adjacent pixels (u and v, 28 bits each, 112 bits)
+G0, G1                 fakeram7_256x256    33.25 x 84   the same four pixels, 64 bits each (Ix, Iy, It, M, E)
+W0 to W3               fakeram_256x64      16.72 x 42   six long-W pixels of one parity class (60 bits)
+=====================  ==================  ===========  =====================================================================
+
+The tile is 16 bands of four columns by 32 rows. Band ``c`` (tile columns ``4c`` to ``4c + 3``) lies in bank ``c mod 2`` (F0 or F1, F2 or F3, G0 or G1) at address ``32 (c >> 1) + j``. Pixel ``4c + p`` of a word lies at bits ``28p`` to ``28p + 27`` of a flow word (``u`` low, ``v`` high) and at bits ``64p`` to ``64p + 63`` of a gradient word, where ``Ix`` is bits 9:0, ``Iy`` 19:10, ``It`` 29:20, ``M`` 45:30 and ``E`` 50:46.
+
+Window pixel ``(x, y)`` lies in bank ``2 (y mod 2) + (x mod 2)`` at address ``8 (y >> 1) + (x >> 1) / 6``, in slot ``(x >> 1) mod 6`` of the word (10 bits each). A beat of the window carries 12 adjacent pixels, which fill one word of each of the two banks of its row parity.
+
+Lane pipeline
+-------------
+
+The engine sweeps each band down its 32 rows, lane ``j`` on column ``4c + j`` when ``LANES`` is 4 (with 2 lanes, one band is swept twice, two columns at a time). In each cycle it reads band ``c`` at row ``y + 1`` from the old field's bank ``c mod 2``, and band ``c + 1`` at row ``y`` from the other bank for the right neighbour, and it writes one word of the new field. The left neighbour comes from a 32-entry column buffer filled from the last lane of the previous band, and the upper and lower neighbours from a three-row window. The right-neighbour word read at row 0 is kept and becomes row 0 of the next band, so a band change costs no cycle. Only the first band of an iteration needs one prefill cycle, since its rows 0 and 1 share a bank. No single-port SRAM therefore sees two accesses in one cycle. The pipeline drains before the fields swap, which bounds the lane latency at 16 cycles.
+
+=======  ===================================================
+stage    work
+=======  ===================================================
+1        SRAM read data registered
+2        neighbour sums for Ub and Vb
+3        Ix * Ub and Iy * Vb
+4        T
+5, 6     T * M, split over two stages
+7        shift by E + 7 and clamp (Q)
+8        Ix * Q and Iy * Q
+9        round, subtract and saturate
+10       write data registered
+=======  ===================================================
+
+Each stage holds at most one multiply on its path. Operand registers are held still by gating their clock when a stage is empty, so no isolation gates sit on the multiplier inputs. With the 2048-pixel tile and four-pixel words, ``LANES`` of 2 and 4 run at one pixel per lane per cycle. Values of 3, 5 and 6 are legal for the parameter but need a mapping of their own to reach that rate.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south edge and is built as a balanced tree from the die centre, with its trunk on M6 and M7 under a double-width, double-spacing rule. The insertion delay is at most 350 ps to every sink, and the SRAM clock pins are hung on the register tree rather than a macro tree. ``cfg_clk`` serves only the register port and the configuration side of the crossing.
+
+Clock gates use the kit's ICG cell behind ``fb_clock_gate``, with the test enable driven by ``scan_en``. Each unit has a gate near the root, and each lane stage and register bank has a leaf gate, so that at least 90% of flops sit behind a gate. A gate near the root sees its clock up to about 250 ps before the flops that compute its enable, so every gate enable is a register output one cycle ahead, with no logic after the register. Gate-enable registers reset to 1, and every gate is forced open while its domain is in reset, so the synchronous reset reaches every flop.
+
+Both resets assert asynchronously and leave reset through two-flop synchronizers, and each must be held for at least four cycles of its clock. Flops use the synchronized reset synchronously, since the kit's scan flops have no asynchronous reset. A reset of one domain resets only that domain. While the core is in reset, every stream holds ``_tready`` and ``_tvalid`` low, and while the configuration side is in reset ``cfg_ack`` stays low. These outputs are gated by the domain's reset port directly, so no transfer is accepted before the synchronized reset reaches the registers.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration reaches the core as a shadow copy through a four-phase request and acknowledge handshake. The core raises its request when it is idle, after its own reset and after every frame. The configuration side captures the registers into a hold register and raises its acknowledge. The core copies the hold register into its shadow and drops the request, and the configuration side then drops the acknowledge. The hold register is stable while the acknowledge is high, so the data crossing is qualified by the synchronized acknowledge.
+
+A reset of one side alone must not let a stale level complete a handshake. Each side's synchronizer of the other side's signal therefore resets to 1, and a side may raise its own signal only after it has seen the other side's signal low through that synchronizer. The core, after its reset, waits for the acknowledge to be low before it requests. The configuration side, after its reset, waits for the request to be low before it acknowledges. Status (busy, frame count and error events) returns to the configuration side through a second handshake of the same kind.
+
+Modes and scan
+--------------
+
+In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift``, both are 1 and both clocks run at 10 ns. ``scan_mode`` makes each reset synchronizer pass its reset port straight through, so that reset is controlled from the pin in test. There are 16 chains, balanced within one flop and stitched by placement after the first global placement. A chain never crosses between the two clock domains without a lockup latch and never ends on a synchronizer's first stage. The reset synchronizers are the only flops that are not scanned.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 52% utilization, taken as standard cells with scan and the macros over the core area after placement, before the clock tree. With about 8,000 um² of cells and 14,000 um² of macros this gives a core of about 252 x 168 um. The outline is fixed at RTL freeze from the measured area.
+
+- The six relaxation macros stand in a row against the north edge in facing pairs (G0 and G1, F0 and F1, F2 and F3). The left macro of a pair is mirrored so that its pins face east and the right one is not, and each pair shares a channel of at least 14 um for its read registers and write drivers. The lanes sit in the band directly south of the row.
+- The window macros form two facing pairs, W0 and W1 above W2 and W3, each pair sharing a 14 um pin channel. The block of about 47 x 84 um sits south of normalize and gradient, with a strip of at least 14 um between it and the west edge for the mosaic input registers.
+- The fakeram pins are all on one side edge on M4 under an obstruction of M1 to M4, so macros are only mirrored, never rotated, and no pin edge faces the back of another macro.
+- Pyramid and mosaic in are on the west edge (upper and lower half), Bayer out on the east edge (lower half), flow in and flow out on the north edge east of centre, and the register port, clocks, resets and scan on the south edge. Pins are on M4 and M6 on the west and east edges and on M5 and M7 on the north and south edges.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7. The grid is the M1 and M2 rails joined by via stacks to straps on M8 and M9, with the SRAMs' M4 supply pins reached by a macro grid. The limit is a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V, taking 3 mW for each 256x256, 2 mW for each 256x128 and 1 mW for each 256x64 macro (18 mW in all). The grid is fed from points on the M9 straps at a 50 um pitch, which stand for the chip's bump array.
+
+The kit's fakeram Liberty charges 1.345 pJ on every clock edge and 128.9 uW of leakage for every size, which is an abstract figure. Power and drop analysis therefore read a copy of each fakeram Liberty with its power groups removed and its timing untouched, written at build time by a committed script that checks that every timing arc is kept, and the stated macro power is added for each macro. Every power figure that rests on these macros is an estimate.
+
+Power targets
+~~~~~~~~~~~~~
+
+All power targets are at the slow corner and exclude the macros. Three testbench runs, each under 30,000 cycles and with the same slot period and iteration count, give the activity: full load (relaxation in every slot, merge active), partial load (relaxation in every other slot, merge off) at most 60% of full load, and idle (clocks on, no traffic) at most 15% of full load. Leakage at the slow corner weighs on the idle ratio, so SLVT cells go only where timing needs them (at most 35% of cells) and wide always-on registers are avoided.
