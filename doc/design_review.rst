@@ -1,0 +1,77 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Each finding below has a failing case that shows it. A second reading of the plan against the requirements added the last four rows. The fixes are in the specification, and every serious finding names the testbench run or the flow step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 32 27
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - At each band change the engine needs row 0 of the next band, whose bank was read in the cycle before. Fifteen lost cycles make an iteration about 538 cycles, over the 16-cycle allowance.
+     - serious
+     - The right-neighbour word read at row 0 is kept and becomes row 0 of the next band. Only the first band of an iteration has a prefill cycle.
+     - bench run ``workload`` (``FIGURE iteration_cycles``) and the throughput goal of the limits
+   * - The last tile of a frame would be drained and merged only behind the next frame's first seed packet, which waits for the frame start. Either the sequencer deadlocks or the tile's 5,376 Bayer pixels are lost.
+     - serious
+     - A frame-end phase drains flow out, takes the last merge packet and finishes the merge before the sequencer goes idle.
+     - bench run ``two_frame`` (every tile, the last of each frame included, and idle only after the last beat)
+   * - A toggle handshake whose toggles reset on their own side makes a configuration reset alone load defaults after an odd number of loads and keep old settings after an even number.
+     - serious
+     - Four-phase request and acknowledge, idle after a reset of either side. The core requests a fresh load after its own reset.
+     - bench runs ``reset_core`` and ``reset_cfg`` (odd and even numbers of loads)
+   * - Clock gates close when a stage is empty, which is the reset state, so the flops behind them never see the synchronous reset. A ready register still at 1 accepts a beat during reset.
+     - serious
+     - Gate enables reset to 1 and are forced open in reset. Each reset is held four cycles. Ready, valid and ``cfg_ack`` are gated by the reset port directly.
+     - bench runs ``reset_core`` and ``reset_cfg`` (a beat offered in every cycle of reset), and the four-state reset simulation
+   * - A 2x2 block of window macros puts the pin edges of W0 and W2 against the backs of W1 and W3, leaving 278 pins without free M4.
+     - serious
+     - Two facing pairs with a 14 um pin channel each, a block of about 47 x 84 um.
+     - floorplan check script (orientation, channels, no pin edge against a macro) and global route
+   * - The fakeram Liberty charges 1.345 pJ a clock edge and 128.9 uW of leakage for every size, about 50 mW of macros against the stated 18 mW.
+     - serious
+     - Power and drop analysis read a build-time copy of the Liberty without power groups, and the stated macro power is added per macro.
+     - the copy's own arc check, and the sign-off power and drop reports
+   * - LANES of 3, 5 and 6 cannot run one pixel per lane per cycle with four-pixel words and no write mask.
+     - moderate
+     - 2 and 4 run at full rate. 3, 5 and 6 are legal but need their own mapping for that rate.
+     - throughput goal at the chosen LANES
+   * - With merge tied to the slot's own level, packets are one slot off at level boundaries and the last level-0 tile is never merged.
+     - moderate
+     - Slot k carries the seed of tile k, then the merge packet of tile k - 1 when that tile is merged, each with its slot index.
+     - bench run ``two_frame`` across a level boundary
+   * - A short packet on flow in is dropped, the next one is taken as the wrong kind, and every later tile gets another tile's flow.
+     - moderate
+     - Slot index on every packet. Long, short, stale and missing packets are handled by rule, each with an error bit.
+     - bench run ``malformed``
+   * - A slot longer than a 30,000-cycle power run, and unrelaxed slots that last only their setup, made partial load read about 66% of full load.
+     - moderate
+     - The slot period is a register and a minimum for every slot, and the three power runs share it and the iteration count.
+     - bench runs ``workload``, ``partial`` and ``idle``, and the power script
+   * - Tile counts gave 552 slots, and the iteration count did not follow from them.
+     - minor
+     - 520 slots of 36,058 cycles and 63 iterations with four lanes, derived in the specification.
+     - specification (Schedule) and the workload figures
+   * - A rule for row gaps under 14 um came from another kit and would have blocked the mosaic input strip.
+     - minor
+     - Dropped for ASAP7, whose rows carry taps. Channels and strips stay at 14 um or more.
+     - floorplan check script and the tap rule of the early sign-off run
+   * - Cores of 56x24 do not cover the frame. At 960 wide, columns 0 to 3 and 956 to 959 are never written, and at 480x270 six rows are missing, so the finest level is seeded from flow that never existed.
+     - serious
+     - Cores of the first and last tile of each row and column extend to the frame edge, with packet sizes that follow the core.
+     - bench runs ``edges`` and ``two_frame`` (every core pixel of every tile)
+   * - After a reset of the core alone, or one duplicated packet, the rest of a cut packet is taken as the next tile's and every later packet is one tile behind, in all later frames.
+     - serious
+     - A slot index on pyramid and mosaic too. A packet of another slot is dropped, except the next one, which shows the expected packet missing and waits for its turn.
+     - bench runs ``malformed`` and ``reset_core`` (a partial packet in flight at the reset)
+   * - A fixed slot period lets a stalled flow out overrun: with 63 iterations and a 3,000-cycle stall, the next slot's setup overwrites the gradient tile and a flow field still in use.
+     - serious
+     - The period is a minimum. A slot ends only when its iterations, the previous flow out and the merge are all complete, relaxed or not.
+     - bench run ``backpressure`` (long stalls on flow out and Bayer out)
+   * - A reset of the core alone while request and acknowledge are both high lets the old acknowledge answer the next request, so the core captures the registers while they may change.
+     - serious
+     - Each side's synchronizer of the other side's signal resets to 1, and each side waits to see the other's signal low before raising its own, for both handshakes.
+     - bench run ``reset_core`` (reset while a load is acknowledged) and the crossing check of sign-off
