@@ -1,0 +1,3 @@
+export CORE_UTILIZATION ?= 60
+export MAX_ROUTING_LAYER ?= M9
+export IO_PLACER_H ?= M3 M4
