@@ -122,7 +122,7 @@ One for each merged level-0 tile: the Bayer pixels of its core, strip by strip, 
 Packet order and errors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each input waits for one expected packet, identified by its slot index and, on flow in, its kind. The rules for a packet that is long, short, missing or stale are in the specification (Packet errors). A packet that belongs to a later slot is never dropped. It waits at the port, with ``_tready`` low, until its slot comes. The block consumes a waiting input only as fast as the unit behind it runs, so ``_tready`` can be low for long stretches.
+Each input waits for one expected packet, identified by its slot index and, on flow in, its kind. The rules for a packet that is long, short, missing or stale are in the specification (Packet errors). A packet for the slot after the expected one is never dropped. It waits at the port, with ``_tready`` low, until its slot comes. A packet for any other slot is dropped as stale, because after a reset of the core alone it cannot be told apart from the rest of a packet of the previous frame. The block consumes a waiting input only as fast as the unit behind it runs, so ``_tready`` can be low for long stretches.
 
 The two kinds on flow in are taken in the order given above, and a packet of the wrong kind is stale. Beats on different inputs are independent, and their relative order is free.
 

@@ -16,7 +16,7 @@ For a level of width ``W`` and height ``H`` (``W`` a multiple of 4, both at leas
 - tile ``(tx, ty)`` covers level pixels ``(56 tx + i, 24 ty + j)`` for tile pixels ``i`` in 0..63 and ``j`` in 0..31;
 - the core of a tile, which is the part that the block writes out, is ``i`` in ``[c0x, c1x)`` and ``j`` in ``[c0y, c1y)`` with ``c0x = 0`` for ``tx = 0`` and 4 otherwise, ``c1x = W - 56 tx`` for the last column and 60 otherwise, and likewise ``c0y = 0`` for ``ty = 0`` and 4 otherwise, ``c1y = H - 24 ty`` for the last row and 28 otherwise.
 
-Interior cores are 56x24. Cores at the frame edge extend to the edge, so the cores of a level cover every pixel exactly once. At 960x540 the first and last tile columns have cores 60 wide, and the last tile row has a core 8 rows high. The core width ``CW = c1x - c0x`` is always a multiple of 4 and lies between 8 and 64, and the core height ``CH`` lies between 9 and 32.
+Interior cores are 56x24. Cores at the frame edge extend to the edge, so the cores of a level cover every pixel exactly once. At 960x540 the first and last tile columns have cores 60 wide, and the last tile row has a core 8 rows high. The core width ``CW = c1x - c0x`` is always a multiple of 4 and lies between 8 and 64, and the core height ``CH`` lies between 5 and 32.
 
 A frame visits the levels coarsest first and the tiles of a level in raster order. Each tile has one slot, and the slot index ``k`` counts from 0 at the first tile of the frame. At 1080p60 this gives 5x6 + 9x11 + 17x23 = 520 slots.
 
@@ -64,7 +64,7 @@ For each tile pixel ``(i, j)``, with ``Ln`` and ``S`` taken at halo coordinates:
     It = S[i+1, j+1] - Ln[i+1, j+1], clamped to -512..511
     D  = ALPHA + Ix^2 + Iy^2, taken as 1 when it is 0
 
-``Ix`` and ``Iy`` lie in -511..511 and need no clamp. ``D`` is below 2^20. The reciprocal of ``D`` is kept with 16 significant bits as the bit length ``E`` of ``D`` (1 to 20) and the mantissa
+``Ix`` and ``Iy`` lie in -512..511 and need no clamp. ``D`` is below 2^20. The reciprocal of ``D`` is kept with 16 significant bits as the bit length ``E`` of ``D`` (1 to 20) and the mantissa
 
     M = floor((2^(E + 15) - 1) / D),  which lies in 32768..65535
 
@@ -149,7 +149,7 @@ Every output is clamped to 0..1023.
 Strips
 ~~~~~~
 
-Merge and infill work through the core in strips of 16 W pixels (32 Bayer pixels), starting at ``c0x``. The last strip holds the rest of the core, a multiple of 4 pixels. Within a strip, rows go from top to bottom and pixels from left to right, and each W row gives two Bayer rows. Infill keeps three rows of quads and merged W, which is why the core is cut into strips.
+Merge and infill work through the core in strips of 16 W pixels (32 Bayer pixels), starting at ``c0x``. The last strip holds the rest of the core, a multiple of 4 pixels. Within a strip, rows go from top to bottom and pixels from left to right, and each W row gives two Bayer rows. Infill keeps three rows of quads and merged W, which is why the core is cut into strips. The mosaic packet also carries one halo column on each side of a strip. Since strips start on even columns and have even widths, the arithmetic above never reads them, and they only keep the rows of the packet uniform.
 
 Packet errors
 -------------
@@ -160,7 +160,7 @@ Every input packet carries the slot index of its tile in ``_tuser``. Each input 
 - if it is the packet that follows the expected one, the expected packet is taken as missing and as all zero, and the packet that arrived waits for its own turn;
 - otherwise it is stale and is dropped up to ``tlast``.
 
-Each case sets an error bit (``ERROR``). Every tile therefore still produces its flow and Bayer output in order, one bad packet costs at most one tile, and the streams realign after a reset of the core alone. The last packet of a frame is followed by the first packet of the next frame (slot index 0, or the first level-0 tile on mosaic in).
+Each case sets an error bit (``ERROR``). Every tile therefore still produces its flow and Bayer output in order, one bad packet costs at most one tile, and the streams realign after a reset of the core alone. The last packet of a frame is followed by the first packet of the next frame, taken under the current configuration (slot index 0, or the first level-0 tile on mosaic in). A stale packet on flow in sets the error bit of the kind that was awaited.
 
 Memories
 --------

@@ -1,0 +1,1 @@
+tb/fb_model_pkg.sv
