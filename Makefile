@@ -1,0 +1,146 @@
+DESIGN_NAME ?= flameback_hdr
+NUM_THREADS ?= 8
+TOOLS_DIR := tools
+SCRIPTS_DIR := flow
+
+include $(TOOLS_DIR)/tools.mk
+include $(SCRIPTS_DIR)/settings.mk
+
+# INPUTS
+# design.json lists the RTL in compile order for the sign-off too.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILE ?= constraints/$(DESIGN_NAME)_func.sdc
+BUILD_DIR ?= build/flow
+RESULTS_DIR := $(BUILD_DIR)
+REPORTS_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+SUM_DIR := $(BUILD_DIR)/sums
+LIB_DIR := $(BUILD_DIR)/lib
+
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_TAGS := L R SL
+SC_LEF := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+LIB_FILES := $(foreach vt,LVT RVT SLVT,\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS := fakeram_256x128 fakeram7_256x256 fakeram_256x64
+ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ADDITIONAL_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+
+export DESIGN_NAME NUM_THREADS SCRIPTS_DIR RESULTS_DIR REPORTS_DIR SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES
+export ADDITIONAL_LEFS ADDITIONAL_LIBS MAKE_TRACKS SET_RC_TCL
+export RTL_FILES
+
+PICTURE_RESOLUTION ?= 0.25
+LIBRARY_INPUTS := $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(SCRIPTS_DIR)/libraries.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: run_script all synth floorplan power_grid scan_swap global_place scan_stitch place picture versions clean FORCE
+all: place
+
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+power_grid: $(RESULTS_DIR)/3_power_grid.odb
+scan_swap: $(RESULTS_DIR)/4_scan_swap.odb
+global_place: $(RESULTS_DIR)/5_1_global_place.odb
+scan_stitch: $(RESULTS_DIR)/5_2_scan_stitch.odb
+place: $(RESULTS_DIR)/6_detail_place.odb
+picture: $(RESULTS_DIR)/6_detail_place.png
+
+$(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(SUM_DIR) $(LIB_DIR):
+	mkdir -p $@
+
+# CONTENT SUMS
+# A stage depends on the sum of its inputs, which is rewritten only when a file or a setting
+# changes, so a new date alone redoes nothing.
+define stage_sum
+$(SUM_DIR)/$(1).sum: $(2) FORCE | $(SUM_DIR)
+	@{ sha256sum $$(filter-out FORCE,$$^); printf '%s\n' $(foreach name,$(3),'$(name)=$($(name))'); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# FAKERAM LIBERTY
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/fakeram_lib.py | $(LIB_DIR)
+	python3 scripts/fakeram_lib.py $< $@
+
+# SYNTHESIS
+$(eval $(call stage_sum,1_synth,$(RTL_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl $(LIB_FILES) $(ADDITIONAL_LIBS) $(TECH_LEF) $(SC_LEF),DESIGN_NAME DONT_USE_CELLS))
+$(RESULTS_DIR)/1_synth.v: $(SUM_DIR)/1_synth.sum | $(REPORTS_DIR) $(LOG_DIR)
+	/usr/bin/time -f '1_synth %e s %M kB' -o $(LOG_DIR)/1_synth.time $(SYNTHESIZE) > $(LOG_DIR)/1_synth.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	cat $(LOG_DIR)/1_synth.time $(REPORTS_DIR)/synth_summary.rpt
+
+# LAYOUT STAGES
+# run_stage NAME SCRIPT: the script writes RESULTS_DIR/NAME.odb.
+define run_stage
+	/usr/bin/time -f '$(1) %e s %M kB' -o $(LOG_DIR)/$(1).time $(PLACE_AND_ROUTE) $(SCRIPTS_DIR)/$(2) > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+	cat $(LOG_DIR)/$(1).time
+endef
+
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_MARGIN TAP_SHARE PLACE_GROWTH MACRO_CHANNEL MACRO_WEST_STRIP MACRO_EAST_STRIP \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_DISTANCE TAP_CELL_NAME PLACE_SITE IO_PLACER_H IO_PLACER_V
+$(eval $(call stage_sum,2_floorplan,$(RESULTS_DIR)/1_synth.v $(SDC_FILE) $(SCRIPTS_DIR)/floorplan.tcl $(SCRIPTS_DIR)/constraints.tcl $(LIBRARY_INPUTS) $(MAKE_TRACKS),$(FLOORPLAN_SETTINGS)))
+$(RESULTS_DIR)/2_floorplan.odb: $(SUM_DIR)/2_floorplan.sum | $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_stage,2_floorplan,floorplan.tcl)
+	cat $(REPORTS_DIR)/2_floorplan.rpt
+
+POWER_GRID_SETTINGS := PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH \
+  PDN_M9_OFFSET PDN_STACK_COLUMNS PDN_M8_M9_CUT_PITCH PDN_MACRO_M5_WIDTH PDN_MACRO_M5_SPACING PDN_MACRO_M5_PITCH \
+  PDN_MACRO_M5_OFFSET PDN_MACRO_M8_WIDTH PDN_MACRO_M8_SPACING PDN_MACRO_M8_PITCH PDN_MACRO_M8_OFFSET \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+$(eval $(call stage_sum,3_power_grid,$(RESULTS_DIR)/2_floorplan.odb $(SCRIPTS_DIR)/power_grid.tcl $(LIBRARY_INPUTS),$(POWER_GRID_SETTINGS)))
+$(RESULTS_DIR)/3_power_grid.odb: $(SUM_DIR)/3_power_grid.sum | $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_stage,3_power_grid,power_grid.tcl)
+
+$(eval $(call stage_sum,4_scan_swap,$(RESULTS_DIR)/3_power_grid.odb $(SCRIPTS_DIR)/scan_swap.tcl $(LIBRARY_INPUTS),))
+$(RESULTS_DIR)/4_scan_swap.odb: $(SUM_DIR)/4_scan_swap.sum | $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_stage,4_scan_swap,scan_swap.tcl)
+	cat $(REPORTS_DIR)/4_scan_swap.rpt
+
+PLACE_SETTINGS := PLACE_DONT_USE_CELLS PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+$(eval $(call stage_sum,5_1_global_place,$(RESULTS_DIR)/4_scan_swap.odb $(SDC_FILE) $(SCRIPTS_DIR)/global_place.tcl \
+  $(SCRIPTS_DIR)/constraints.tcl $(LIBRARY_INPUTS) $(SET_RC_TCL),$(PLACE_SETTINGS)))
+$(RESULTS_DIR)/5_1_global_place.odb: $(SUM_DIR)/5_1_global_place.sum | $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_stage,5_1_global_place,global_place.tcl)
+	cat $(REPORTS_DIR)/5_1_global_place.rpt
+
+SCAN_SETTINGS := SCAN_CHAINS SCAN_BANDS LOCKUP_CELL SCAN_SYNC_FIRST_STAGE
+$(eval $(call stage_sum,5_2_scan_stitch,$(RESULTS_DIR)/5_1_global_place.odb $(SDC_FILE) $(SCRIPTS_DIR)/scan_stitch.tcl \
+  $(SCRIPTS_DIR)/constraints.tcl $(SCRIPTS_DIR)/checks.tcl $(LIBRARY_INPUTS) $(SET_RC_TCL),$(SCAN_SETTINGS) MACRO_CHANNEL))
+$(RESULTS_DIR)/5_2_scan_stitch.odb: $(SUM_DIR)/5_2_scan_stitch.sum | $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_stage,5_2_scan_stitch,scan_stitch.tcl)
+	cat $(REPORTS_DIR)/5_2_scan_stitch.rpt
+
+$(eval $(call stage_sum,6_detail_place,$(RESULTS_DIR)/5_2_scan_stitch.odb $(SDC_FILE) $(SCRIPTS_DIR)/detail_place.tcl \
+  $(SCRIPTS_DIR)/constraints.tcl $(SCRIPTS_DIR)/checks.tcl $(LIBRARY_INPUTS) $(SET_RC_TCL),PLACE_DONT_USE_CELLS MACRO_CHANNEL))
+$(RESULTS_DIR)/6_detail_place.odb: $(SUM_DIR)/6_detail_place.sum | $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_stage,6_detail_place,detail_place.tcl)
+	cat $(REPORTS_DIR)/6_detail_place.rpt
+	head -4 $(REPORTS_DIR)/6_timing.rpt
+
+# PICTURE
+$(RESULTS_DIR)/6_detail_place.png: $(RESULTS_DIR)/6_detail_place.odb $(SCRIPTS_DIR)/picture.tcl
+	PICTURE_DEF=$(abspath $(RESULTS_DIR)/6_detail_place.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(DRAW) $(SCRIPTS_DIR)/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 || { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
+
+# A script of one's own in the flow's environment, such as a look at a saved stage.
+run_script:
+	$(PLACE_AND_ROUTE) $(SCRIPT)
+
+versions:
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(DRAW_VERSION)
+
+clean:
+	rm -rf $(SUM_DIR) $(REPORTS_DIR) $(LOG_DIR) $(LIB_DIR)
+	rm -f $(RESULTS_DIR)/*.v $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def $(RESULTS_DIR)/*.png $(RESULTS_DIR)/scan_chains.txt
+
+FORCE:

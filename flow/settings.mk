@@ -1,0 +1,56 @@
+# SYNTHESIS
+# The scan swap needs DFFHQN flops, so DFFHQx4 (no scan twin), scan cells and latches are barred.
+export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*
+
+# FLOORPLAN
+export PLACE_SITE ?= asap7sc7p5t
+export CORE_UTILIZATION ?= 52
+# Ten rows between core and die hold the M8 and M9 supply ring clear of the rails.
+export CORE_MARGIN ?= 2.7
+# Taps take this share of the core, and placement repair adds this share to the cell area.
+export TAP_SHARE ?= 0.45
+export PLACE_GROWTH ?= 5
+export MACRO_CHANNEL ?= 14.0
+export MACRO_WEST_STRIP ?= 14.0
+export MACRO_EAST_STRIP ?= 14.0
+# Rows stop short of each macro, which keeps end caps and cells off the macro's M4 pins.
+export MACRO_ROWS_HALO_X ?= 1.08
+export MACRO_ROWS_HALO_Y ?= 0.54
+export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE ?= 25
+export IO_PLACER_H ?= M4 M6
+export IO_PLACER_V ?= M5 M7
+
+# POWER GRID
+export PDN_RING_WIDTH ?= 0.6
+export PDN_RING_SPACING ?= 0.5
+export PDN_RING_OFFSET ?= 0.7
+# Each rail gets a via stack every 5.4 um per net, which keeps the drop along the rails small.
+export PDN_M9_WIDTH ?= 1.2
+export PDN_M9_SPACING ?= 1.5
+export PDN_M9_PITCH ?= 5.4
+export PDN_M9_OFFSET ?= 2.0
+export PDN_STACK_COLUMNS ?= 2
+export PDN_M8_M9_CUT_PITCH ?= 0.114
+export PDN_MACRO_M5_WIDTH ?= 0.12
+export PDN_MACRO_M5_SPACING ?= 2.04
+export PDN_MACRO_M5_PITCH ?= 4.32
+export PDN_MACRO_M5_OFFSET ?= 1.0
+export PDN_MACRO_M8_WIDTH ?= 1.6
+export PDN_MACRO_M8_SPACING ?= 3.8
+export PDN_MACRO_M8_PITCH ?= 10.8
+export PDN_MACRO_M8_OFFSET ?= 2.0
+
+# PLACEMENT
+export MIN_ROUTING_LAYER ?= M2
+export MAX_ROUTING_LAYER ?= M7
+# Repair may resize scan flops among their own kind, never back to plain flops.
+export PLACE_DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4* DFFLQ* DHL* DLL*
+export PLACE_DENSITY ?= 0.60
+export PLACE_SEED ?= 1
+
+# SCAN
+export SCAN_CHAINS ?= 16
+export SCAN_BANDS ?= 32
+export LOCKUP_CELL ?= DLLx1_ASAP7_75t_R
+export SCAN_SYNC_FIRST_STAGE ?= *u_sync_*.stage1*
