@@ -38,7 +38,8 @@ if {[llength $clock_gates] > 0} {
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # SYNTHESIS
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $results/1_synth_stages
 report_results > $reports/synth_results.rpt
 report_cell_usage -flat > $reports/synth_cells.rpt
 report_checks -path_count 10 > $reports/synth_timing.rpt

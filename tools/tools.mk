@@ -10,3 +10,8 @@ PNR_VERSION = laypnr -version
 # laypnr draws no picture, so OpenROAD draws the placed DEF.
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(NUM_THREADS) -exit
 DRAW_VERSION = openroad -version
+
+# EQUIVALENCE
+# equiv.sh NETLIST STAGES FOLDER writes the reference and the job, and runs the proof in FOLDER.
+EQUIVALENCE = bash $(TOOLS_DIR)/equiv.sh
+EQUIV_VERSION = eqcheck --version
