@@ -18,6 +18,8 @@ SUM_DIR := $(BUILD_DIR)/sums
 LIB_DIR := $(BUILD_DIR)/lib
 
 # PLATFORM
+# CI starts with an empty environment, and the floorplan check reads FLOW_HOME too.
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -29,13 +31,19 @@ LIB_FILES := $(foreach vt,LVT RVT SLVT,\
   $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FAST_LIB_FILES := $(foreach vt,LVT RVT SLVT,\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 MACROS := fakeram_256x128 fakeram7_256x256 fakeram_256x64
 ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 ADDITIONAL_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 
-export DESIGN_NAME NUM_THREADS SCRIPTS_DIR RESULTS_DIR REPORTS_DIR SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES
+export DESIGN_NAME NUM_THREADS SCRIPTS_DIR RESULTS_DIR REPORTS_DIR SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES FAST_LIB_FILES
 export ADDITIONAL_LEFS ADDITIONAL_LIBS MAKE_TRACKS SET_RC_TCL
 export RTL_FILES
 
@@ -43,7 +51,8 @@ PICTURE_RESOLUTION ?= 0.25
 LIBRARY_INPUTS := $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(SCRIPTS_DIR)/libraries.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: run_script all synth floorplan power_grid scan_swap global_place scan_stitch place picture versions clean FORCE
+.PHONY: run_script all synth floorplan power_grid scan_swap global_place scan_stitch place picture equiv versions clean FORCE
+.PHONY: cts global_route route final eco views
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -54,6 +63,8 @@ global_place: $(RESULTS_DIR)/5_1_global_place.odb
 scan_stitch: $(RESULTS_DIR)/5_2_scan_stitch.odb
 place: $(RESULTS_DIR)/6_detail_place.odb
 picture: $(RESULTS_DIR)/6_detail_place.png
+cts: $(RESULTS_DIR)/7_cts.odb
+global_route: $(RESULTS_DIR)/8_global_route.odb
 
 $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(SUM_DIR) $(LIB_DIR):
 	mkdir -p $@
@@ -127,20 +138,105 @@ $(RESULTS_DIR)/6_detail_place.odb: $(SUM_DIR)/6_detail_place.sum | $(REPORTS_DIR
 	cat $(REPORTS_DIR)/6_detail_place.rpt
 	head -4 $(REPORTS_DIR)/6_timing.rpt
 
+# CLOCK TREE AND ROUTING
+# Both corners are loaded from here on.
+CORNER_INPUTS := $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) \
+  $(SCRIPTS_DIR)/corners.tcl $(SCRIPTS_DIR)/constraints.tcl $(SCRIPTS_DIR)/report.tcl $(SET_RC_TCL) $(SDC_FILE)
+REPAIR_SETTINGS := PLACE_DONT_USE_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_TRUNK_LAYERS CTS_TRUNK_LEVELS
+$(eval $(call stage_sum,7_cts,$(RESULTS_DIR)/6_detail_place.odb $(SCRIPTS_DIR)/cts.tcl $(CORNER_INPUTS),$(CTS_SETTINGS) $(REPAIR_SETTINGS)))
+$(RESULTS_DIR)/7_cts.odb: $(SUM_DIR)/7_cts.sum | $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_stage,7_cts,cts.tcl)
+	cat $(REPORTS_DIR)/7_cts.rpt
+
+$(eval $(call stage_sum,8_global_route,$(RESULTS_DIR)/7_cts.odb $(SCRIPTS_DIR)/global_route.tcl $(CORNER_INPUTS),\
+  GRT_LAYER_ADJUSTMENTS CTS_TRUNK_LAYERS $(REPAIR_SETTINGS)))
+$(RESULTS_DIR)/8_global_route.odb: $(SUM_DIR)/8_global_route.sum | $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_stage,8_global_route,global_route.tcl)
+	cat $(REPORTS_DIR)/8_global_route.rpt
+
 # PICTURE
 $(RESULTS_DIR)/6_detail_place.png: $(RESULTS_DIR)/6_detail_place.odb $(SCRIPTS_DIR)/picture.tcl
 	PICTURE_DEF=$(abspath $(RESULTS_DIR)/6_detail_place.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(DRAW) $(SCRIPTS_DIR)/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 || { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
+
+# EQUIVALENCE
+# The scan-stitched netlist against the RTL, with scan_en held low and the scan outputs taken off
+# both. EQUIV_NETLIST names another netlist to prove.
+EQUIV_NETLIST ?= $(RESULTS_DIR)/5_2_scan_stitch.v
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
+export EQUIV_WALL_S ?= 300
+equiv: $(RESULTS_DIR)/5_2_scan_stitch.odb
+	$(EQUIVALENCE) $(EQUIV_NETLIST) $(RESULTS_DIR)/1_synth_stages $(EQUIV_DIR)
+
+# CONTINUOUS INTEGRATION
+# Every step runs, whatever failed before it. Mutants join CI_CHECKS once the testbench passes.
+CI_CHECKS ?= lock,design,bench
+CI_STEPS := function place equiv early floorplan floorplan_bad fakeram_arcs
+.PHONY: ci $(addprefix ci_,$(CI_STEPS))
+CI_DIR := $(BUILD_DIR)/ci
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci_$$step; then verdict=PASS; passed=$$((passed + 1)); \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci_function:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --only $(CI_CHECKS) --out build/signoff/ci_function
+
+ci_place: place
+
+ci_equiv: equiv
+
+ci_early: $(RESULTS_DIR)/6_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --early $(RESULTS_DIR)/6_detail_place.def \
+	  --out build/signoff/ci_early
+
+ci_floorplan: $(RESULTS_DIR)/6_detail_place.odb
+	FLOORPLAN_DEF=$(RESULTS_DIR)/6_detail_place.def FLOW_SETTINGS=$(SCRIPTS_DIR)/settings.mk $(FLOORPLAN_CHECK)
+
+# The check must fail on the bad case, and on each item that the case lists.
+FLOORPLAN_BAD_CASE ?= tests/cases/floorplan_bad
+ci_floorplan_bad: | $(CI_DIR)
+	@FLOORPLAN_DEF=$(FLOORPLAN_BAD_CASE).def FLOW_SETTINGS=$(FLOORPLAN_BAD_CASE).mk PENDING_FILE=/dev/null \
+	  $(FLOORPLAN_CHECK) > $(CI_DIR)/floorplan_bad.log 2>&1; status=$$?; \
+	cat $(CI_DIR)/floorplan_bad.log; \
+	test $$status -eq 1 || { echo "the floorplan check exited $$status on the bad case, not 1"; exit 1; }; \
+	test -s $(FLOORPLAN_BAD_CASE).fails || { echo "$(FLOORPLAN_BAD_CASE).fails lists no item"; exit 1; }; \
+	missing=0; \
+	for item in $$(cat $(FLOORPLAN_BAD_CASE).fails); do \
+	  grep -q "^FAIL $$item:" $(CI_DIR)/floorplan_bad.log || { echo "no FAIL $$item on the bad case"; missing=1; }; \
+	done; \
+	exit $$missing
+
+ci_fakeram_arcs: $(ADDITIONAL_LIBS)
+	@status=0; \
+	for macro in $(MACROS); do \
+	  python3 scripts/fakeram_lib.py --check $(KIT_LIB_DIR)/$$macro.lib $(LIB_DIR)/$$macro.lib || status=1; \
+	done; \
+	exit $$status
+
+$(CI_DIR):
+	mkdir -p $@
 
 # A script of one's own in the flow's environment, such as a look at a saved stage.
 run_script:
 	$(PLACE_AND_ROUTE) $(SCRIPT)
 
 versions:
-	@$(SYNTH_VERSION); $(PNR_VERSION); $(DRAW_VERSION)
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION); $(DRAW_VERSION)
 
 clean:
-	rm -rf $(SUM_DIR) $(REPORTS_DIR) $(LOG_DIR) $(LIB_DIR)
+	rm -rf $(SUM_DIR) $(REPORTS_DIR) $(LOG_DIR) $(LIB_DIR) $(RESULTS_DIR)/1_synth_stages $(EQUIV_DIR)
 	rm -f $(RESULTS_DIR)/*.v $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def $(RESULTS_DIR)/*.png $(RESULTS_DIR)/scan_chains.txt
 
 FORCE:
