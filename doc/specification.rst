@@ -34,7 +34,7 @@ Slot ``k`` contains the following work:
 
 Slot ``k`` ends when ``SLOT_PERIOD`` cycles have passed since it began and all four kinds of work are complete. The next slot then begins. A stalled flow-out or Bayer stream therefore stretches the slot and never lets a later tile overwrite data still in use. After the last slot of a frame a frame-end phase runs the flow out of the last tile and its merge. Only then is the sequencer idle, the frame counter incremented and the next configuration loaded.
 
-The setup takes about 2,300 cycles, because normalize and gradient takes one pixel per cycle of the 66x34 halo tile (2,244 pixels). One iteration with ``LANES`` lanes takes ``2048 / LANES`` pixel cycles, one prefill cycle and the lane latency, which must not exceed 16 cycles in all. With four lanes and a 10-cycle lane, an iteration takes 523 cycles, within the 528 that the limit allows, and
+The setup takes about 2,300 cycles, because normalize and gradient takes one pixel per cycle of the 66x34 halo tile (2,244 pixels). One iteration with ``LANES`` lanes takes ``2048 / LANES`` pixel cycles, one prefill cycle and the lane latency, which must not exceed 16 cycles in all. With four lanes and an 11-cycle path from read to write, an iteration takes 524 cycles (512, the prefill cycle and the drain), within the 528 that the limit allows, and
 
     (36,058 - 2,300) / 528 = 63.9
 
@@ -182,7 +182,7 @@ Window pixel ``(x, y)`` lies in bank ``2 (y mod 2) + (x mod 2)`` at address ``8 
 Lane pipeline
 -------------
 
-The engine sweeps each band down its 32 rows, lane ``j`` on column ``4c + j`` when ``LANES`` is 4 (with 2 lanes, one band is swept twice, two columns at a time). In each cycle it reads band ``c`` at row ``y + 1`` from the old field's bank ``c mod 2``, and band ``c + 1`` at row ``y`` from the other bank for the right neighbour, and it writes one word of the new field. The left neighbour comes from a 32-entry column buffer filled from the last lane of the previous band, and the upper and lower neighbours from a three-row window. The right-neighbour word read at row 0 is kept and becomes row 0 of the next band, so a band change costs no cycle. Only the first band of an iteration needs one prefill cycle, since its rows 0 and 1 share a bank. No single-port SRAM therefore sees two accesses in one cycle. The pipeline drains before the fields swap, which bounds the lane latency at 16 cycles.
+The engine sweeps each band down its 32 rows, lane ``j`` on column ``4c + j`` when ``LANES`` is 4. With 2 lanes each row of a band is held for two cycles, the lanes taking columns 0 and 1 and then 2 and 3, so the memory traffic and the whole-word writes are the same and an iteration takes 1,036 cycles. In each cycle it reads band ``c`` at row ``y + 1`` from the old field's bank ``c mod 2``, and band ``c + 1`` at row ``y`` from the other bank for the right neighbour, and it writes one word of the new field. The left neighbour comes from a 32-entry column buffer filled from the last lane of the previous band, and the upper and lower neighbours from a three-row window. The right-neighbour word read at row 0 is kept and becomes row 0 of the next band, so a band change costs no cycle. Only the first band of an iteration needs one prefill cycle, since its rows 0 and 1 share a bank. No single-port SRAM therefore sees two accesses in one cycle. The pipeline drains before the fields swap, which bounds the lane latency at 16 cycles.
 
 =======  ===================================================
 stage    work
@@ -193,8 +193,8 @@ stage    work
 4        T
 5, 6     T * M, split over two stages
 7        shift by E + 7 and clamp (Q)
-8        Ix * Q and Iy * Q
-9        round, subtract and saturate
+8        Ix * Q and Iy * Q, each as two partial products split at bit 12 of Q
+9        sum of the partial products, round, subtract and saturate
 10       write data registered
 =======  ===================================================
 
@@ -214,7 +214,7 @@ Configuration crossing
 
 Configuration reaches the core as a shadow copy through a four-phase request and acknowledge handshake. The core raises its request when it is idle, after its own reset and after every frame. The configuration side captures the registers into a hold register and raises its acknowledge. The core copies the hold register into its shadow and drops the request, and the configuration side then drops the acknowledge. The hold register is stable while the acknowledge is high, so the data crossing is qualified by the synchronized acknowledge.
 
-A reset of one side alone must not let a stale level complete a handshake. Each side's synchronizer of the other side's signal therefore resets to 1, and a side may raise its own signal only after it has seen the other side's signal low through that synchronizer. The core, after its reset, waits for the acknowledge to be low before it requests. The configuration side, after its reset, waits for the request to be low before it acknowledges. Status (busy, frame count and error events) returns to the configuration side through a second handshake of the same kind.
+A reset of one side alone must not let a stale level complete a handshake. The core's synchronizer of the acknowledge therefore resets to 1, and after its own reset the core raises a request only once it has seen the acknowledge low, so an acknowledge left from before the reset never answers a new request. The configuration side's synchronizer of the request resets to 0, and that side answers any request that it sees high while its acknowledge is low. After a reset of the configuration side alone, a request that was pending is answered with the reset values, and a request that was already answered may be answered once more, which the core ignores because it no longer requests. Neither side waits on a timer, so the handshake works at any ratio of the two clocks. The hold register has no reset, so a reset of the configuration side cannot change it while the core copies it. Status (busy, frame count and error events) returns to the configuration side through a second handshake of the same kind.
 
 Modes and scan
 --------------
