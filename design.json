@@ -24,24 +24,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fb_tb",
-    "files": ["tb/fb_model_pkg.sv", "tb/fb_tb.sv"],
+    "files": [
+      "tb/fb_model_pkg.sv",
+      "tb/fb_bench_pkg.sv",
+      "tb/fb_stream_source.sv",
+      "tb/fb_stream_sink.sv",
+      "tb/fb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=two_frame",
+      "+test=malformed",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=backpressure",
+      "+test=edges",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/fb_model_pkg.sv",
-  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/flameback_hdr_func.sdc"]},
-  "goal": {"figure": "iteration_overhead_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/flameback_hdr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "iteration_overhead_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

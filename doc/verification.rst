@@ -1,0 +1,140 @@
+Flameback-HDR verification
+==========================
+
+The top-level testbench, ``fb_tb``, drives ``flameback_hdr`` at its ports only and checks every output beat against the bit-exact reference model, ``fb_model_pkg``. It was written from the Flameback-HDR specification and the Flameback-HDR interface, and it instantiates the block with its default parameters. Runs are chosen with ``+test=NAME`` and, optionally, ``+seed=N`` (1 by default), and the clock period comes from ``+period_ns``.
+
+Testbench
+---------
+
+The bench is built from five files, listed in ``tb/bench.f``:
+
+=========================  ==================================================================================
+file                       contents
+=========================  ==================================================================================
+``fb_model_pkg.sv``        reference model: tiles, packet lengths, flow, Bayer and the packet rules
+``fb_bench_pkg.sv``        settings, the random generator, the scene, packet building and expected output
+``fb_stream_source.sv``    DMA read side, one instance for each input stream
+``fb_stream_sink.sv``      DMA write side and output checker, one instance for each output stream
+``fb_tb.sv``               clocks, resets, register master and monitor, and the ten runs
+=========================  ==================================================================================
+
+We drive ``clk`` at ``+period_ns`` (0.889 ns) and ``cfg_clk`` at 5 ns, starting at a phase that depends on the seed. The sequencer drives the block's inputs on falling edges, so that no process that samples on a rising edge can see a change made on that edge. This matters in Verilator with ``--timing``, where a write that a resumed process makes on a rising edge can be seen by other processes on the same edge.
+
+For each frame the bench builds the packets that the DMA will offer, in the order of the interface (Packets):
+
+- the pyramid packet of each slot, from a smooth scene whose long exposure is moved by a few pixels and four times brighter, with a ghost block that does not match;
+- the seed packet of each slot, from the previous frame's flow at the same level (copy mode) or from this frame's flow at the next coarser level (upsample mode), both as the model computed them;
+- the merge packet of each level-0 tile, which is the tile's expected flow-out packet regrouped into strips;
+- the mosaic packet of each level-0 tile.
+
+Ignored fields (bits 127:120, unused quads, the ignored seed sample) carry random bits, and pixels outside the frame repeat the edge. A run may then change the offers: shorten, lengthen, drop or insert packets. The model's ``resolve_packets`` says which offer the block takes for each expected packet and how many of its beats are real. The bench gives the model the beats taken, and the model gives every flow-out and Bayer beat. The bench also walks the offers itself to find the ERROR bits that each frame must set, and it fails if its count of stale packets disagrees with the model's.
+
+The sources offer one packet after another with no gap, or with random gaps where a run asks for them, and keep a beat until it moves. The sinks assert ``_tready`` always, at random, or not at all for a stall. On every output they check, in every cycle:
+
+- each beat that moves against the next expected beat (data, ``tlast``, ``tuser``), in order;
+- that a beat offered and not taken stays unchanged until it moves;
+- that no beat arrives when none is expected;
+- that ``_tvalid`` is low while ``rst_n`` is low.
+
+On every input they check that ``_tready`` is low while ``rst_n`` is low. The register monitor checks that ``cfg_ack`` is low while ``cfg_rst_n`` is low, that it is high for exactly the cycle after each access, and that it is never high without one. The last check is relaxed for four cycles after ``cfg_rst_n`` rises, while the reset synchronizer releases.
+
+STATUS is read during frames. FRAMES must never count a frame before its last flow-out and Bayer beats have moved, and must have counted every frame that finished more than the status lag before the read. BUSY must not read 0 while a frame that began more than the lag before still has beats to deliver. We take the lag as 240 core cycles (43 ``cfg_clk`` cycles), twice the figure of the interface (Registers). A frame counts as begun once 16 beats of its first pyramid packet have moved, because an input can take the first beats of a packet early into its skid buffer.
+
+A run passes only if every expected beat arrived and matched, every offered packet was consumed, and no check failed. Its last line is then ``BENCH PASS``. The first failure prints ``BENCH FAIL`` with what was expected and what arrived, and ends the run. A watchdog ends every run at 45,000 core cycles, and every wait has its own limit. Every run prints ``FIGURE cycles N``.
+
+Runs
+----
+
+Frames are a few tiles, with one to three iterations, except in the power runs. The error bits named below are ``ERROR`` bit ``4s + e`` of the interface (Registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - run
+     - stimulus
+     - checks, and the rule covered
+   * - ``workload``
+     - Power frame: one level of 68x16 (two tiles), 8 iterations, SLOT_PERIOD 7,000, merge on. The merge of tile 0 runs beside the relaxation of tile 1. Slope frame: level 1 of 68x16 with one iteration, level 0 of 16x16 with three, SLOT_PERIOD 16. No gaps, outputs always ready.
+     - Every beat. The power frame's slot lasts at least SLOT_PERIOD (specification, Schedule). Prints ``FIGURE iteration_cycles``, ``FIGURE lanes``, and ``FIGURE load_start_ns`` and ``load_end_ns`` for the power frame.
+   * - ``idle``
+     - Settings of the power frame with RUN clear, clocks running for 14,000 cycles after reset.
+     - No output beat. STATUS reads 0 every 1,000 cycles, and ERROR reads 0. Prints the window figures.
+   * - ``partial``
+     - Level 1 of 64x16 with 8 iterations and level 0 of 64x16 with none, so relaxed and idle slots alternate. SLOT_PERIOD 7,000, merge off.
+     - Every beat, no Bayer packet. The slot without relaxation still lasts SLOT_PERIOD (specification, Schedule). Prints the window figures.
+   * - ``two_frame``
+     - Frame 1 with levels 1 and 0, frame 2 with levels 2, 1 and 0 and other RATIO, ALPHA and MERGE_SHIFT, written while frame 1 runs. Input gaps. The sinks refuse the last beat of each frame for 300 cycles.
+     - Every tile of both frames, the last tile of each included, and the merge packets across level boundaries (interface, Merge packet). STATUS throughout, BUSY and FRAMES only after the last beat (specification, Schedule). Settings take effect at the next frame (interface, Configuration loads).
+   * - ``malformed``
+     - Frame 1 of five slots over two levels. Pyramid: a short packet, a stale copy of slot 0, a missing slot, a long packet. Flow in: a stale seed, a long seed, a packet of the wrong kind, a short seed, a missing seed, a long and a short merge packet. Mosaic: a stale packet, a missing tile, a short packet. Frame 2 is clean.
+     - Every tile of both frames, with missing beats taken as zero and the missing packet as all zero (specification, Packet errors). ERROR after frame 1, cleared by writing ones, and 0 after frame 2.
+   * - ``reset_core``
+     - ``rst_n`` alone in slot 2 of frame 1 (after one load) and of frame 2 (after two), with a pyramid packet half read and, the second time, a mosaic packet half read. Each input offers a beat in every cycle of reset and in the first cycle after it. The DMA keeps the rest of a packet that has begun to move, withdraws the others, and restarts at slot 0. Frame 3 runs to the end. Then six resets with RUN clear while the block keeps loading and the registers change, and frame 4.
+     - No beat taken and no output valid in reset. Frames 2, 3 and 4 use the settings in the registers when the core loads after its reset. The partial packets are stale or taken as the packet rules say, and every later tile is right (specification, Packet errors, and interface, Resets). FRAMES restarts from 0, and ERROR holds the stale-packet bits.
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone in mid-frame after one load, and again after two loads counted from a reset of both sides. During the reset a write is presented and dropped, and a read of CTRL is presented from the last cycle of reset on.
+     - ``cfg_ack`` low in reset, the write not performed, the read performed and returning the reset value. The frame in progress finishes with its own settings. No frame follows, since RUN came back clear. The next frame, with RATIO, ALPHA and MERGE_SHIFT left at their reset values, is checked against those values (interface, Resets).
+   * - ``backpressure``
+     - Three slots over two levels. Flow out ready 40% of cycles, Bayer out 25%, with stalls of 2,500, 3,000 and 1,500 cycles. Input gaps.
+     - Every beat, so no tile overwrites data still in use (specification, Schedule), and held beats stay unchanged.
+   * - ``edges``
+     - Level 1 written as 127x44, so 124x44 with six tiles and a last core 8 wide. Level 0 of 16x40, with cores 28 and 12 rows high. Pixels mostly 0 or 1023, seeds at -32768, -8193, 8192, 32767 and the 14-bit limits, RATIO 4095, ALPHA 0, MERGE_SHIFT 0.
+     - Every beat: cores that extend to the frame edge (specification, Levels and tiles), width bits 1:0 taken as 0, saturation on entry and in the update, the warp footprint at its limits, clamped Bayer samples. The run fails if its stimulus reaches no saturated flow or clamped sample.
+   * - ``registers``
+     - Core held in reset. Every register read after reset, all ones, distinct values and zeros written and read back, writes to STATUS, ERROR and six unused addresses, byte addresses 0x0D and 0x0F, back-to-back accesses with ``cfg_req`` held, ``cfg_rst_n``. Then one frame with a stale pyramid packet.
+     - Reset values, field masks and undefined bits reading 0, no two registers sharing a bit, read-only and unused addresses ignoring writes, address bits 1:0 ignored, two cycles an access, reset values restored (interface, Registers). ERROR bit 0 is set by the stale packet and cleared only by writing 1 to it.
+
+Power runs
+~~~~~~~~~~
+
+``workload``, ``partial`` and ``idle`` share SLOT_PERIOD 7,000 and 8 iterations. The period binds in every slot, relaxed or not, so the three runs share a time base. Each run stays under 30,000 cycles. The window figures mark the power frame (workload and partial) or the idle time (idle), for the power analysis.
+
+Throughput figures
+~~~~~~~~~~~~~~~~~~
+
+The slope frame of ``workload`` has a SLOT_PERIOD short enough never to bind. The setup of each slot takes longer than the flow out of the tile before it, so each slot lasts the setup plus its iterations. Flow out of tile ``k`` starts as slot ``k + 1`` starts, so the spacing of flow-out packets gives the length of each slot. ``iteration_cycles`` is the difference between the slot of three iterations and the slot of one, divided by two. ``lanes`` is not visible at the ports, because the result does not depend on it. The bench instantiates the block with its default parameters and prints the default, 4, as ``lanes``. It fails if the measured iteration is shorter than ``2048 / 4`` cycles, which would mean that the default has changed.
+
+Reading of the specification
+----------------------------
+
+Where the documents leave room, the bench takes this reading:
+
+- A stale packet on flow in whose kind differs from the expected one may set either stale bit (8 or 12), and the bench requires one of them.
+- The read value of width bits 1:0 in LEVELn_SIZE is not compared.
+- A frame is complete when its last flow-out and Bayer beats have moved at the ports, so a beat held in an output register keeps the frame busy.
+- The interface says that a packet for a later slot waits with ``_tready`` low, and the integration notes put a skid buffer behind every port. The bench accepts that an input takes the first beats of a packet before its slot and does not check when an input becomes ready.
+
+Results
+-------
+
+Measured on the current RTL with Verilator 5.046 (``--binary --timing``) and seed 1. The four-state simulator gave the same results for seeds 1 to 4. All ten runs take about 4 seconds together.
+
+================  ===========  =========  =============================================
+run               cycles       seconds    result
+================  ===========  =========  =============================================
+workload          27,219       0.45       pass, ``iteration_cycles`` 524, ``lanes`` 4
+idle              14,795       0.24       pass
+partial           15,503       0.26       pass
+two_frame         24,525       0.42       pass
+malformed         24,969       0.48       pass
+reset_core        32,466       0.55       pass
+reset_cfg         24,311       0.42       pass
+backpressure      17,804       0.25       pass
+edges             25,964       0.39       pass
+registers         6,842        0.11       pass
+================  ===========  =========  =============================================
+
+In the power frame a slot with 8 iterations needs about 6,480 cycles, so SLOT_PERIOD 7,000 binds. The slope frame gave slots of 2,807 cycles with one iteration and 3,855 with three.
+
+The bench was seen to fail on bad input. An earlier version of the RTL counted frame 1 and cleared BUSY while the bench held back its last Bayer beat, and ``two_frame`` failed on it. The bench also failed on a flipped bit in an expected flow-out or Bayer beat, an expected ERROR bit moved, and a behavioural stand-in of the block with each of these faults: FRAMES counted before the frame-end merge, ``cfg_ack`` high for two cycles, ``mos_tready`` high in reset, SLOT_PERIOD ignored, a missing packet reported as short, and a register reset that leaves CTRL unchanged.
+
+Not checked
+-----------
+
+- The scan ports, other than holding ``scan_en`` and ``scan_mode`` low.
+- An error that arrives in the same cycle as its clear, which the ports cannot line up.
+- That a reset of the core lands while a configuration load is acknowledged. The six resets with RUN clear step through the load period, but the handshake is not visible at the ports.
+- The exact lag of STATUS, beyond the bounds above.
+- LANES other than the default, and the frame sizes of 1080p60. Frames are kept small so that all runs finish in a few seconds.
+- Core heights of 5 to 8 rows, which the tile formulas of the specification allow for heights of 33 to 36 but which the specification also excludes (Levels and tiles).
