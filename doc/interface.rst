@@ -122,7 +122,7 @@ One for each merged level-0 tile: the Bayer pixels of its core, strip by strip, 
 Packet order and errors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each input waits for one expected packet, identified by its slot index and, on flow in, its kind. The rules for a packet that is long, short, missing or stale are in the specification (Packet errors). A packet for the slot after the expected one is never dropped. It waits at the port, with ``_tready`` low, until its slot comes. A packet for any other slot is dropped as stale, because after a reset of the core alone it cannot be told apart from the rest of a packet of the previous frame. The block consumes a waiting input only as fast as the unit behind it runs, so ``_tready`` can be low for long stretches.
+Each input waits for one expected packet, identified by its slot index and, on flow in, its kind. The rules for a packet that is long, short, missing or stale are in the specification (Packet errors). A packet for the slot after the expected one is never dropped. The port buffer may take its first two beats as soon as the previous packet has ended, and the rest waits at the port, with ``_tready`` low, until its slot comes. A packet for any other slot is dropped as stale, because after a reset of the core alone it cannot be told apart from the rest of a packet of the previous frame. The block consumes a waiting input only as fast as the unit behind it runs, so ``_tready`` can be low for long stretches.
 
 The two kinds on flow in are taken in the order given above, and a packet of the wrong kind is stale. Beats on different inputs are independent, and their relative order is free.
 
@@ -151,7 +151,7 @@ address  name          access  reset        fields
 - ``LEVELS``: number of levels, 1 to 3 (0 is taken as 1). The frame runs levels ``LEVELS - 1`` down to 0.
 - ``MERGE``: 1 merges level-0 tiles and sends Bayer out. With 0 no merge or mosaic packet is expected and no Bayer packet is sent.
 - ``SEED_MODE``: bit ``L`` is 1 when level ``L`` is seeded by upsampling and 0 when it is seeded by copy.
-- Width bits 1:0 are taken as 0. Width and height must be at least 16 and at most 2047, and the frame must have at most 1,024 slots.
+- Width bits 1:0 are taken as 0 and read as 0. Width and height must be at least 16 and at most 2047, and the frame must have at most 1,024 slots.
 - ``STATUS.FRAMES`` counts completed frames modulo 2^16 since the core's reset, and ``BUSY`` is 1 while a frame runs. Both arrive through the status handshake and lag the core by up to about 20 ``cfg_clk`` cycles.
 - ``ERROR`` bit ``4s + e`` is input ``s`` (0 pyramid, 1 mosaic, 2 seed, 3 merge) with error ``e`` (0 stale, 1 short, 2 long, 3 missing). Writing 1 clears a bit. An error that arrives in the same cycle as its clear leaves the bit set.
 
