@@ -158,7 +158,7 @@ address  name          access  reset        fields
 Configuration loads
 ~~~~~~~~~~~~~~~~~~~
 
-The core loads all RW registers except ``ERROR`` as one consistent set when it is idle: after its reset and at the end of every frame. A write that completes in the same ``cfg_clk`` cycle as the capture of a load is not part of that load, so it takes effect at the next one. Registers written while a frame runs take effect at the next frame. The core needs about 15 ``cfg_clk`` cycles for a load, and while ``RUN`` is 0 it repeats loads.
+The core loads all RW registers except ``ERROR`` as one consistent set when it is idle: after its reset and at the end of every frame. A write that completes in the same ``cfg_clk`` cycle as the capture of a load is not part of that load, so it takes effect at the next one. Registers written while a frame runs take effect at the next frame. A load takes up to about 8 ``cfg_clk`` cycles, and while ``RUN`` is 0 the core repeats loads.
 
 Resets
 ------

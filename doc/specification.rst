@@ -214,7 +214,7 @@ Configuration crossing
 
 Configuration reaches the core as a shadow copy through a four-phase request and acknowledge handshake. The core raises its request when it is idle, after its own reset and after every frame. The configuration side captures the registers into a hold register and raises its acknowledge. The core copies the hold register into its shadow and drops the request, and the configuration side then drops the acknowledge. The hold register is stable while the acknowledge is high, so the data crossing is qualified by the synchronized acknowledge.
 
-A reset of one side alone must not let a stale level complete a handshake. The core's synchronizer of the acknowledge therefore resets to 1, and after its own reset the core raises a request only once it has seen the acknowledge low, so an acknowledge left from before the reset never answers a new request. The configuration side's synchronizer of the request resets to 0, and that side answers any request that it sees high while its acknowledge is low. After a reset of the configuration side alone, a request that was pending is answered with the reset values, and a request that was already answered may be answered once more, which the core ignores because it no longer requests. Neither side waits on a timer, so the handshake works at any ratio of the two clocks. The hold register has no reset, so a reset of the configuration side cannot change it while the core copies it. Status (busy, frame count and error events) returns to the configuration side through a second handshake of the same kind.
+A reset of one side alone must not let a stale level complete a handshake. The core's synchronizer of the acknowledge therefore resets to 1, and after its own reset the core raises a request only once it has seen the acknowledge low, so an acknowledge left from before the reset never answers a new request. The configuration side's synchronizer of the request resets to 0, and that side answers any request that it sees high while its acknowledge is low. After a reset of the configuration side alone, a request that was pending is answered with the reset values, and a request that was already answered may be answered once more, which the core ignores because it no longer requests. A reset of the core alone can still leave an answer to its old request on the way. The first three samples of the acknowledge after a request rises are older than any answer to that request, so an acknowledge seen high among them withdraws the request until the acknowledge falls. This holds while ``cfg_clk`` is no more than twice as fast as ``clk``. After a reset of the core, status transfers start only once a configuration load has been acknowledged and its acknowledge has fallen, which is later than any late answer to a status request from before the reset. The pending error events are handed to the status snapshot when its request rises and are cleared only when its acknowledge has come and gone, so no event is lost. Neither side waits on a timer. The hold register has no reset, so a reset of the configuration side cannot change it while the core copies it. Status (busy, frame count and error events) returns to the configuration side through a second handshake of the same kind.
 
 Modes and scan
 --------------
