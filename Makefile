@@ -52,7 +52,7 @@ LIBRARY_INPUTS := $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(ADDITIONAL_LEFS) $(ADDITI
 
 .DELETE_ON_ERROR:
 .PHONY: run_script all synth floorplan power_grid scan_swap global_place scan_stitch place picture equiv versions clean FORCE
-.PHONY: cts global_route route final eco views
+.PHONY: cts global_route route final eco views final_picture
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -63,8 +63,12 @@ global_place: $(RESULTS_DIR)/5_1_global_place.odb
 scan_stitch: $(RESULTS_DIR)/5_2_scan_stitch.odb
 place: $(RESULTS_DIR)/6_detail_place.odb
 picture: $(RESULTS_DIR)/6_detail_place.png
+final_picture: $(RESULTS_DIR)/final.png
 cts: $(RESULTS_DIR)/7_cts.odb
 global_route: $(RESULTS_DIR)/8_global_route.odb
+route: $(RESULTS_DIR)/9_route.odb
+eco: $(RESULTS_DIR)/10_eco.odb
+final: $(RESULTS_DIR)/10_eco.odb
 
 $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(SUM_DIR) $(LIB_DIR):
 	mkdir -p $@
@@ -94,7 +98,7 @@ $(RESULTS_DIR)/1_synth.v: $(SUM_DIR)/1_synth.sum | $(REPORTS_DIR) $(LOG_DIR)
 define run_stage
 	/usr/bin/time -f '$(1) %e s %M kB' -o $(LOG_DIR)/$(1).time $(PLACE_AND_ROUTE) $(SCRIPTS_DIR)/$(2) > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
-	cat $(LOG_DIR)/$(1).time
+	tee -a $(LOG_DIR)/$(1).log < $(LOG_DIR)/$(1).time
 endef
 
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_MARGIN TAP_SHARE PLACE_GROWTH MACRO_CHANNEL MACRO_WEST_STRIP MACRO_EAST_STRIP \
@@ -144,22 +148,76 @@ CORNER_INPUTS := $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(FAST_LIB_FILES) $(ADDITION
   $(SCRIPTS_DIR)/corners.tcl $(SCRIPTS_DIR)/constraints.tcl $(SCRIPTS_DIR)/report.tcl $(SET_RC_TCL) $(SDC_FILE)
 REPAIR_SETTINGS := PLACE_DONT_USE_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_TRUNK_LAYERS CTS_TRUNK_LEVELS
+CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_TRUNK_LAYERS CTS_TRUNK_WIDTH \
+  CTS_TRUNK_LEVELS
 $(eval $(call stage_sum,7_cts,$(RESULTS_DIR)/6_detail_place.odb $(SCRIPTS_DIR)/cts.tcl $(CORNER_INPUTS),$(CTS_SETTINGS) $(REPAIR_SETTINGS)))
 $(RESULTS_DIR)/7_cts.odb: $(SUM_DIR)/7_cts.sum | $(REPORTS_DIR) $(LOG_DIR)
 	$(call run_stage,7_cts,cts.tcl)
 	cat $(REPORTS_DIR)/7_cts.rpt
 
 $(eval $(call stage_sum,8_global_route,$(RESULTS_DIR)/7_cts.odb $(SCRIPTS_DIR)/global_route.tcl $(CORNER_INPUTS),\
-  GRT_LAYER_ADJUSTMENTS CTS_TRUNK_LAYERS $(REPAIR_SETTINGS)))
+  GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS CTS_TRUNK_LAYERS $(REPAIR_SETTINGS)))
 $(RESULTS_DIR)/8_global_route.odb: $(SUM_DIR)/8_global_route.sum | $(REPORTS_DIR) $(LOG_DIR)
 	$(call run_stage,8_global_route,global_route.tcl)
 	cat $(REPORTS_DIR)/8_global_route.rpt
+
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+$(eval $(call stage_sum,9_route,$(RESULTS_DIR)/8_global_route.odb $(SCRIPTS_DIR)/route.tcl $(CORNER_INPUTS) $(RCX_RULES),\
+  DRT_END_ITERATION FILL_CELLS CTS_TRUNK_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(RESULTS_DIR)/9_route.odb: $(SUM_DIR)/9_route.sum | $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_stage,9_route,route.tcl)
+	cat $(REPORTS_DIR)/9_route.rpt
+	$(call stream_gds,9_gds)
+
+# GDS
+# The routed DEF with the kit's cell layouts. The fakeram macros have no layout in the kit and
+# stay black boxes.
+GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_BLACK_BOXES := $(MACROS)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES GDS_BLACK_BOXES
+define stream_gds
+	/usr/bin/time -f '$(1) %e s %M kB' -o $(LOG_DIR)/$(1).time \
+	  $(STREAM_GDS) $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds $(KLAYOUT_TECH) \
+	  > $(LOG_DIR)/$(1).log 2>&1 || { rm -f $(RESULTS_DIR)/final.gds; tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+	tee -a $(LOG_DIR)/$(1).log < $(LOG_DIR)/$(1).time
+endef
+
+# ECO
+# Repairs what the routed design still misses, and writes final.def and final.gds again.
+$(eval $(call stage_sum,10_eco,$(RESULTS_DIR)/9_route.odb $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/stream_gds.py \
+  $(CORNER_INPUTS) $(RCX_RULES) $(GDS_FILES),ECO_HOLD_SLACK_MARGIN ECO_HOLD_BUFFER ECO_SETUP_ROUNDS DRT_END_ITERATION FILL_CELLS $(REPAIR_SETTINGS)))
+$(RESULTS_DIR)/10_eco.odb: $(SUM_DIR)/10_eco.sum | $(REPORTS_DIR) $(LOG_DIR)
+	$(call run_stage,10_eco,eco.tcl)
+	cat $(REPORTS_DIR)/10_eco.rpt
+	$(call stream_gds,10_gds)
+
+# VIEWS
+# Each corner's Liberty is written in a session of its own, from the constraints without
+# set_driving_cell, which the model would add to every input arc.
+VIEWS_DIR := $(RESULTS_DIR)/views
+export VIEWS_DIR
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),_slow.lib _fast.lib .lef .v .spef)
+views: $(VIEWS)
+$(VIEWS_DIR):
+	mkdir -p $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_model.sdc: $(SDC_FILE) | $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/10_eco.odb $(VIEWS_DIR)/$(DESIGN_NAME)_model.sdc $(SCRIPTS_DIR)/views.tcl
+	VIEW_CORNER=$* SDC_FILE=$(VIEWS_DIR)/$(DESIGN_NAME)_model.sdc $(call run_stage,11_views_$*,views.tcl)
+
+$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .spef): $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
 
 # PICTURE
 $(RESULTS_DIR)/6_detail_place.png: $(RESULTS_DIR)/6_detail_place.odb $(SCRIPTS_DIR)/picture.tcl
 	PICTURE_DEF=$(abspath $(RESULTS_DIR)/6_detail_place.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(DRAW) $(SCRIPTS_DIR)/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 || { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
+
+$(RESULTS_DIR)/final.png: $(RESULTS_DIR)/10_eco.odb $(SCRIPTS_DIR)/picture_route.tcl
+	PICTURE_DEF=$(abspath $(RESULTS_DIR)/final.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(DRAW) $(SCRIPTS_DIR)/picture_route.tcl > $(LOG_DIR)/10_picture.log 2>&1 || { tail -20 $(LOG_DIR)/10_picture.log; exit 1; }
 
 # EQUIVALENCE
 # The scan-stitched netlist against the RTL, with scan_en held low and the scan outputs taken off
@@ -170,10 +228,30 @@ export EQUIV_WALL_S ?= 300
 equiv: $(RESULTS_DIR)/5_2_scan_stitch.odb
 	$(EQUIVALENCE) $(EQUIV_NETLIST) $(RESULTS_DIR)/1_synth_stages $(EQUIV_DIR)
 
+# UNIT BENCH
+# The handshakes of the configuration crossing cannot be seen at the ports, so they have a bench of
+# their own, run with the register clock at its own period and ten times slower.
+UNIT_DIR := $(BUILD_DIR)/unit
+UNIT_CDC_SOURCES := tb/unit/fb_cfg_cdc_tb.sv rtl/fb_cfg_cdc.sv rtl/fb_sync.sv rtl/fb_reset_sync.sv rtl/fb_clock_gate.sv \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: unit
+unit:
+	rm -rf $(UNIT_DIR)/cdc && mkdir -p $(UNIT_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j $(NUM_THREADS) \
+	  --top fb_cfg_cdc_tb -Mdir $(UNIT_DIR)/cdc $(UNIT_CDC_SOURCES) > $(UNIT_DIR)/cdc_build.log 2>&1 \
+	  || { tail -20 $(UNIT_DIR)/cdc_build.log; exit 1; }
+	@status=0; \
+	for period in 5000 50000; do for seed in 1 2; do \
+	  timeout 600 $(UNIT_DIR)/cdc/Vfb_cfg_cdc_tb +cfg_period=$$period +verilator+seed+$$seed \
+	    > $(UNIT_DIR)/cdc_$${period}_$$seed.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(UNIT_DIR)/cdc_$${period}_$$seed.log; then echo "PASS cdc period $$period seed $$seed"; \
+	  else echo "FAIL cdc period $$period seed $$seed"; grep -m3 "ERROR\|BENCH FAIL" $(UNIT_DIR)/cdc_$${period}_$$seed.log; status=1; fi; \
+	done; done; exit $$status
+
 # CONTINUOUS INTEGRATION
-# Every step runs, whatever failed before it. Mutants join CI_CHECKS once the testbench passes.
-CI_CHECKS ?= lock,design,bench
-CI_STEPS := function place equiv early floorplan floorplan_bad fakeram_arcs
+# Every step runs, whatever failed before it.
+CI_CHECKS ?= lock,design,bench,mutants
+CI_STEPS := function unit place equiv early floorplan floorplan_bad fakeram_arcs
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 CI_DIR := $(BUILD_DIR)/ci
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
@@ -192,6 +270,8 @@ ci:
 
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --only $(CI_CHECKS) --out build/signoff/ci_function
+
+ci_unit: unit
 
 ci_place: place
 
@@ -233,10 +313,12 @@ run_script:
 	$(PLACE_AND_ROUTE) $(SCRIPT)
 
 versions:
-	@$(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION); $(DRAW_VERSION)
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION); $(DRAW_VERSION); $(STREAM_VERSION)
 
 clean:
 	rm -rf $(SUM_DIR) $(REPORTS_DIR) $(LOG_DIR) $(LIB_DIR) $(RESULTS_DIR)/1_synth_stages $(EQUIV_DIR)
 	rm -f $(RESULTS_DIR)/*.v $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def $(RESULTS_DIR)/*.png $(RESULTS_DIR)/scan_chains.txt
+	rm -f $(RESULTS_DIR)/*.spef $(RESULTS_DIR)/final.gds
+	rm -rf $(VIEWS_DIR)
 
 FORCE:
