@@ -15,3 +15,16 @@ DRAW_VERSION = openroad -version
 # equiv.sh NETLIST STAGES FOLDER writes the reference and the job, and runs the proof in FOLDER.
 EQUIVALENCE = bash $(TOOLS_DIR)/equiv.sh
 EQUIV_VERSION = eqcheck --version
+
+# SIMULATION
+# $(call SIMULATE,TOP,FILES) runs a testbench in four states. SIMULATE_GATES does the same on a
+# netlist with the kit's cell models, whose timing checks are left out.
+SIMULATE = poppy sim --threads $(NUM_THREADS) --top $(1) $(2)
+SIMULATE_GATES = poppy sim -nospecify --threads $(NUM_THREADS) --top $(1) $(2)
+SIMULATE_VERSION = poppy --version
+
+# GDS
+# KLayout's Python module streams the routed DEF with the kit's cell layouts.
+PYTHON_EXE ?= /opt/eda/bin/python
+STREAM_GDS = $(PYTHON_EXE) $(SCRIPTS_DIR)/stream_gds.py
+STREAM_VERSION = $(PYTHON_EXE) -c 'import klayout; print("KLayout", klayout.__version__)'
