@@ -69,7 +69,8 @@
       "+test=reset_cfg",
       "+test=backpressure",
       "+test=edges",
-      "+test=registers"
+      "+test=registers",
+      "+test=reciprocal"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,7 +15,7 @@ file                       contents
 ``fb_bench_pkg.sv``        settings, the random generator, the scene, packet building and expected output
 ``fb_stream_source.sv``    DMA read side, one instance for each input stream
 ``fb_stream_sink.sv``      DMA write side and output checker, one instance for each output stream
-``fb_tb.sv``               clocks, resets, register master and monitor, and the ten runs
+``fb_tb.sv``               clocks, resets, register master and monitor, and the eleven runs
 =========================  ==================================================================================
 
 We drive ``clk`` at ``+period_ns`` (0.889 ns) and ``cfg_clk`` at 5 ns, starting at a phase that depends on the seed. The sequencer drives the block's inputs on falling edges, so that no process that samples on a rising edge can see a change made on that edge. This matters in Verilator with ``--timing``, where a write that a resumed process makes on a rising edge can be seen by other processes on the same edge.
@@ -84,6 +84,9 @@ Frames are a few tiles, with one to three iterations, except in the power runs. 
    * - ``registers``
      - Core held in reset. Every register read after reset, all ones, distinct values and zeros written and read back, writes to STATUS, ERROR and six unused addresses, byte addresses 0x0D and 0x0F, back-to-back accesses with ``cfg_req`` held, ``cfg_rst_n``. Then one frame with a stale pyramid packet.
      - Reset values, field masks and undefined bits reading 0, no two registers sharing a bit, read-only and unused addresses ignoring writes, address bits 1:0 ignored, two cycles an access, reset values restored (interface, Registers). ERROR bit 0 is set by the stale packet and cleared only by writing 1 to it.
+   * - ``reciprocal``
+     - One level of 68x32 with three iterations and random seeds. Both exposures are stripes of two columns at 0 and two at 1000, RATIO 4095 and ALPHA 45761, so every pixel off the frame edge has Ix of 500 or -500, Iy and It of 0, and the denominator 295761.
+     - Every beat. The division of this denominator leaves a remainder 24 short of the divisor, so a small error in the last stages of the divider changes the mantissa, and through it the flow of a few pixels. The run fails if fewer than half of the pixels get that denominator.
 
 Power runs
 ~~~~~~~~~~
@@ -108,7 +111,7 @@ Where the documents leave room, the bench takes this reading:
 Results
 -------
 
-Measured on the current RTL with Verilator 5.046 (``--binary --timing``) and seed 1. The four-state simulator gave the same results for seeds 1 to 4. All ten runs take about 4 seconds together.
+Measured on the current RTL with Verilator 5.046 (``--binary --timing``) and seed 1. The four-state simulator gave the same results for seeds 1 to 4. All eleven runs take about 4 seconds together.
 
 ================  ===========  =========  =============================================
 run               cycles       seconds    result
@@ -123,11 +126,47 @@ reset_cfg         24,311       0.42       pass
 backpressure      17,804       0.25       pass
 edges             25,964       0.39       pass
 registers         6,842        0.11       pass
+reciprocal        8,833        0.15       pass
 ================  ===========  =========  =============================================
 
 In the power frame a slot with 8 iterations needs about 6,480 cycles, so SLOT_PERIOD 7,000 binds. The slope frame gave slots of 2,807 cycles with one iteration and 3,855 with three.
 
 The bench was seen to fail on bad input. An earlier version of the RTL counted frame 1 and cleared BUSY while the bench held back its last Bayer beat, and ``two_frame`` failed on it. The bench also failed on a flipped bit in an expected flow-out or Bayer beat, an expected ERROR bit moved, and a behavioural stand-in of the block with each of these faults: FRAMES counted before the frame-end merge, ``cfg_ack`` high for two cycles, ``mos_tready`` high in reset, SLOT_PERIOD ignored, a missing packet reported as short, and a register reset that leaves CTRL unchanged.
+
+Mutants
+-------
+
+The sign-off's mutant check left five survivors in its first draw. One changed the flow at the ports for a few denominators, and the ``reciprocal`` run now catches it. The other four only load registers in cycles in which nothing reads them. We argued each from the RTL, and every run of the bench passed with each of them, in the four-state simulator and in the sign-off's own runs. The sign-off could not decide them within its time limit, so they stay survivors. The design is not changed to remove a mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - effect at the ports
+   * - ``fb_recip``, bit 4 of ``trial`` in stage 13 held at 1 in the subtraction
+     - The partial remainder of that stage grows by 16 where the bit is 0. Of all 2^20 denominators, nine then get a mantissa one unit too large. Only 295761 and 383291 are below the largest denominator of 65535 + 2 x 512^2, and no other run produces either. The ``reciprocal`` run gives 295761 at 2112 of its 2176 pixels, and the first iteration then moves the flow of a few pixels by one unit. Caught for seeds 1 to 8.
+   * - ``fb_seed``, reset term of ``beat_enable`` inverted
+     - Outside reset the beat register then loads in every cycle, also in the cycle after an upsampled beat is accepted. The window and line buffer take the beat register only in the cycle after an accept, when it still holds that beat, and in upsample mode no beat is accepted in that cycle. In reset the register can skip a load, but the values that the window and line buffer take in reset never reach a word. A word reads line-buffer entries only from coarse row 1 on, and window entries only from beats of its own tile.
+   * - ``fb_warp_merge``, reset term of ``stage_enable`` of stages 3 to 15 inverted
+     - Outside reset every stage gate is then open in every cycle. Each stage takes only the stage before it, and the entry queue takes a result only when the valid flag of stage 15 is set, so a valid entry carries the same values as with gated stages. The tile ratio, the shift and the read words come from registers on other gates.
+   * - ``fb_warp_merge``, ``s1_u`` loaded in every cycle instead of at issue
+     - Stage 2 takes ``s1_u`` only in the cycle after an issue, when it still holds the issued value, and in reset. Nothing else reads it.
+   * - ``fb_seq``, reset value of ``in_counting`` set to 1
+     - In reset and in the first cycle after it, the geometry registers copy the tile counts and the slot preparation runs its three steps once while the sequencer waits in LOADING. Every register that these write is written again in the COUNTING state and the preparation that follows it, which every frame passes before its first slot. No output of the sequencer changes.
+
+With the ``reciprocal`` run the check catches 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). One further mutant was replaced after a proof showed that it changes no output. The four survivors are those above.
+
+Coverage
+--------
+
+The eleven runs together reach 1,763 of the 1,773 counted lines of the RTL (99.4%) and 660 of its 670 branches (98.5%), against 90% for each. No exclusion is used. The points not reached are:
+
+- the default item of five state machines (packet gate, seed, sequencer, warp and merge, relaxation), which no state code reaches;
+- the ``scan_mode`` arm of the reset synchronizer, because the bench holds ``scan_mode`` low;
+- the phase counter of the relaxation engine and the else arm of its operand select, which only other LANES values use;
+- the first partial remainder for a denominator of bit length 2, which needs ALPHA 0 with Ix and Iy of 1 or -1, or ALPHA 2 or 3 on a flat image;
+- the mosaic row length of warp and merge for a core width with bits 3:2 equal to 01 (20 columns, for example).
 
 Not checked
 -----------

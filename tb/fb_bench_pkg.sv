@@ -126,6 +126,7 @@ package fb_bench_pkg;
   localparam int STYLE_SCENE = 0;
   localparam int STYLE_NOISE = 1;
   localparam int STYLE_EXTREME = 2;
+  localparam int STYLE_STRIPES = 3;
 
   localparam int SEED_DERIVED = 0;
   localparam int SEED_RANDOM = 1;
@@ -150,12 +151,20 @@ package fb_bench_pkg;
     return 16 + (c00 * (8 - fx) * (8 - fy) + c10 * fx * (8 - fy) + c01 * (8 - fx) * fy + c11 * fx * fy) / 64;
   endfunction
 
+  // Stripes are two columns at 0 and two at 1000 in both exposures. With
+  // RATIO 4095 every pixel off the frame edge then has Ix of 500 or -500, Iy
+  // of 0 and It of 0.
+  function automatic int stripe(input int x);
+    return ((x & 2) != 0) ? 1000 : 0;
+  endfunction
+
   function automatic int short_w(input int style, input int scene, input int level, input int x, input int y);
     int h;
 
     h = int'(mix(scene, 100 + level, x, y));
     case (style)
       STYLE_NOISE: return h & 1023;
+      STYLE_STRIPES: return stripe(x);
       STYLE_EXTREME: return ((h & 3) == 0) ? (h >> 2) & 1023 : ((h & 4) != 0) ? 1023 : 0;
       default: return clamp_int(texture(scene, level, x, y) + (h & 7) - 4, 0, 1023);
     endcase
@@ -168,6 +177,7 @@ package fb_bench_pkg;
     h = int'(mix(scene, 200 + level, x, y));
     case (style)
       STYLE_NOISE: return h & 1023;
+      STYLE_STRIPES: return stripe(x);
       STYLE_EXTREME: return ((h & 3) == 0) ? (h >> 2) & 1023 : ((h & 8) != 0) ? 1023 : 0;
       default: begin
         shift = 3 >> level;

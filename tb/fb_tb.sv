@@ -1111,6 +1111,66 @@ module fb_tb;
       bench_fail("bench: the edge stimulus reaches no saturated flow or clamped sample");
   endfunction
 
+  // Every pixel off the frame edge has the denominator 295761. Its division
+  // leaves a remainder 24 short of the divisor, so a small error in the last
+  // stages of the divider shows in the last bit of the mantissa.
+  localparam int STRIPE_DENOMINATOR = 295761;
+
+  task automatic run_reciprocal();
+    fb_settings_t s;
+    fb_frame only;
+
+    s = make_settings(1, 1'b0, 3'b000, 16, 3, 1, 1, 68, 32, 16, 16, 16, 16);
+    s.ratio = 4095;
+    s.alpha = STRIPE_DENOMINATOR - 500 * 500;
+    power_up(1'b1);
+    write_settings(s, 1'b1);
+    only = plan(1, s, STYLE_STRIPES, SEED_RANDOM, no_images);
+    launch(only);
+    count_denominator(only, 0, STRIPE_DENOMINATOR);
+    release_core();
+    wait_started(only, 2000);
+    stop_after_frame(s);
+    wait_done(only, 20000, 1'b1);
+    expect_idle(1);
+    check_errors();
+    finish_run();
+  endtask
+
+  // Pixels of one level whose gradients give the denominator wanted
+  function automatic void count_denominator(input fb_frame f, input int level, input int wanted);
+    fb_gradient_t g;
+    int width;
+    int height;
+    int found;
+    int ln [3][3];
+    int sw [3][3];
+
+    width = f.cfg.width[level];
+    height = f.cfg.height[level];
+    found = 0;
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < width; x++) begin
+        for (int dy = 0; dy < 3; dy++) begin
+          for (int dx = 0; dx < 3; dx++) begin
+            ln[dy][dx] = normalize(long_w(f.style, f.scene, level, clamp_int(x + dx - 1, 0, width - 1),
+                                          clamp_int(y + dy - 1, 0, height - 1)), f.cfg.ratio);
+            sw[dy][dx] = short_w(f.style, f.scene, level, clamp_int(x + dx - 1, 0, width - 1),
+                                 clamp_int(y + dy - 1, 0, height - 1));
+          end
+        end
+        g = gradient(ln[1][0], ln[1][2], ln[0][1], ln[2][1], ln[1][1],
+                     sw[1][0], sw[1][2], sw[0][1], sw[2][1], sw[1][1], f.cfg.alpha);
+        if (f.cfg.alpha + g.ix * g.ix + g.iy * g.iy == wanted)
+          found++;
+      end
+    end
+    $display("frame %0d: %0d of %0d pixels of level %0d have the denominator %0d", f.number, found, width * height,
+             level, wanted);
+    if (found < width * height / 2)
+      bench_fail($sformatf("bench: the stripes give the denominator %0d at only %0d pixels", wanted, found));
+  endfunction
+
   task automatic run_registers();
     localparam int COUNT = 9;
     logic [7:0] address [COUNT];
@@ -1244,6 +1304,7 @@ module fb_tb;
       "backpressure": run_backpressure();
       "edges": run_edges();
       "registers": run_registers();
+      "reciprocal": run_reciprocal();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
   end
