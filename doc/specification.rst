@@ -203,7 +203,7 @@ Each stage holds at most one multiply on its path. Operand registers are held st
 Clocks and resets
 -----------------
 
-``clk`` enters at the south edge and is built as a balanced tree from the die centre, with its trunk on M6 and M7 under a double-width, double-spacing rule. The insertion delay is at most 350 ps to every sink, and the SRAM clock pins are hung on the register tree rather than a macro tree. ``cfg_clk`` serves only the register port and the configuration side of the crossing.
+``clk`` enters at the south edge and is built as a balanced tree from the die centre, with its trunk on M6 and M7 under a wide, double-spacing rule. The kit's width table for M6 and M7 has no step between the minimum of 0.032 um and 0.16 um, so the trunk is 0.16 um wide. The insertion delay is at most 350 ps to every sink, and the SRAM clock pins are hung on the register tree rather than a macro tree. ``cfg_clk`` serves only the register port and the configuration side of the crossing.
 
 Clock gates use the kit's ICG cell behind ``fb_clock_gate``, with the test enable driven by ``scan_en``. Each unit has a gate near the root, and each lane stage and register bank has a leaf gate, so that at least 90% of flops sit behind a gate. A gate near the root sees its clock up to about 250 ps before the flops that compute its enable, so every gate enable is a register output one cycle ahead, with no logic after the register. Gate-enable registers reset to 1, and every gate is forced open while its domain is in reset, so the synchronous reset reaches every flop.
 

@@ -36,6 +36,13 @@ set margin $::env(CORE_MARGIN)
 set placed_cells [expr {($cell_area + $scan_growth) * (1.0 + $::env(PLACE_GROWTH) / 100.0)}]
 set needed [expr {($placed_cells + $macro_area) / (($::env(CORE_UTILIZATION) - $::env(TAP_SHARE)) / 100.0)}]
 set die_height [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 6.0 * (4.0 * $margin * $margin - $needed))) / 3.0}]
+
+# The outline is fixed at RTL freeze. From then on DIE_HEIGHT gives it, and the estimate above
+# only reports how far the netlist has moved from it.
+if {$::env(DIE_HEIGHT) ne ""} {
+  puts [format "outline estimate %.2f um high, fixed outline %.2f um" $die_height $::env(DIE_HEIGHT)]
+  set die_height $::env(DIE_HEIGHT)
+}
 set core_width [expr {round((1.5 * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]
@@ -75,6 +82,17 @@ proc snap_down {value origin step} {
   expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}
 }
 
+# The fakeram M4 pins land on the M4 tracks only when the macro's bottom edge sits on both the
+# row grid and a multiple of 0.048 um, which happens every eighth row.
+proc on_pin_tracks {y direction} {
+  upvar core_bottom core_bottom row_height row_height
+  set step [expr {$direction eq "up" ? $row_height : -$row_height}]
+  set y [expr {$direction eq "up" ? [snap_up $y $core_bottom $row_height] : [snap_down $y $core_bottom $row_height]}]
+  while {[expr {round($y * 1000) % 48}] != 0} {
+    set y [expr {$y + $step}]
+  }
+  return $y
+}
 set channel $::env(MACRO_CHANNEL)
 set strip $::env(MACRO_WEST_STRIP)
 
@@ -93,8 +111,9 @@ set w1 [find_macro *u_sram_w1* fakeram_256x64]
 set w2 [find_macro *u_sram_w2* fakeram_256x64]
 set w3 [find_macro *u_sram_w3* fakeram_256x64]
 set window_x [snap_up [expr {$core_left + $strip}] $core_left $site_width]
-set upper_y [snap_up [expr {$core_bottom + [um [[$w2 getMaster] getHeight]]}] $core_bottom $row_height]
-place_pair $w2 $w3 $window_x $core_bottom
+set lower_y [on_pin_tracks $core_bottom up]
+set upper_y [on_pin_tracks [expr {$lower_y + [um [[$w2 getMaster] getHeight]]}] up]
+place_pair $w2 $w3 $window_x $lower_y
 set window_right [place_pair $w0 $w1 $window_x $upper_y]
 
 # Relaxation row: G0 G1, F0 F1, F2 F3 against the north edge, east of the window block.
@@ -110,7 +129,7 @@ foreach pair $pairs {
   set row_width [expr {$row_width + $channel + $site_width}]
 }
 set macro_height [um [[[lindex $pairs 0 0] getMaster] getHeight]]
-set row_y [snap_down [expr {$core_top - $macro_height}] $core_bottom $row_height]
+set row_y [on_pin_tracks [expr {$core_top - $macro_height}] down]
 
 # Gaps beside a macro are either closed or a full channel, so that every row piece gets its
 # taps. The row abuts the window block, or the east core edge if the strip there would be
@@ -127,7 +146,8 @@ if {$row_x + $row_width > $core_right} {
   error "relaxation row of $row_width um does not fit east of the window block"
 }
 foreach pair $pairs {
-  set row_x [place_pair {*}$pair [snap_up $row_x $core_left $site_width] $row_y]
+  # Pairs stand back to back 0.1 um apart, which the blockages of M1 to M4 need for spacing.
+  set row_x [place_pair {*}$pair [snap_up [expr {$row_x + 0.1}] $core_left $site_width] $row_y]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -5,6 +5,8 @@ export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DL
 # FLOORPLAN
 export PLACE_SITE ?= asap7sc7p5t
 export CORE_UTILIZATION ?= 52
+# Empty until RTL freeze, when the outline is derived from the placed area and fixed here.
+export DIE_HEIGHT ?=
 # Ten rows between core and die hold the M8 and M9 supply ring clear of the rails.
 export CORE_MARGIN ?= 2.7
 # Taps take this share of the core, and placement repair adds this share to the cell area.
@@ -56,10 +58,15 @@ export LOCKUP_CELL ?= DLLx1_ASAP7_75t_R
 export SCAN_SYNC_FIRST_STAGE ?= *u_sync_*.stage1*
 
 # CLOCK TREE
+export PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 export CTS_BUFFERS ?= BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW ?= 30
 export CTS_TRUNK_LAYERS ?= M6-M7
+# M6 and M7 take only the widths of the kit's table, 0.032 um and then 0.16 um. A double width
+# of 0.064 um is refused and the router would draw the trunk at the least width, so it takes
+# the first legal width above double.
+export CTS_TRUNK_WIDTH ?= 0.16
 export CTS_GATE_BUFFER ?= BUFx12_ASAP7_75t_SL
 export CTS_MACRO_BUFFER ?= BUFx12_ASAP7_75t_SL
 export CTS_TRUNK_LEVELS ?= 2
@@ -67,4 +74,19 @@ export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN ?= 10
 
 # GLOBAL ROUTE
-export GRT_LAYER_ADJUSTMENTS ?= M2-M7 0.25
+# Over the macros, whose obstructions cover M1 to M4, M6 is the only horizontal layer left, and
+# the via stacks of the macro grid take most of it. Neither M6 nor M7 reaches a cell pin, so
+# both keep all their tracks, where the lower layers keep the stock 75% for pin access.
+export GRT_LAYER_ADJUSTMENTS ?= M2-M5 0.25 M6-M7 0.0
+# The router ends early when two rounds gain little, which can leave the last track or two.
+export GRT_CONGESTION_ITERATIONS ?= 100
+
+# DETAILED ROUTE AND FILL
+export DRT_END_ITERATION ?= 64
+# Rows take the implant of the cells beside them, so every flavour needs its own fillers.
+export FILL_CELLS ?= $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+
+# ECO
+export ECO_HOLD_SLACK_MARGIN ?= 5
+export ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+export ECO_SETUP_ROUNDS ?= 3

@@ -1,0 +1,14 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# PICTURE
+# The signal routing on M2 to M7 over cells and macros. The rails, via stacks and the M8 and M9
+# straps are hidden, since they would cover the routing at this scale.
+set hidden {}
+foreach layer {M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $::env(PICTURE_PNG)

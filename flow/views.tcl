@@ -1,0 +1,29 @@
+# One corner a session. With both loaded, the fast model would take the slow clock-to-output
+# and hide hold misses at the top level.
+set corner $::env(VIEW_CORNER)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+set libraries [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(LIB_FILES)}]
+foreach lib [concat $libraries $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+set_thread_count $::env(NUM_THREADS)
+read_db $::env(RESULTS_DIR)/10_eco.odb
+
+# The constraints are read without set_driving_cell, which the model would otherwise count
+# into every arc from an input.
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/constraints.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/10_eco.spef
+
+# VIEWS
+set views $::env(VIEWS_DIR)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef $views/$::env(DESIGN_NAME).lef
+  write_verilog -remove_cells $::env(FILL_CELLS) $views/$::env(DESIGN_NAME).v
+  file copy -force $::env(RESULTS_DIR)/10_eco.spef $views/$::env(DESIGN_NAME).spef
+}
