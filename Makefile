@@ -228,6 +228,19 @@ export EQUIV_WALL_S ?= 300
 equiv: $(RESULTS_DIR)/5_2_scan_stitch.odb
 	$(EQUIVALENCE) $(EQUIV_NETLIST) $(RESULTS_DIR)/1_synth_stages $(EQUIV_DIR)
 
+# SIGN-OFF
+# The sign-off command on the routed design after the ECO stage, then the own measurements on the
+# final netlist with its extracted parasitics. Both run whatever the other gives.
+FINAL_MEASURES := MEASURE_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v MEASURE_DEF=$(RESULTS_DIR)/final.def \
+  INSERTION_DESIGN=$(RESULTS_DIR)/final.def INSERTION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef \
+  POWER_DESIGN=$(RESULTS_DIR)/final.def POWER_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef
+.PHONY: signoff
+signoff: final views final_picture
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --out build/signoff/$(DESIGN_NAME) || status=1; \
+	$(MAKE) --no-print-directory measure $(FINAL_MEASURES) || status=1; \
+	exit $$status
+
 # UNIT BENCH
 # The handshakes of the configuration crossing cannot be seen at the ports, so they have a bench of
 # their own, run with the register clock at its own period and ten times slower.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, in ps. Placement runs have ideal clocks, so hold is not yet meaningful there. Cells exclude taps, and area is that of standard cells and taps, in um².
+One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, in ps. Placement runs have ideal clocks, so hold is not yet meaningful there. Cells exclude taps and fill, and area is that of standard cells, in um². DRC counts the sign-off deck's markers of rules that stock blocks do not break.
 
 .. list-table::
    :header-rows: 1
@@ -25,4 +25,14 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - not run
      - not run
      - 54,682
-     - 10,657
+     - 10,657 with taps
+   * - :doc:`02_first_full_signoff`
+     - 9260989
+     - GDS and the whole sign-off
+     - +15.1
+     - 0.0
+     - +9.9 (FF)
+     - 0
+     - 8,879
+     - 67,676
+     - 11,272
