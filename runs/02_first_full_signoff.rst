@@ -42,7 +42,7 @@ What failed, and the fix
 
 - **drc**: 8,835 markers of V6.S.1-2-3 and 44 of M6.W.2, all in the via stacks that join the M1 and M2 rails to the M9 straps. The grid builder places the V6 cuts of a stack 34 nm apart against the 45 nm of the rule, and merges M6 into shapes over 640 nm tall. The next grid gives the M6 to M7 connection a cut pitch of at least 0.08 um and narrower stacks.
 - **structure**: the two scan lockup latches and 23 unread input bits were not listed. The bits are the ones the interface ignores (``cfg_addr[1:0]``, ``cfg_wdata[31:27]`` and bits 127:120 of the pyramid and mosaic beats). Both are now listed under ``[[allow]]`` with their reasons.
-- **crossings**: an entry meant for the resets' combinational paths to the port handshakes matched nothing, and the reset scheme took the configuration hold register and the shadow, which the resets reach only through the synchronized reset and the clock gates that reset forces open. The entry now names those registers.
+- **crossings**: an entry meant for the resets' combinational paths to the port handshakes matched nothing and is gone. The reset item failed because the check takes the registers behind each reset synchronizer (first the crossing's hold register and its flags, then the register file when those were set apart) as the first stage of a new synchronizer chain. Our reset synchronizers clear both flops asynchronously and feed a constant into the first one, so the raw reset enters them only through the clear pins. Two runs of the crossings check alone confirmed that listing registers apart only moves the failure, so the item stays open in signoff/pending until the structure or the listing is settled.
 - **grid** and **ir**: both passed, but their pending rows were still listed. The rows are gone, and the drop is now fed from points on the M9 straps at the 50 um bump pitch, VDD and VSS interleaved, instead of from every strap. This run's drop, fed from every strap, was 0.71% (4.5 mV).
 - **record**: runs/signoff.csv does not exist yet. It is written by a whole run with ``--record`` once the layout is clean.
 

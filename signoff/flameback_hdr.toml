@@ -23,6 +23,15 @@ lib = { slow = "$flow/lib/fakeram_256x128.lib", typical = "$flow/lib/fakeram_256
 name = "fakeram_256x64"
 lib = { slow = "$flow/lib/fakeram_256x64.lib", typical = "$flow/lib/fakeram_256x64.lib", fast = "$flow/lib/fakeram_256x64.lib" }
 
+# POWER
+# Feed points on the M9 straps at the 50 um bump pitch of the chip, VDD and VSS interleaved.
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+sources.VDD = [["M9", 23.600, 25.0], ["M9", 23.600, 75.0], ["M9", 23.600, 125.0], ["M9", 23.600, 175.0], ["M9", 77.600, 25.0], ["M9", 77.600, 75.0], ["M9", 77.600, 125.0], ["M9", 77.600, 175.0], ["M9", 126.200, 25.0], ["M9", 126.200, 75.0], ["M9", 126.200, 125.0], ["M9", 126.200, 175.0], ["M9", 174.800, 25.0], ["M9", 174.800, 75.0], ["M9", 174.800, 125.0], ["M9", 174.800, 175.0], ["M9", 223.400, 25.0], ["M9", 223.400, 75.0], ["M9", 223.400, 125.0], ["M9", 223.400, 175.0]]
+sources.VSS = [["M9", 47.900, 50.0], ["M9", 47.900, 100.0], ["M9", 47.900, 150.0], ["M9", 101.900, 50.0], ["M9", 101.900, 100.0], ["M9", 101.900, 150.0], ["M9", 150.500, 50.0], ["M9", 150.500, 100.0], ["M9", 150.500, 150.0], ["M9", 199.100, 50.0], ["M9", 199.100, 100.0], ["M9", 199.100, 150.0], ["M9", 247.700, 50.0], ["M9", 247.700, 100.0], ["M9", 247.700, 150.0]]
+
 # MODES
 [[mode]]
 name = "func"
@@ -33,13 +42,6 @@ name = "shift"
 sdc = ["constraints/flameback_hdr_shift.sdc"]
 
 # CROSSINGS
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-to = ["pyr_tready", "mos_tready", "flow_in_tready", "flow_out_tvalid", "bayer_tvalid", "cfg_ack"]
-modes = ["func"]
-reason = "the raw reset forces each handshake output low as it asserts, and on release the output stays low until the synchronized reset lets its register drive it"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
@@ -63,3 +65,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of the cfg_clk stretch of a scan chain for half a cycle so that the chain crosses between the clock trees safely in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "pyr_tdata[120]", "pyr_tdata[121]", "pyr_tdata[122]", "pyr_tdata[123]", "pyr_tdata[124]", "pyr_tdata[125]", "pyr_tdata[126]", "pyr_tdata[127]", "mos_tdata[120]", "mos_tdata[121]", "mos_tdata[122]", "mos_tdata[123]", "mos_tdata[124]", "mos_tdata[125]", "mos_tdata[126]", "mos_tdata[127]"]
+reason = "the interface ignores these bits: register addresses are word-aligned byte addresses, no register field lies above bit 26, and bits 127:120 of the pyramid and mosaic beats are unused"
