@@ -228,7 +228,7 @@ The outline is a 3:2 rectangle at 52% utilization, taken as standard cells with 
 
 - The six relaxation macros stand in a row against the north edge in facing pairs (G0 and G1, F0 and F1, F2 and F3). The left macro of a pair is mirrored so that its pins face east and the right one is not, and each pair shares a channel of at least 14 um for its read registers and write drivers. The lanes sit in the band directly south of the row.
 - The window macros form two facing pairs, W0 and W1 above W2 and W3, each pair sharing a 14 um pin channel. The block of about 47 x 84 um sits south of normalize and gradient, with a strip of at least 14 um between it and the west edge for the mosaic input registers.
-- The fakeram pins are all on one side edge on M4 under an obstruction of M1 to M4, so macros are only mirrored, never rotated, and no pin edge faces the back of another macro.
+- The fakeram pins are all on one side edge on M4 under an obstruction of M1 to M4, so macros are only mirrored, never rotated, and no pin edge faces the back of another macro. A macro's bottom edge must lie on both the row grid and the 0.048 um M4 track grid, which coincide every eight rows (2.16 um), so a macro meant to stand against the core edge or another macro may stand up to 2.16 um away from it.
 - Pyramid and mosaic in are on the west edge (upper and lower half), Bayer out on the east edge (lower half), flow in and flow out on the north edge east of centre, and the register port, clocks, resets and scan on the south edge. Pins are on M4 and M6 on the west and east edges and on M5 and M7 on the north and south edges.
 
 Power grid

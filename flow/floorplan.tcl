@@ -178,14 +178,16 @@ proc ports {pattern} {
 }
 set half_width [expr {$die_width / 2.0}]
 set half_height [expr {$die_height / 2.0}]
+# Pins keep clear of the corners by the core margin, so that each one lies plainly on its own edge.
+set corner [expr {$margin + 0.3}]
 set_io_pin_constraint -pin_names $clock_ports -region bottom:[expr {$half_width - 3.0}]-[expr {$half_width + 3.0}]
-set_io_pin_constraint -pin_names [ports pyr_*] -region left:[expr {$half_height + 1.0}]-[expr {$die_height - 1.0}]
-set_io_pin_constraint -pin_names [ports mos_*] -region left:1.0-[expr {$half_height - 1.0}]
-set_io_pin_constraint -pin_names [ports bayer_*] -region right:1.0-[expr {$half_height - 1.0}]
+set_io_pin_constraint -pin_names [ports pyr_*] -region left:[expr {$half_height + 1.0}]-[expr {$die_height - $corner}]
+set_io_pin_constraint -pin_names [ports mos_*] -region left:$corner-[expr {$half_height - 1.0}]
+set_io_pin_constraint -pin_names [ports bayer_*] -region right:$corner-[expr {$half_height - 1.0}]
 set_io_pin_constraint -pin_names [concat [ports flow_in_*] [ports flow_out_*]] \
-  -region top:[expr {$half_width + 4.0}]-[expr {$die_width - 1.0}]
-set_io_pin_constraint -pin_names [ports cfg_*] -region bottom:1.0-[expr {$half_width - 4.0}]
-set_io_pin_constraint -pin_names [ports scan_*] -region bottom:[expr {$half_width + 4.0}]-[expr {$die_width - 1.0}]
+  -region top:[expr {$half_width + 4.0}]-[expr {$die_width - $corner}]
+set_io_pin_constraint -pin_names [ports cfg_*] -region bottom:$corner-[expr {$half_width - 4.0}]
+set_io_pin_constraint -pin_names [ports scan_*] -region bottom:[expr {$half_width + 4.0}]-[expr {$die_width - $corner}]
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
 
 # REPORT

@@ -4,7 +4,7 @@ set utilization_window_pct 2.0
 set aspect 1.5
 set aspect_window 0.01
 set channel_um 14.0
-set abutment_um 0.27       ;# a gap narrower than one row holds no cell, so the edges count as touching
+set abutment_um 2.16       ;# macros stand on the M4 pin grid, which steps every eight rows, so a narrower gap is as close as they can stand
 set centre_share 0.1       ;# clocks and resets lie within this share of the die width from the centre
 set chain_count 16
 set top_signal_layer M7
