@@ -20,7 +20,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
   -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET) -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns $::env(PDN_STACK_COLUMNS)
+# V6 cuts at the default pitch stand 34 nm apart against the deck's 45 nm, so every stack
+# through M6 and M7 takes a wider cut pitch.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $::env(PDN_STACK_COLUMNS) -cut_pitch $::env(PDN_STACK_CUT_PITCH)
 # V8 cuts at the default pitch break the deck's spacing rule, so their pitch is set.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
 
@@ -34,7 +36,9 @@ add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_MACRO_M5_WIDTH) -spacing $
 add_pdn_stripe -grid sram -layer M8 -width $::env(PDN_MACRO_M8_WIDTH) -spacing $::env(PDN_MACRO_M8_SPACING) \
   -pitch $::env(PDN_MACRO_M8_PITCH) -offset $::env(PDN_MACRO_M8_OFFSET)
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+# The stack's M6 landing takes the height of its via array, and M6 may be at most 0.64 um
+# wide, so the array is held to a few rows.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $::env(PDN_STACK_CUT_PITCH) -max_rows $::env(PDN_MACRO_STACK_ROWS)
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
 
 pdngen -failed_via_report $::env(REPORTS_DIR)/3_failed_vias.rpt
