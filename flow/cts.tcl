@@ -60,18 +60,23 @@ if {$macro_pins != 10} {
 
 # GATED BRANCHES
 # The tree builder leaves a gate that drives one cluster of registers without a buffer, so
-# each such gate gets one here, which the tree builder then balances with the rest.
+# each such gate gets one here, which the tree builder then balances with the rest. A gate
+# that also drives other gates carries a trunk, which the tree builder buffers anyway, and a
+# buffer of ours there only adds a level to every sink below it.
 set gate_buffers 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [output_net $inst]
   set registers 0
+  set gates 0
   foreach iterm [$net getITerms] {
     if {[is_register_clock $iterm]} {
       incr registers
+    } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
     }
   }
-  if {$registers > 0} {
+  if {$registers > 0 && $gates == 0} {
     insert_buffer -net [$net getName] -buffer_cell $::env(CTS_GATE_BUFFER) \
       -buffer_name gate_clkbuf -net_name gate_clknet
     incr gate_buffers
