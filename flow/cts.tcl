@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$net getITerms] {
     if {[is_register_clock $iterm]} {
       incr registers
-    } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[$iterm getIoType] eq "INPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       incr gates
     }
   }
