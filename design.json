@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=edges",
       "+test=registers",
-      "+test=reciprocal"
+      "+test=reciprocal",
+      "+test=throughput"
     ]
   },
   "spec": "doc/specification.rst",

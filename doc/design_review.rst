@@ -14,7 +14,7 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - At each band change the engine needs row 0 of the next band, whose bank was read in the cycle before. Fifteen lost cycles make an iteration about 538 cycles, over the 16-cycle allowance.
      - serious
      - The right-neighbour word read at row 0 is kept and becomes row 0 of the next band. Only the first band of an iteration has a prefill cycle.
-     - bench run ``workload`` (``FIGURE iteration_cycles``) and the throughput goal of the limits
+     - bench run ``throughput`` (``FIGURE iteration_cycles``) and the throughput goal of the limits
    * - The last tile of a frame would be drained and merged only behind the next frame's first seed packet, which waits for the frame start. Either the sequencer deadlocks or the tile's 5,376 Bayer pixels are lost.
      - serious
      - A frame-end phase drains flow out, takes the last merge packet and finishes the merge before the sequencer goes idle.

@@ -32,6 +32,8 @@ Slot ``k`` contains the following work:
 - merge of tile ``k - 1`` when that tile is of level 0 and merging is enabled. Its merge packet follows the seed packet of tile ``k`` on flow in, and its mosaic packet arrives on mosaic in;
 - relaxation of tile ``k``: ``N`` iterations (``N`` from ``ITERATIONS`` for the tile's level). The first iteration starts when the setup of tile ``k`` and the flow out of tile ``k - 1`` are both complete, because it writes the field that flow out reads.
 
+A tile with ``N = 0`` is not relaxed and its gradients are never read. Normalize and gradient then takes and checks its pyramid packet at the same pace but leaves its pipeline and the gradient banks still, and the tile's result is its seed.
+
 Slot ``k`` ends when ``SLOT_PERIOD`` cycles have passed since it began and all four kinds of work are complete. The next slot then begins. A stalled flow-out or Bayer stream therefore stretches the slot and never lets a later tile overwrite data still in use. After the last slot of a frame a frame-end phase runs the flow out of the last tile and its merge. Only then is the sequencer idle, the frame counter incremented and the next configuration loaded.
 
 The setup takes about 2,300 cycles, because normalize and gradient takes one pixel per cycle of the 66x34 halo tile (2,244 pixels). One iteration with ``LANES`` lanes takes ``2048 / LANES`` pixel cycles, one prefill cycle and the lane latency, which must not exceed 16 cycles in all. With four lanes and an 11-cycle path from read to write, an iteration takes 524 cycles (512, the prefill cycle and the drain), within the 528 that the limit allows, and
@@ -205,7 +207,7 @@ Clocks and resets
 
 ``clk`` enters at the south edge and is built as a balanced tree from the die centre, with its trunk on M6 and M7 under a wide, double-spacing rule. The kit's width table for M6 and M7 has no step between the minimum of 0.032 um and 0.16 um, so the trunk is 0.16 um wide. The insertion delay is at most 350 ps to every sink, and the SRAM clock pins are hung on the register tree rather than a macro tree. ``cfg_clk`` serves only the register port and the configuration side of the crossing.
 
-Clock gates use the kit's ICG cell behind ``fb_clock_gate``, with the test enable driven by ``scan_en``. Each unit has a gate near the root, and each lane stage and register bank has a leaf gate, so that at least 90% of flops sit behind a gate. A gate near the root sees its clock up to about 250 ps before the flops that compute its enable, so every gate enable is a register output one cycle ahead, with no logic after the register. Gate-enable registers reset to 1, and every gate is forced open while its domain is in reset, so the synchronous reset reaches every flop.
+Clock gates use the kit's ICG cell behind ``fb_clock_gate``, with the test enable driven by ``scan_en``. A frame gate after the root stops the units, their SRAMs, the stream buffers and most of the sequencer while the sequencer waits between frames, and only the register port, the crossing, the reset synchronizers and the sequencer's registers that start a frame run on the free clock. The tree builder buffers below the frame gate as part of the trunk, so it gets no extra buffer of its own. Each unit has a gate near the root, and each lane stage and register bank has a leaf gate, so that at least 90% of flops sit behind a gate. A gate near the root sees its clock up to about 250 ps before the flops that compute its enable, so every gate enable is a register output one cycle ahead, with no logic after the register. Gate-enable registers reset to 1, and every gate is forced open while its domain is in reset, so the synchronous reset reaches every flop.
 
 Both resets assert asynchronously and leave reset through two-flop synchronizers, and each must be held for at least four cycles of its clock. Flops use the synchronized reset synchronously, since the kit's scan flops have no asynchronous reset. A reset of one domain resets only that domain. While the core is in reset, every stream holds ``_tready`` and ``_tvalid`` low, and while the configuration side is in reset ``cfg_ack`` stays low. These outputs are gated by the domain's reset port directly, so no transfer is accepted before the synchronized reset reaches the registers.
 

@@ -15,7 +15,7 @@ file                       contents
 ``fb_bench_pkg.sv``        settings, the random generator, the scene, packet building and expected output
 ``fb_stream_source.sv``    DMA read side, one instance for each input stream
 ``fb_stream_sink.sv``      DMA write side and output checker, one instance for each output stream
-``fb_tb.sv``               clocks, resets, register master and monitor, and the eleven runs
+``fb_tb.sv``               clocks, resets, register master and monitor, and the twelve runs
 =========================  ==================================================================================
 
 We drive ``clk`` at ``+period_ns`` (0.889 ns) and ``cfg_clk`` at 5 ns, starting at a phase that depends on the seed. The sequencer drives the block's inputs on falling edges, so that no process that samples on a rising edge can see a change made on that edge. This matters in Verilator with ``--timing``, where a write that a resumed process makes on a rising edge can be seen by other processes on the same edge.
@@ -40,7 +40,7 @@ On every input they check that ``_tready`` is low while ``rst_n`` is low. The re
 
 STATUS is read during frames. FRAMES must never count a frame before its last flow-out and Bayer beats have moved, and must have counted every frame that finished more than the status lag before the read. BUSY must not read 0 while a frame that began more than the lag before still has beats to deliver. We take the lag as 240 core cycles (43 ``cfg_clk`` cycles), twice the figure of the interface (Registers). A frame counts as begun once 16 beats of its first pyramid packet have moved, because an input can take the first beats of a packet early into its skid buffer.
 
-A run passes only if every expected beat arrived and matched, every offered packet was consumed, and no check failed. Its last line is then ``BENCH PASS``. The first failure prints ``BENCH FAIL`` with what was expected and what arrived, and ends the run. A watchdog ends every run at 45,000 core cycles, and every wait has its own limit. Every run prints ``FIGURE cycles N``.
+A run passes only if every expected beat arrived and matched, every offered packet was consumed, and no check failed. Its last line is then ``BENCH PASS``. The first failure prints ``BENCH FAIL`` with what was expected and what arrived, and ends the run. A watchdog ends every run at 45,000 core cycles (the three power runs at 30,000), and every wait has its own limit. Every run prints ``FIGURE cycles N``.
 
 Runs
 ----
@@ -55,14 +55,17 @@ Frames are a few tiles, with one to three iterations, except in the power runs. 
      - stimulus
      - checks, and the rule covered
    * - ``workload``
-     - Power frame: one level of 68x16 (two tiles), 8 iterations, SLOT_PERIOD 7,000, merge on. The merge of tile 0 runs beside the relaxation of tile 1. Slope frame: level 1 of 68x16 with one iteration, level 0 of 16x16 with three, SLOT_PERIOD 16. No gaps, outputs always ready.
-     - Every beat. The power frame's slot lasts at least SLOT_PERIOD (specification, Schedule). Prints ``FIGURE iteration_cycles``, ``FIGURE lanes``, and ``FIGURE load_start_ns`` and ``load_end_ns`` for the power frame.
+     - Power frame: one level of 68x16 (two tiles), 22 iterations, SLOT_PERIOD 13,900, merge on. The merge of tile 0 runs beside the relaxation of tile 1. No gaps, outputs always ready.
+     - Every beat, the frame end included. Each slot lasts SLOT_PERIOD (specification, Schedule). Prints ``FIGURE lanes``, and ``FIGURE load_start_ns`` and ``load_end_ns``.
    * - ``idle``
-     - Settings of the power frame with RUN clear, clocks running for 14,000 cycles after reset.
+     - Settings of the power frame with RUN clear, clocks running for 27,800 cycles after reset.
      - No output beat. STATUS reads 0 every 1,000 cycles, and ERROR reads 0. Prints the window figures.
    * - ``partial``
-     - Level 1 of 64x16 with 8 iterations and level 0 of 64x16 with none, so relaxed and idle slots alternate. SLOT_PERIOD 7,000, merge off.
+     - Level 1 of 64x16 with 22 iterations and level 0 of 64x16 with none, so a relaxed and an idle slot follow each other. SLOT_PERIOD 13,900, merge off.
      - Every beat, no Bayer packet. The slot without relaxation still lasts SLOT_PERIOD (specification, Schedule). Prints the window figures.
+   * - ``throughput``
+     - Level 1 of 68x16 with one iteration, level 0 of 16x16 with three, SLOT_PERIOD 16. No gaps, outputs always ready.
+     - Every beat. Prints ``FIGURE iteration_cycles`` and ``FIGURE lanes``.
    * - ``two_frame``
      - Frame 1 with levels 1 and 0, frame 2 with levels 2, 1 and 0 and other RATIO, ALPHA and MERGE_SHIFT, written while frame 1 runs. Input gaps. The sinks refuse the last beat of each frame for 300 cycles.
      - Every tile of both frames, the last tile of each included, and the merge packets across level boundaries (interface, Merge packet). STATUS throughout, BUSY and FRAMES only after the last beat (specification, Schedule). Settings take effect at the next frame (interface, Configuration loads).
@@ -91,12 +94,24 @@ Frames are a few tiles, with one to three iterations, except in the power runs. 
 Power runs
 ~~~~~~~~~~
 
-``workload``, ``partial`` and ``idle`` share SLOT_PERIOD 7,000 and 8 iterations. The period binds in every slot, relaxed or not, so the three runs share a time base. Each run stays under 30,000 cycles. The window figures mark the power frame (workload and partial) or the idle time (idle), for the power analysis.
+``workload``, ``partial`` and ``idle`` give the activity for the power analysis. They share SLOT_PERIOD 13,900 and 22 iterations, and each slot of their frames lasts exactly the period, relaxed or not, so the three runs share a time base. A relaxed slot whose period does not bind lasts 13,816 cycles, about 2,290 of setup and 22 x 524 = 11,528 of iterations, so the period binds with 84 cycles to spare. In the schedule of the specification, setup takes about 2,300 of the 36,058 cycles of a slot (6%), against 16% here. The slot is shorter because a power run must end within 30,000 cycles, and the partial load needs two slots.
+
+The power window covers both slots of the frame. It starts when the first pyramid beat moves and ends when the first flow-out beat of the last tile moves, which is where the frame end begins. ``idle`` has no slots, and its window is 27,800 cycles long, starting as the core leaves reset.
+
+The frame end of ``workload`` and ``partial`` fits within the 30,000 cycles, so both check their whole frame like the other runs:
+
+- every flow-out and Bayer beat against the model, the last tile included;
+- that each slot lasts between SLOT_PERIOD - 16 and SLOT_PERIOD + 16 cycles, measured from the first pyramid beat and between the starts of the flow-out packets;
+- that STATUS reads one frame and not busy once the frame has finished, and that ERROR reads 0;
+- that every offered packet was consumed and nothing more comes out;
+- that the run ends within 30,000 cycles.
+
+``workload`` needs 29,643 cycles, so the frame end leaves little room. A change that lengthens the frame end by more than about 350 cycles fails the run at its watchdog.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
 
-The slope frame of ``workload`` has a SLOT_PERIOD short enough never to bind. The setup of each slot takes longer than the flow out of the tile before it, so each slot lasts the setup plus its iterations. Flow out of tile ``k`` starts as slot ``k + 1`` starts, so the spacing of flow-out packets gives the length of each slot. ``iteration_cycles`` is the difference between the slot of three iterations and the slot of one, divided by two. ``lanes`` is not visible at the ports, because the result does not depend on it. The bench instantiates the block with its default parameters and prints the default, 4, as ``lanes``. It fails if the measured iteration is shorter than ``2048 / 4`` cycles, which would mean that the default has changed.
+Tile time can only be seen at the ports where the period does not bind, so the slope is measured in a run of its own. Together with the power frame it would not fit in 30,000 cycles. The frame of ``throughput`` has a SLOT_PERIOD short enough never to bind. The setup of each slot takes longer than the flow out of the tile before it, so each slot lasts the setup plus its iterations. Flow out of tile ``k`` starts as slot ``k + 1`` starts, so the spacing of flow-out packets gives the length of each slot. ``iteration_cycles`` is the difference between the slot of three iterations and the slot of one, divided by two. ``lanes`` is not visible at the ports, because the result does not depend on it. The bench instantiates the block with its default parameters and prints the default, 4, as ``lanes``. It fails if the measured iteration is shorter than ``2048 / 4`` cycles, which would mean that the default has changed.
 
 Reading of the specification
 ----------------------------
@@ -111,27 +126,28 @@ Where the documents leave room, the bench takes this reading:
 Results
 -------
 
-Measured on the current RTL with Verilator 5.046 (``--binary --timing``) and seed 1. The four-state simulator gave the same results for seeds 1 to 4. All eleven runs take about 4 seconds together.
+Measured on the current RTL with Verilator 5.046 (``--binary --timing``) and seed 1. The four-state simulator gave the same results for seeds 1 to 4. All twelve runs take about 12 seconds together.
 
 ================  ===========  =========  =============================================
 run               cycles       seconds    result
 ================  ===========  =========  =============================================
-workload          27,219       0.45       pass, ``iteration_cycles`` 524, ``lanes`` 4
-idle              14,795       0.24       pass
-partial           15,503       0.26       pass
-two_frame         24,525       0.42       pass
-malformed         24,969       0.48       pass
-reset_core        32,466       0.55       pass
-reset_cfg         24,311       0.42       pass
-backpressure      17,804       0.25       pass
-edges             25,964       0.39       pass
-registers         6,842        0.11       pass
-reciprocal        8,833        0.15       pass
+workload          29,643       1.07       pass, ``lanes`` 4
+idle              28,501       1.23       pass
+partial           29,069       1.33       pass
+throughput        12,095       0.66       pass, ``iteration_cycles`` 524, ``lanes`` 4
+two_frame         24,525       1.15       pass
+malformed         24,969       1.23       pass
+reset_core        32,466       1.60       pass
+reset_cfg         24,311       1.23       pass
+backpressure      17,804       0.69       pass
+edges             25,964       1.18       pass
+registers         6,842        0.31       pass
+reciprocal        8,833        0.43       pass
 ================  ===========  =========  =============================================
 
-In the power frame a slot with 8 iterations needs about 6,480 cycles, so SLOT_PERIOD 7,000 binds. The slope frame gave slots of 2,807 cycles with one iteration and 3,855 with three.
+Every slot of the power frames lasted 13,900 cycles, 13,903 for slot 0 counted from the first pyramid beat. The windows are 27,803 cycles for ``workload`` and ``partial`` and 27,800 for ``idle``. ``throughput`` gave slots of 2,807 cycles with one iteration and 3,855 with three.
 
-The bench was seen to fail on bad input. An earlier version of the RTL counted frame 1 and cleared BUSY while the bench held back its last Bayer beat, and ``two_frame`` failed on it. The bench also failed on a flipped bit in an expected flow-out or Bayer beat, an expected ERROR bit moved, and a behavioural stand-in of the block with each of these faults: FRAMES counted before the frame-end merge, ``cfg_ack`` high for two cycles, ``mos_tready`` high in reset, SLOT_PERIOD ignored, a missing packet reported as short, and a register reset that leaves CTRL unchanged.
+The bench was seen to fail on bad input. An earlier version of the RTL counted frame 1 and cleared BUSY while the bench held back its last Bayer beat, and ``two_frame`` failed on it. The bench also failed on a flipped bit in an expected flow-out or Bayer beat, an expected ERROR bit moved, and a behavioural stand-in of the block with each of these faults: FRAMES counted before the frame-end merge, ``cfg_ack`` high for two cycles, ``mos_tready`` high in reset, SLOT_PERIOD ignored, a missing packet reported as short, and a register reset that leaves CTRL unchanged. The power runs failed with 24 iterations a slot, where the slot outlasts the period, with the power frame programmed 3,000 cycles below the period it is checked against, and with SLOT_PERIOD 14,200, where ``workload`` runs past 30,000 cycles.
 
 Mutants
 -------
@@ -155,12 +171,12 @@ The sign-off's mutant check left five survivors in its first draw. One changed t
    * - ``fb_seq``, reset value of ``in_counting`` set to 1
      - In reset and in the first cycle after it, the geometry registers copy the tile counts and the slot preparation runs its three steps once while the sequencer waits in LOADING. Every register that these write is written again in the COUNTING state and the preparation that follows it, which every frame passes before its first slot. No output of the sequencer changes.
 
-With the ``reciprocal`` run the check catches 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). One further mutant was replaced after a proof showed that it changes no output. The four survivors are those above.
+With the ``reciprocal`` run, and the power runs on their earlier schedule, the check caught 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). One further mutant was replaced after a proof showed that it changes no output. The four survivors are those above.
 
 Coverage
 --------
 
-The eleven runs together reach 1,763 of the 1,773 counted lines of the RTL (99.4%) and 660 of its 670 branches (98.5%), against 90% for each. No exclusion is used. The points not reached are:
+The eleven runs before ``throughput`` was split from ``workload``, with the power runs on their earlier schedule of SLOT_PERIOD 7,000 and 8 iterations, reached 1,763 of the 1,773 counted lines of the RTL (99.4%) and 660 of its 670 branches (98.5%), against 90% for each. The twelve runs have not been measured again. No exclusion is used. The points not reached are:
 
 - the default item of five state machines (packet gate, seed, sequencer, warp and merge, relaxation), which no state code reaches;
 - the ``scan_mode`` arm of the reset synchronizer, because the bench holds ``scan_mode`` low;

@@ -8,6 +8,7 @@ module fb_norm_grad (
   input  logic [11:0]  ratio,
   input  logic [15:0]  alpha,
   input  logic         start,
+  input  logic         skip,         // the tile is not relaxed
   input  logic [9:0]   slot,
   input  logic [9:0]   next_slot,
   output logic         done,
@@ -100,6 +101,8 @@ module fb_norm_grad (
   logic [7:0]  write_address;
   logic [11:0] tile_ratio;
   logic [15:0] tile_alpha;
+  logic        tile_skip;
+  logic        skip_next;
 
   assign take_pixel  = (state == RUN) && beat_full;
   assign last_pixel  = take_pixel && (column == 7'(HALO_LAST_COLUMN)) && (row == 6'(HALO_LAST_ROW));
@@ -110,7 +113,7 @@ module fb_norm_grad (
     state_next = state;
     case (state)
       IDLE:   if (start) state_next = RUN;
-      RUN:    if (last_pixel) state_next = DRAIN;
+      RUN:    if (last_pixel) state_next = tile_skip ? FINISH : DRAIN;
       DRAIN:  if (step && output_valid && (packed_count == 11'd2047)) state_next = FINISH;
       FINISH: if (!gate_busy && !write_enable) state_next = IDLE;
       default: state_next = IDLE;
@@ -128,64 +131,36 @@ module fb_norm_grad (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state             <= IDLE;
-      beat_full         <= 1'b0;
-      pixel_index       <= 3'd0;
-      column            <= '0;
-      row               <= '0;
-      packed_count      <= '0;
-      write_enable      <= 1'b0;
-      write_data_enable <= '0;
-      write_bank        <= 1'b0;
-      write_address     <= '0;
-      done              <= 1'b0;
-      err               <= '0;
-      tile_ratio        <= '0;
-      tile_alpha        <= '0;
+      state      <= IDLE;
+      done       <= 1'b0;
+      err        <= '0;
+      tile_ratio <= '0;
+      tile_alpha <= '0;
+      tile_skip  <= 1'b0;
     end else begin
-      state       <= state_next;
-      beat_full   <= beat_full_next;
-      pixel_index <= pixel_index_next;
-      done        <= (state == FINISH) && (state_next == IDLE);
-      err         <= {err_missing, err_long, err_short, err_stale};
-
+      state <= state_next;
+      done  <= (state == FINISH) && (state_next == IDLE);
+      err   <= {err_missing, err_long, err_short, err_stale};
       if (state == IDLE) begin
-        tile_ratio   <= ratio;
-        tile_alpha   <= alpha;
-        column       <= '0;
-        row          <= '0;
-        packed_count <= '0;
-      end else begin
-        if (take_pixel) begin
-          if (column == 7'(HALO_LAST_COLUMN)) begin
-            column <= '0;
-            row    <= row + 6'd1;
-          end else begin
-            column <= column + 7'd1;
-          end
-        end
-        if (step && output_valid) begin
-          packed_count <= packed_count + 11'd1;
-        end
+        tile_ratio <= ratio;
+        tile_alpha <= alpha;
+        tile_skip  <= skip;
       end
-
-      // Tile pixel i = packed_count[5:0] of row j = packed_count[10:6] completes
-      // band i >> 2, which goes to bank (i >> 2) mod 2 at 32 (i >> 3) + j.
-      write_enable      <= word_complete;
-      write_data_enable <= {4{word_complete}};
-      write_bank        <= word_complete && packed_count[2];
-      write_address     <= word_complete ? {packed_count[5:3], packed_count[10:6]} : 8'd0;
     end
   end
 
   assign word_complete = step && output_valid && (packed_count[1:0] == 2'd3);
 
   // The gate enables are registered a cycle ahead from the next-state values,
-  // so that no logic sits between an enable register and its gate.
+  // so that no logic sits between an enable register and its gate. A tile
+  // without iterations never reads its gradients, so its pixels are counted
+  // off the packet without loading the beat or moving the pipeline.
+  assign skip_next = (state == IDLE) ? skip : tile_skip;
+
   always_ff @(posedge clk) begin
     unit_enable <= rst || (state_next != IDLE);
-    step_enable <= rst || (state_next == DRAIN) || ((state_next == RUN) && beat_full_next);
-    beat_enable <= rst || !beat_full_next || (pixel_index_next == 3'd5);
+    step_enable <= rst || (!skip_next && ((state_next == DRAIN) || ((state_next == RUN) && beat_full_next)));
+    beat_enable <= rst || (!skip_next && (!beat_full_next || (pixel_index_next == 3'd5)));
   end
 
   // CLOCK GATES
@@ -213,6 +188,51 @@ module fb_norm_grad (
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
+
+  // COUNTS
+  // The unit clock stops in IDLE, so the counts are cleared in FINISH and
+  // hold zero until the next tile starts.
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      beat_full         <= 1'b0;
+      pixel_index       <= 3'd0;
+      column            <= '0;
+      row               <= '0;
+      packed_count      <= '0;
+      write_enable      <= 1'b0;
+      write_data_enable <= '0;
+      write_bank        <= 1'b0;
+      write_address     <= '0;
+    end else begin
+      beat_full   <= beat_full_next;
+      pixel_index <= pixel_index_next;
+
+      if (state == FINISH) begin
+        column       <= '0;
+        row          <= '0;
+        packed_count <= '0;
+      end else begin
+        if (take_pixel) begin
+          if (column == 7'(HALO_LAST_COLUMN)) begin
+            column <= '0;
+            row    <= row + 6'd1;
+          end else begin
+            column <= column + 7'd1;
+          end
+        end
+        if (step && output_valid) begin
+          packed_count <= packed_count + 11'd1;
+        end
+      end
+
+      // Tile pixel i = packed_count[5:0] of row j = packed_count[10:6] completes
+      // band i >> 2, which goes to bank (i >> 2) mod 2 at 32 (i >> 3) + j.
+      write_enable      <= word_complete;
+      write_data_enable <= {4{word_complete}};
+      write_bank        <= word_complete && packed_count[2];
+      write_address     <= word_complete ? {packed_count[5:3], packed_count[10:6]} : 8'd0;
+    end
+  end
 
   // BEAT
   // The beat register loads whenever the gate is offered a beat. A load
@@ -284,23 +304,65 @@ module fb_norm_grad (
     end
   end
 
-  // LINE BUFFERS
-  // One halo row of long and short W, and one of their sum from the row
-  // before. The second is fed from the registered sum, so it is one entry
-  // shorter.
-  logic [19:0] row_above [0:65];
-  logic [10:0] sum_two_above [0:64];
-  logic [10:0] mid_sum;
+  // LINE BUFFER
+  // Each slot holds a halo pixel of the row above and the long plus short sum
+  // of the pixel two rows above, so both delays share one pointer. A slot is
+  // fetched one step before it is read, and the slot just fetched is written
+  // until the next step. Its write data comes from registers that change
+  // only at steps, so a stall rewrites the same word. The fetched slot
+  // follows the one being written, so the write enables turned by one place
+  // select it without a decoder in the path.
+  localparam int LINE_SLOTS = 66;
+
+  logic [6:0]            line_slot;       // slot fetched at the next step
+  logic [LINE_SLOTS-1:0] line_enable;
+  logic [30:0]           line_store [0:LINE_SLOTS-1];
+  logic [30:0]           line_fetch;
+  logic [30:0]           line_read;       // sum two above, short, long
+  logic [10:0]           above_sum;       // long plus short of the fetched pixel
+  logic [30:0]           line_write;
+  logic [10:0]           mid_sum;
 
   always_ff @(posedge step_clk) begin
-    row_above[0] <= {scaled_short, scaled_long};
-    for (int k = 1; k < 66; k++) begin
-      row_above[k] <= row_above[k - 1];
+    if (rst) begin
+      line_slot <= '0;
+    end else if (line_slot == 7'(LINE_SLOTS - 1)) begin
+      line_slot <= '0;
+    end else begin
+      line_slot <= line_slot + 7'd1;
     end
-    sum_two_above[0] <= mid_sum;
-    for (int k = 1; k < 65; k++) begin
-      sum_two_above[k] <= sum_two_above[k - 1];
+    for (int k = 0; k < LINE_SLOTS; k++) begin
+      line_enable[k] <= rst || (line_slot == 7'(k));
     end
+    line_read <= line_fetch;
+    above_sum <= {1'b0, line_fetch[9:0]} + {1'b0, line_fetch[19:10]};
+  end
+
+  always_comb begin
+    line_fetch = '0;
+    for (int k = 0; k < LINE_SLOTS; k++) begin
+      line_fetch = line_fetch | ({31{line_enable[(k + LINE_SLOTS - 1) % LINE_SLOTS]}} & line_store[k]);
+    end
+  end
+
+  assign line_write = {above_sum, scaled_short, scaled_long};
+
+  for (genvar k = 0; k < LINE_SLOTS; k++) begin : gen_line
+    logic        slot_clk;
+    logic [30:0] stored;
+
+    fb_clock_gate u_cg_slot (
+      .clk         (unit_clk),
+      .enable      (line_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= line_write;
+    end
+
+    assign line_store[k] = stored;
   end
 
   // VERTICAL TERMS
@@ -318,10 +380,10 @@ module fb_norm_grad (
   logic [9:0]  time_term_2;
   logic        vertical_flag;
 
-  assign above_long        = row_above[65][9:0];
-  assign above_short       = row_above[65][19:10];
+  assign above_long        = line_read[9:0];
+  assign above_short       = line_read[19:10];
   assign below_sum         = {1'b0, scaled_long} + {1'b0, scaled_short};
-  assign column_difference = {1'b0, below_sum} - {1'b0, sum_two_above[64]};
+  assign column_difference = {1'b0, below_sum} - {1'b0, line_read[30:20]};
   assign mid_difference    = {1'b0, above_short} - {1'b0, above_long};
 
   always_comb begin
@@ -335,7 +397,7 @@ module fb_norm_grad (
   end
 
   always_ff @(posedge step_clk) begin
-    mid_sum     <= {1'b0, above_long} + {1'b0, above_short};
+    mid_sum     <= above_sum;
     mid_sum_1   <= mid_sum;
     mid_sum_2   <= mid_sum_1;
     vertical    <= column_difference[11:2];
@@ -440,7 +502,6 @@ module fb_norm_grad (
 
   logic [4:0]  bit_length;
   logic [15:0] mantissa;
-  logic [29:0] side_delay [0:RECIP_LATENCY-1];
   logic        flag_delay [0:RECIP_LATENCY-1];
 
   fb_recip u_recip (
@@ -451,10 +512,6 @@ module fb_norm_grad (
   );
 
   always_ff @(posedge step_clk) begin
-    side_delay[0] <= denominator_side;
-    for (int k = 1; k < RECIP_LATENCY; k++) begin
-      side_delay[k] <= side_delay[k - 1];
-    end
     for (int k = 0; k < RECIP_LATENCY; k++) begin
       if (rst) begin
         flag_delay[k] <= 1'b0;
@@ -466,23 +523,96 @@ module fb_norm_grad (
 
   assign output_valid = flag_delay[RECIP_LATENCY-1];
 
-  // WORD
-  // The word shifts on every step. It is written in the cycle after its
-  // fourth pixel enters, before the next valid pixel can displace it.
-  logic [50:0]  pixel_word;
-  logic [203:0] word;
-
-  assign pixel_word = {bit_length, mantissa, side_delay[RECIP_LATENCY-1]};
+  // SIDE DELAY
+  // The gradients wait for their reciprocal in slots written in turn, with
+  // the same fetch ahead and select as the line buffer.
+  logic [4:0]               side_slot;      // slot fetched at the next step
+  logic [RECIP_LATENCY-1:0] side_enable;
+  logic [29:0]              side_store [0:RECIP_LATENCY-1];
+  logic [29:0]              side_fetch;
+  logic [29:0]              side_read;
 
   always_ff @(posedge step_clk) begin
-    word <= {pixel_word, word[203:51]};
+    if (rst) begin
+      side_slot <= '0;
+    end else if (side_slot == 5'(RECIP_LATENCY - 1)) begin
+      side_slot <= '0;
+    end else begin
+      side_slot <= side_slot + 5'd1;
+    end
+    for (int k = 0; k < RECIP_LATENCY; k++) begin
+      side_enable[k] <= rst || (side_slot == 5'(k));
+    end
+    side_read <= side_fetch;
+  end
+
+  always_comb begin
+    side_fetch = '0;
+    for (int k = 0; k < RECIP_LATENCY; k++) begin
+      side_fetch = side_fetch | ({30{side_enable[(k + RECIP_LATENCY - 1) % RECIP_LATENCY]}} & side_store[k]);
+    end
+  end
+
+  for (genvar k = 0; k < RECIP_LATENCY; k++) begin : gen_side
+    logic        slot_clk;
+    logic [29:0] stored;
+
+    fb_clock_gate u_cg_slot (
+      .clk         (unit_clk),
+      .enable      (side_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= denominator_side;
+    end
+
+    assign side_store[k] = stored;
+  end
+
+  // WORD
+  // Pixel p of a word has its own place, opened from the step before the
+  // pixel enters until it does. The word is written in the cycle after its
+  // fourth pixel enters, and the next pixel 0 can land only at the end of
+  // that cycle.
+  logic [50:0]      pixel_word;
+  logic [1:0]       entering;           // place of the pixel entering next
+  logic [3:0]       place_enable;
+  logic [3:0][50:0] word;
+
+  assign pixel_word = {bit_length, mantissa, side_read};
+  assign entering   = packed_count[1:0] + 2'(output_valid);
+
+  always_ff @(posedge step_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      place_enable[p] <= rst || (flag_delay[RECIP_LATENCY-2] && (entering == 2'(p)));
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : gen_place
+    logic        place_clk;
+    logic [50:0] place;
+
+    fb_clock_gate u_cg_place (
+      .clk         (unit_clk),
+      .enable      (place_enable[p]),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place <= pixel_word;
+    end
+
+    assign word[p] = place;
   end
 
   // G WRITE PORT
   always_comb begin
     g_wdata = '0;
     for (int p = 0; p < 4; p++) begin
-      g_wdata[64 * p +: 51] = write_data_enable[p] ? word[51 * p +: 51] : 51'd0;
+      g_wdata[64 * p +: 51] = write_data_enable[p] ? word[p] : 51'd0;
     end
   end
 

@@ -89,7 +89,7 @@ module fb_seed (
   logic        tile_field;
   logic        accept;
   logic        shift_enable;      // window shifts this cycle
-  logic        line_enable;       // line buffer shifts this cycle
+  logic        line_enable;       // line buffer takes a beat this cycle
   logic        beat_enable;       // beat register loads this cycle
   logic        unit_enable;
   logic        first_word;        // window gives its first word this cycle
@@ -149,62 +149,29 @@ module fb_seed (
       state         <= IDLE;
       tile_upsample <= 1'b0;
       tile_field    <= 1'b0;
-      first_word    <= 1'b0;
-      second_word   <= 1'b0;
-      next_column   <= '0;
-      next_row      <= '0;
-      window_column <= '0;
-      window_row    <= '0;
-      word_count    <= '0;
-      write_enable  <= 1'b0;
-      write_select  <= '0;
-      write_address <= '0;
       done          <= 1'b0;
       err           <= '0;
     end else begin
-      state       <= state_next;
-      first_word  <= shift_enable;
-      second_word <= first_word && tile_upsample;
-      done        <= (state == FINISH) && (state_next == IDLE);
-      err         <= {err_missing, err_long, err_short, err_stale};
-
+      state <= state_next;
+      done  <= (state == FINISH) && (state_next == IDLE);
+      err   <= {err_missing, err_long, err_short, err_stale};
       if (state == IDLE) begin
         tile_upsample <= upsample;
         tile_field    <= field;
-        next_column   <= '0;
-        next_row      <= '0;
-        word_count    <= '0;
-      end else begin
-        if (shift_enable) begin
-          window_column <= next_column;
-          window_row    <= next_row;
-          if (next_column == (tile_upsample ? 5'd16 : 5'd31)) begin
-            next_column <= '0;
-            next_row    <= next_row + 5'd1;
-          end else begin
-            next_column <= next_column + 5'd1;
-          end
-        end
-        if (word_valid) begin
-          word_count <= word_count + 10'd1;
-        end
       end
-
-      // Band c of a field lies in bank 2 field + c mod 2 at 32 (c >> 1) + row.
-      write_enable  <= word_valid;
-      write_select  <= word_valid ? 4'(1) << {tile_field, word_band[0]} : 4'd0;
-      write_address <= word_valid ? {word_band[3:1], word_row} : 8'd0;
     end
   end
 
   // The enables are registered a cycle ahead so that each gate is driven
-  // straight from a register.
+  // straight from a register. A copied word is loaded only after the odd
+  // beat of its pair, which completes it.
   always_ff @(posedge clk) begin
     unit_enable  <= rst || (state_next != IDLE);
     shift_enable <= !rst && accept;
     line_enable  <= rst || (accept && tile_upsample);
     beat_enable  <= rst || !tile_upsample || !accept;
-    word_enable  <= rst || shift_enable || (first_word && tile_upsample);
+    word_enable  <= rst || (shift_enable && (tile_upsample || next_column[0]))
+                    || (first_word && tile_upsample);
   end
 
   // CLOCK GATES
@@ -256,6 +223,52 @@ module fb_seed (
     .gated_clk   (word_clk)
   );
 
+  // POSITIONS AND WRITES
+  // The unit clock stops in IDLE, so the counts are cleared in FINISH and
+  // hold zero until the next tile starts.
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      first_word    <= 1'b0;
+      second_word   <= 1'b0;
+      next_column   <= '0;
+      next_row      <= '0;
+      window_column <= '0;
+      window_row    <= '0;
+      word_count    <= '0;
+      write_enable  <= 1'b0;
+      write_select  <= '0;
+      write_address <= '0;
+    end else begin
+      first_word  <= shift_enable;
+      second_word <= first_word && tile_upsample;
+
+      if (state == FINISH) begin
+        next_column <= '0;
+        next_row    <= '0;
+        word_count  <= '0;
+      end else begin
+        if (shift_enable) begin
+          window_column <= next_column;
+          window_row    <= next_row;
+          if (next_column == (tile_upsample ? 5'd16 : 5'd31)) begin
+            next_column <= '0;
+            next_row    <= next_row + 5'd1;
+          end else begin
+            next_column <= next_column + 5'd1;
+          end
+        end
+        if (word_valid) begin
+          word_count <= word_count + 10'd1;
+        end
+      end
+
+      // Band c of a field lies in bank 2 field + c mod 2 at 32 (c >> 1) + row.
+      write_enable  <= word_valid;
+      write_select  <= word_valid ? 4'(1) << {tile_field, word_band[0]} : 4'd0;
+      write_address <= word_valid ? {word_band[3:1], word_row} : 8'd0;
+    end
+  end
+
   // BEAT
   // Loads whenever the gate may offer a beat. A load without a beat is not
   // shifted on, because shift_enable stays clear.
@@ -285,19 +298,55 @@ module fb_seed (
   end
 
   // LINE BUFFER
-  // One coarse row of beats, so that the beat leaving it is the same beat of
-  // the row above.
-  logic [55:0] line [0:16];
+  // One coarse row of beats in 17 slots written in turn, so that the slot
+  // about to be written holds the same beat of the row above. Each slot is
+  // written in the cycle after its beat is accepted, like the window.
+  localparam int LINE_SLOTS = 17;
 
-  always_ff @(posedge line_clk) begin
-    line[0] <= beat_samples;
-    for (int k = 1; k < 17; k++) begin
-      line[k] <= line[k - 1];
+  logic [4:0]            line_slot;       // slot of the next beat
+  logic [LINE_SLOTS-1:0] slot_enable;
+  logic [55:0]           line [0:LINE_SLOTS-1];
+  logic [55:0]           line_read;
+
+  always_ff @(posedge unit_clk) begin
+    for (int k = 0; k < LINE_SLOTS; k++) begin
+      slot_enable[k] <= rst || (accept && tile_upsample && (line_slot == 5'(k)));
     end
   end
 
+  always_ff @(posedge line_clk) begin
+    if (rst) begin
+      line_slot <= '0;
+    end else if (line_slot == 5'(LINE_SLOTS - 1)) begin
+      line_slot <= '0;
+    end else begin
+      line_slot <= line_slot + 5'd1;
+    end
+  end
+
+  for (genvar k = 0; k < LINE_SLOTS; k++) begin : gen_line
+    logic        slot_clk;
+    logic [55:0] stored;
+
+    fb_clock_gate u_cg_slot (
+      .clk         (unit_clk),
+      .enable      (slot_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= beat_samples;
+    end
+
+    assign line[k] = stored;
+  end
+
+  assign line_read = line[line_slot];
+
   // WINDOW
   // Samples 0 and 1 come from the previous beat and 2 and 3 from the newest.
+  // The row above is only used in upsampling, so it moves with the line.
   logic [3:0][27:0] current;
   logic [3:0][27:0] above;
 
@@ -306,10 +355,13 @@ module fb_seed (
     current[1] <= current[3];
     current[2] <= beat_samples[0];
     current[3] <= beat_samples[1];
-    above[0]   <= above[2];
-    above[1]   <= above[3];
-    above[2]   <= line[16][27:0];
-    above[3]   <= line[16][55:28];
+  end
+
+  always_ff @(posedge line_clk) begin
+    above[0] <= above[2];
+    above[1] <= above[3];
+    above[2] <= line_read[27:0];
+    above[3] <= line_read[55:28];
   end
 
   // WORD

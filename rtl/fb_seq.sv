@@ -1,8 +1,10 @@
 // Frame, level and tile slot sequencer.
 module fb_seq (
   input  logic             clk,
+  input  logic             frame_clk,       // clk behind the frame gate
   input  logic             rst,
   input  logic             scan_en,
+  output logic             frame_enable,    // frame gate enable, open in reset
 
   // CONFIGURATION
   output logic             load_request,
@@ -105,7 +107,6 @@ module fb_seq (
       state        <= LOADING;
       load_request <= 1'b0;
       busy         <= 1'b0;
-      frames       <= '0;
     end else begin
       state        <= state_next;
       load_request <= state_next == LOADING && !load_done;
@@ -113,9 +114,25 @@ module fb_seq (
         busy <= 1'b1;
       end
       if (state == FRAME_END && state_next == LOADING) begin
-        busy   <= 1'b0;
-        frames <= frames + 1'b1;
+        busy <= 1'b0;
       end
+    end
+  end
+
+  // FRAME GATE
+  // The units, the port buffers and most of this sequencer run on frame_clk,
+  // which stops while the sequencer waits in LOADING. The edge that leaves
+  // LOADING is therefore not seen behind the gate, so the registers that act
+  // on it stay on clk. The edge that enters LOADING is still seen.
+  always_ff @(posedge clk) begin
+    frame_enable <= rst || state_next != LOADING;
+  end
+
+  always_ff @(posedge frame_clk) begin
+    if (rst) begin
+      frames <= '0;
+    end else if (state == FRAME_END && state_next == LOADING) begin
+      frames <= frames + 1'b1;
     end
   end
 
@@ -125,14 +142,21 @@ module fb_seq (
   logic in_counting;
   logic in_first;
 
+  // Set by the edge that leaves LOADING, so it stays on clk.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_sizing_start <= 1'b0;
+    end else begin
+      in_sizing_start <= state_next == SIZING_START;
+    end
+  end
+
+  always_ff @(posedge frame_clk) begin
+    if (rst) begin
       in_sizing       <= 1'b0;
       in_counting     <= 1'b0;
       in_first        <= 1'b0;
     end else begin
-      in_sizing_start <= state_next == SIZING_START;
       in_sizing       <= state_next == SIZING;
       in_counting     <= state_next == COUNTING;
       in_first        <= state_next == FIRST;
@@ -153,7 +177,7 @@ module fb_seq (
   end
 
   fb_clock_gate u_cg_geometry (
-    .clk         (clk),
+    .clk         (frame_clk),
     .enable      (geometry_enable),
     .test_enable (scan_en),
     .gated_clk   (geometry_clk)
@@ -280,7 +304,7 @@ module fb_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       prepare_step <= 2'd3;
       prepared     <= 1'b0;
@@ -290,12 +314,12 @@ module fb_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     prepare_enable <= rst || prepare_step_next != 2'd3;
   end
 
   fb_clock_gate u_cg_prepare (
-    .clk         (clk),
+    .clk         (frame_clk),
     .enable      (prepare_enable),
     .test_enable (scan_en),
     .gated_clk   (prepare_clk)
@@ -446,7 +470,7 @@ module fb_seq (
 
   assign slot_begin_next = (slot_end && !next_end) || (state == FIRST && prepared && !slot_begin);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       slot_begin <= 1'b0;
       hand_on    <= 1'b0;
@@ -461,7 +485,7 @@ module fb_seq (
   // count stops at 2 rather than 0.
   assign period_over = period_left[19:2] == 18'd0 && period_left[1:0] != 2'd3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       period_left <= '0;
     end else if (slot_begin) begin
@@ -475,12 +499,12 @@ module fb_seq (
   logic tile_enable;         // gate enable, open in reset
   logic tile_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     tile_enable <= rst || slot_begin_next;
   end
 
   fb_clock_gate u_cg_tile (
-    .clk         (clk),
+    .clk         (frame_clk),
     .enable      (tile_enable),
     .test_enable (scan_en),
     .gated_clk   (tile_clk)
@@ -518,12 +542,12 @@ module fb_seq (
   logic prev_enable;         // gate enable, open in reset
   logic prev_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     prev_enable <= rst || slot_end;
   end
 
   fb_clock_gate u_cg_prev (
-    .clk         (clk),
+    .clk         (frame_clk),
     .enable      (prev_enable),
     .test_enable (scan_en),
     .gated_clk   (prev_clk)
@@ -546,7 +570,7 @@ module fb_seq (
   end
 
   // STARTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       norm_grad_start <= 1'b0;
       seed_start      <= 1'b0;
@@ -578,7 +602,7 @@ module fb_seq (
     infill_busy_next     = (hand_on && tile_merged) || (infill_busy && !infill_done);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       norm_grad_busy  <= 1'b0;
       seed_busy       <= 1'b0;
@@ -610,7 +634,7 @@ module fb_seq (
 
   // STREAMS
   // Port buffers are clocked only while a unit expects their beats.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       pyr_wanted      <= 1'b0;
       mos_wanted      <= 1'b0;
@@ -628,7 +652,7 @@ module fb_seq (
 
   // Seed takes flow in first. Warp and merge gets it once the seed packet
   // is in, or at once in the frame end phase.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       flow_in_to_merge <= 1'b0;
     end else if (slot_begin) begin
@@ -641,12 +665,22 @@ module fb_seq (
   end
 
   // ERRORS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       error_events <= '0;
     end else begin
       error_events <= errors;
     end
   end
+
+  // ==== CHECKS ====
+  // While the frame gate is closed, nothing behind it may be due to change.
+  frame_gate_closed_at_rest: assert property (@(posedge clk) disable iff (rst)
+    !frame_enable |-> state == LOADING
+      && !norm_grad_start && !seed_start && !relax_start && !flow_out_start && !merge_start
+      && !norm_grad_done && !seed_done && !relax_done && !flow_out_done && !warp_merge_done && !infill_done
+      && !norm_grad_busy && !seed_busy && !relax_busy && !flow_out_busy && !warp_merge_busy && !infill_busy
+      && !pyr_wanted && !mos_wanted && !flow_in_wanted && !flow_out_wanted && !bayer_wanted
+      && !slot_begin && !hand_on && outputs_empty && errors == '0);
 
 endmodule

@@ -193,7 +193,20 @@ module flameback_hdr #(
     .status_errors (status_errors)
   );
 
-  // ==== SEQUENCER ====
+  // ==== SEQUENCER AND FRAME GATE ====
+  // The units, their SRAMs and the port buffers are clocked only while a frame
+  // runs. The sequencer opens the gate as it leaves LOADING and closes it as it
+  // returns, once every unit is idle and both output buffers are empty.
+
+  logic frame_enable;
+  logic frame_clk;
+
+  fb_clock_gate u_cg_frame (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
 
   logic [9:0]  tile_slot;
   logic [9:0]  tile_next_slot;
@@ -202,6 +215,7 @@ module flameback_hdr #(
   logic [9:0]  seed_next_index;
   logic        seed_next_kind;
   logic [7:0]  tile_iterations;
+  logic        norm_grad_skip;       // the tile's gradients are never read
   logic        norm_grad_start;
   logic        norm_grad_done;
   logic        seed_start;
@@ -242,8 +256,10 @@ module flameback_hdr #(
 
   fb_seq u_seq (
     .clk               (clk),
+    .frame_clk         (frame_clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .frame_enable      (frame_enable),
     .load_request      (load_request),
     .load_done         (load_done),
     .run               (run),
@@ -310,7 +326,7 @@ module flameback_hdr #(
   fb_axis_skid #(
     .WIDTH (139)
   ) u_skid_pyr (
-    .clk     (clk),
+    .clk     (frame_clk),
     .rst     (rst),
     .scan_en (scan_en),
     .wanted  (pyr_wanted),
@@ -334,7 +350,7 @@ module flameback_hdr #(
   fb_axis_skid #(
     .WIDTH (139)
   ) u_skid_mos (
-    .clk     (clk),
+    .clk     (frame_clk),
     .rst     (rst),
     .scan_en (scan_en),
     .wanted  (mos_wanted),
@@ -359,7 +375,7 @@ module flameback_hdr #(
   fb_axis_skid #(
     .WIDTH (76)
   ) u_skid_flow_in (
-    .clk     (clk),
+    .clk     (frame_clk),
     .rst     (rst),
     .scan_en (scan_en),
     .wanted  (flow_in_wanted),
@@ -383,7 +399,7 @@ module flameback_hdr #(
     .WIDTH   (75),
     .TO_PORT (1'b1)
   ) u_skid_flow_out (
-    .clk     (clk),
+    .clk     (frame_clk),
     .rst     (rst),
     .scan_en (scan_en),
     .wanted  (flow_out_wanted),
@@ -407,7 +423,7 @@ module flameback_hdr #(
     .WIDTH   (139),
     .TO_PORT (1'b1)
   ) u_skid_bayer (
-    .clk     (clk),
+    .clk     (frame_clk),
     .rst     (rst),
     .scan_en (scan_en),
     .wanted  (bayer_wanted),
@@ -474,7 +490,7 @@ module flameback_hdr #(
   assign f_wdata = seed_f_wdata | flow_out_f_wdata | relax_f_wdata;
 
   fb_sram_256x128 u_sram_f0 (
-    .clk   (clk),
+    .clk   (frame_clk),
     .ce    (f_ce[0]),
     .we    (f_we[0]),
     .addr  (f_addr[0]),
@@ -483,7 +499,7 @@ module flameback_hdr #(
   );
 
   fb_sram_256x128 u_sram_f1 (
-    .clk   (clk),
+    .clk   (frame_clk),
     .ce    (f_ce[1]),
     .we    (f_we[1]),
     .addr  (f_addr[1]),
@@ -492,7 +508,7 @@ module flameback_hdr #(
   );
 
   fb_sram_256x128 u_sram_f2 (
-    .clk   (clk),
+    .clk   (frame_clk),
     .ce    (f_ce[2]),
     .we    (f_we[2]),
     .addr  (f_addr[2]),
@@ -501,7 +517,7 @@ module flameback_hdr #(
   );
 
   fb_sram_256x128 u_sram_f3 (
-    .clk   (clk),
+    .clk   (frame_clk),
     .ce    (f_ce[3]),
     .we    (f_we[3]),
     .addr  (f_addr[3]),
@@ -521,7 +537,7 @@ module flameback_hdr #(
   end
 
   fb_sram_256x256 u_sram_g0 (
-    .clk   (clk),
+    .clk   (frame_clk),
     .ce    (g_ce[0]),
     .we    (norm_grad_g_we[0]),
     .addr  (g_addr[0]),
@@ -530,7 +546,7 @@ module flameback_hdr #(
   );
 
   fb_sram_256x256 u_sram_g1 (
-    .clk   (clk),
+    .clk   (frame_clk),
     .ce    (g_ce[1]),
     .we    (norm_grad_g_we[1]),
     .addr  (g_addr[1]),
@@ -540,7 +556,7 @@ module flameback_hdr #(
 
   // WARP WINDOW
   fb_sram_256x64 u_sram_w0 (
-    .clk   (clk),
+    .clk   (frame_clk),
     .ce    (w_ce[0]),
     .we    (w_we[0]),
     .addr  (w_addr[0]),
@@ -549,7 +565,7 @@ module flameback_hdr #(
   );
 
   fb_sram_256x64 u_sram_w1 (
-    .clk   (clk),
+    .clk   (frame_clk),
     .ce    (w_ce[1]),
     .we    (w_we[1]),
     .addr  (w_addr[1]),
@@ -558,7 +574,7 @@ module flameback_hdr #(
   );
 
   fb_sram_256x64 u_sram_w2 (
-    .clk   (clk),
+    .clk   (frame_clk),
     .ce    (w_ce[2]),
     .we    (w_we[2]),
     .addr  (w_addr[2]),
@@ -567,7 +583,7 @@ module flameback_hdr #(
   );
 
   fb_sram_256x64 u_sram_w3 (
-    .clk   (clk),
+    .clk   (frame_clk),
     .ce    (w_ce[3]),
     .we    (w_we[3]),
     .addr  (w_addr[3]),
@@ -577,13 +593,16 @@ module flameback_hdr #(
 
   // ==== UNITS ====
 
+  assign norm_grad_skip = (tile_iterations == 8'd0);
+
   fb_norm_grad u_norm_grad (
-    .clk       (clk),
+    .clk       (frame_clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .ratio     (ratio),
     .alpha     (alpha),
     .start     (norm_grad_start),
+    .skip      (norm_grad_skip),
     .slot      (tile_slot),
     .next_slot (tile_next_slot),
     .done      (norm_grad_done),
@@ -599,7 +618,7 @@ module flameback_hdr #(
   );
 
   fb_seed u_seed (
-    .clk        (clk),
+    .clk        (frame_clk),
     .rst        (rst),
     .scan_en    (scan_en),
     .start      (seed_start),
@@ -625,7 +644,7 @@ module flameback_hdr #(
   fb_relax #(
     .LANES (LANES)
   ) u_relax (
-    .clk        (clk),
+    .clk        (frame_clk),
     .rst        (rst),
     .scan_en    (scan_en),
     .start      (relax_start),
@@ -643,7 +662,7 @@ module flameback_hdr #(
   );
 
   fb_flow_out u_flow_out (
-    .clk      (clk),
+    .clk      (frame_clk),
     .rst      (rst),
     .scan_en  (scan_en),
     .start    (flow_out_start),
@@ -673,7 +692,7 @@ module flameback_hdr #(
   logic [9:0] entry_wm;
 
   fb_warp_merge u_warp_merge (
-    .clk             (clk),
+    .clk             (frame_clk),
     .rst             (rst),
     .scan_en         (scan_en),
     .start           (merge_start),
@@ -714,7 +733,7 @@ module flameback_hdr #(
   );
 
   fb_infill u_infill (
-    .clk          (clk),
+    .clk          (frame_clk),
     .rst          (rst),
     .scan_en      (scan_en),
     .start        (merge_start),

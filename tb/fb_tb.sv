@@ -552,10 +552,11 @@ module fb_tb;
     cfg_expect(ADDR_STATUS, {frames_completed[15:0], 16'd0}, 32'hFFFF_FFFF, "STATUS once idle");
   endtask
 
-  task automatic check_errors();
+  task automatic check_errors(input bit settle = 1'b1);
     logic [31:0] value;
 
-    repeat (status_margin) @(posedge clk);
+    if (settle)
+      repeat (status_margin) @(posedge clk);
     cfg_read_register(ADDR_ERROR, value);
     if (value[31:16] != 0)
       bench_fail($sformatf("ERROR reads %h, undefined bits set", value));
@@ -606,72 +607,79 @@ module fb_tb;
     return u_flow_out.packet_start[second_key] - u_flow_out.packet_start[first_key];
   endfunction
 
-  function automatic void expect_period(input int frame, input int slot, input int period);
-    longint measured;
-
-    // Flow out of tile k starts as slot k + 1 starts, a few cycles either way
-    measured = spacing(frame, slot - 1, slot);
-    $display("frame %0d slot %0d lasted %0d cycles against SLOT_PERIOD %0d", frame, slot, measured, period);
-    if (measured < period - 16)
-      bench_fail($sformatf("frame %0d slot %0d lasted %0d cycles, SLOT_PERIOD is %0d", frame, slot, measured, period));
-  endfunction
-
   // RUNS
   localparam int DEFAULT_LANES = 4;   // LANES of the block as instantiated, its default
 
-  // Shared by the workload, partial and idle runs, so their power figures compare
-  localparam int POWER_PERIOD = 7000;
-  localparam int POWER_ITERATIONS = 8;
+  // Shared by the workload, partial and idle runs, so that their power figures compare
+  localparam int POWER_PERIOD = 13900;
+  localparam int POWER_ITERATIONS = 22;
+  localparam int POWER_SLOTS = 2;
+
+  // Window of a power frame: from its first pyramid beat to the start of the
+  // frame end, which begins with the flow out of the last tile
+  task automatic wait_window(input fb_frame f);
+    int last_key;
+    longint deadline;
+
+    last_key = f.number * 1024 + f.tiles.size() - 1;
+    deadline = cycle + POWER_SLOTS * POWER_PERIOD + 2000;
+    while (!u_flow_out.packet_start.exists(last_key)) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        bench_fail($sformatf("frame %0d: flow out of the last tile not begun by cycle %0d: %s", f.number, cycle, port_state()));
+    end
+    window_start = u_pyr.first_accepted[f.first_pyr_offer];
+    window_end = u_flow_out.packet_start[last_key];
+  endtask
+
+  // Every slot of a power frame lasts exactly SLOT_PERIOD, a few cycles either way
+  function automatic void expect_binding(input fb_frame f);
+    longint measured;
+
+    if (f.tiles.size() != POWER_SLOTS)
+      bench_fail($sformatf("bench: power frame of %0d slots", f.tiles.size()));
+    for (int slot = 0; slot < POWER_SLOTS; slot++) begin
+      if (slot == 0)
+        measured = u_flow_out.packet_start[f.number * 1024] - window_start;
+      else
+        measured = spacing(f.number, slot - 1, slot);
+      $display("frame %0d slot %0d lasted %0d cycles against SLOT_PERIOD %0d", f.number, slot, measured, POWER_PERIOD);
+      if (measured < POWER_PERIOD - 16 || measured > POWER_PERIOD + 16)
+        bench_fail($sformatf("frame %0d slot %0d lasted %0d cycles, SLOT_PERIOD is %0d", f.number, slot, measured, POWER_PERIOD));
+    end
+  endfunction
+
+  // The power analysis simulates these runs on the netlist, and each must end
+  // within 30,000 cycles. The frame end of a power frame fits only if STATUS
+  // and ERROR share one settling wait.
+  localparam longint POWER_RUN_CYCLES = 30000;
+
+  task automatic finish_power_frame(input fb_frame f);
+    wait_done(f, 20000, 1'b0);
+    expect_idle(1);
+    check_errors(1'b0);
+    finish_run();
+  endtask
 
   task automatic run_workload();
     fb_settings_t load;
-    fb_settings_t slope;
-    fb_frame first;
-    fb_frame second;
-    longint relaxed_once;
-    longint relaxed_thrice;
-    real iteration_cycles;
+    fb_frame only;
 
-    // Power frame: every slot relaxed, merge of tile 0 beside the relaxation of tile 1
+    // Every slot relaxed, the merge of tile 0 beside the relaxation of tile 1
     load = make_settings(1, 1'b1, 0, POWER_PERIOD, POWER_ITERATIONS, POWER_ITERATIONS, POWER_ITERATIONS,
                          68, 16, 64, 16, 16, 16);
     power_up(1'b1);
     write_settings(load, 1'b1);
-    first = plan(1, load, STYLE_SCENE, SEED_DERIVED, no_images);
-    launch(first);
+    only = plan(1, load, STYLE_SCENE, SEED_DERIVED, no_images);
+    launch(only);
     release_core();
-    wait_started(first, 2000);
-
-    // Slope frame: a period short enough never to bind, one and three iterations
-    slope = make_settings(2, 1'b1, 3'b001, 16, 3, 1, 1, 16, 16, 68, 16, 16, 16);
-    write_settings(slope, 1'b1);
-    second = plan(2, slope, STYLE_SCENE, SEED_DERIVED, first.current);
-    launch(second);
-    wait_done(first, 25000, 1'b0);
-    wait_started(second, 2000);
-    stop_after_frame(slope);
-    wait_done(second, 20000, 1'b0);
-
-    window_start = first.started;
-    window_end = first.done;
-    expect_period(1, 1, POWER_PERIOD);
-    relaxed_once = spacing(2, 0, 1);
-    relaxed_thrice = spacing(2, 1, 2);
-    iteration_cycles = $itor(relaxed_thrice - relaxed_once) / 2.0;
-    $display("slot of one iteration %0d cycles, of three iterations %0d cycles", relaxed_once, relaxed_thrice);
-
-    // An iteration faster than one pixel per lane per cycle means the default has changed
-    if (iteration_cycles < 2048.0 / DEFAULT_LANES)
-      bench_fail($sformatf("iteration of %0.1f cycles is faster than %0d lanes allow", iteration_cycles, DEFAULT_LANES));
-    if (iteration_cycles == $itor($rtoi(iteration_cycles)))
-      $display("FIGURE iteration_cycles %0d", $rtoi(iteration_cycles));
-    else
-      $display("FIGURE iteration_cycles %0.1f", iteration_cycles);
+    wait_started(only, 2000);
+    stop_after_frame(load);
+    wait_window(only);
+    expect_binding(only);
     $display("FIGURE lanes %0d", DEFAULT_LANES);
     window_figures();
-    expect_idle(2);
-    check_errors();
-    finish_run();
+    finish_power_frame(only);
   endtask
 
   task automatic run_idle();
@@ -683,11 +691,13 @@ module fb_tb;
     write_settings(load, 1'b0);
     release_core();
     window_start = cycle;
-    repeat (14) begin
+    window_end = window_start + POWER_SLOTS * POWER_PERIOD;
+    while (cycle + 1000 < window_end) begin
       repeat (1000) @(posedge clk);
       cfg_expect(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS with RUN clear");
     end
-    window_end = cycle;
+    while (cycle < window_end)
+      @(posedge clk);
     window_figures();
     check_errors();
     finish_run();
@@ -706,11 +716,43 @@ module fb_tb;
     release_core();
     wait_started(only, 2000);
     stop_after_frame(load);
-    wait_done(only, 25000, 1'b0);
-    window_start = only.started;
-    window_end = only.done;
-    expect_period(1, 1, POWER_PERIOD);
+    wait_window(only);
+    expect_binding(only);
     window_figures();
+    finish_power_frame(only);
+  endtask
+
+  // Slots of one and of three iterations, with a period short enough never to bind
+  task automatic run_throughput();
+    fb_settings_t slope;
+    fb_frame only;
+    longint relaxed_once;
+    longint relaxed_thrice;
+    real iteration_cycles;
+
+    slope = make_settings(2, 1'b1, 3'b001, 16, 3, 1, 1, 16, 16, 68, 16, 16, 16);
+    power_up(1'b1);
+    write_settings(slope, 1'b1);
+    only = plan(1, slope, STYLE_SCENE, SEED_DERIVED, no_images);
+    launch(only);
+    release_core();
+    wait_started(only, 2000);
+    stop_after_frame(slope);
+    wait_done(only, 20000, 1'b0);
+
+    relaxed_once = spacing(1, 0, 1);
+    relaxed_thrice = spacing(1, 1, 2);
+    iteration_cycles = $itor(relaxed_thrice - relaxed_once) / 2.0;
+    $display("slot of one iteration %0d cycles, of three iterations %0d cycles", relaxed_once, relaxed_thrice);
+
+    // An iteration faster than one pixel per lane per cycle means the default has changed
+    if (iteration_cycles < 2048.0 / DEFAULT_LANES)
+      bench_fail($sformatf("iteration of %0.1f cycles is faster than %0d lanes allow", iteration_cycles, DEFAULT_LANES));
+    if (iteration_cycles == $itor($rtoi(iteration_cycles)))
+      $display("FIGURE iteration_cycles %0d", $rtoi(iteration_cycles));
+    else
+      $display("FIGURE iteration_cycles %0.1f", iteration_cycles);
+    $display("FIGURE lanes %0d", DEFAULT_LANES);
     expect_idle(1);
     check_errors();
     finish_run();
@@ -1292,6 +1334,8 @@ module fb_tb;
     mos_offers_pushed = 0;
     foreach (no_images[n])
       no_images[n] = null;
+    if (test == "workload" || test == "partial" || test == "idle")
+      cycle_limit = POWER_RUN_CYCLES;
     $display("test %s, seed %0d", test, run_seed);
     case (test)
       "workload": run_workload();
@@ -1305,6 +1349,7 @@ module fb_tb;
       "edges": run_edges();
       "registers": run_registers();
       "reciprocal": run_reciprocal();
+      "throughput": run_throughput();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
   end
