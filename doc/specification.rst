@@ -209,7 +209,7 @@ Clocks and resets
 
 Clock gates use the kit's ICG cell behind ``fb_clock_gate``, with the test enable driven by ``scan_en``. A frame gate after the root stops the units, their SRAMs, the stream buffers and most of the sequencer while the sequencer waits between frames, and only the register port, the crossing, the reset synchronizers and the sequencer's registers that start a frame run on the free clock. The tree builder buffers below the frame gate as part of the trunk, so it gets no extra buffer of its own. Each unit has a gate near the root, and each lane stage and register bank has a leaf gate, so that at least 90% of flops sit behind a gate. A gate near the root sees its clock up to about 250 ps before the flops that compute its enable, so every gate enable is a register output one cycle ahead, with no logic after the register. Gate-enable registers reset to 1, and every gate is forced open while its domain is in reset, so the synchronous reset reaches every flop.
 
-Both resets assert asynchronously and leave reset through two-flop synchronizers, and each must be held for at least four cycles of its clock. Flops use the synchronized reset synchronously, since the kit's scan flops have no asynchronous reset. A reset of one domain resets only that domain. While the core is in reset, every stream holds ``_tready`` and ``_tvalid`` low, and while the configuration side is in reset ``cfg_ack`` stays low. These outputs are gated by the domain's reset port directly, so no transfer is accepted before the synchronized reset reaches the registers.
+Both reset ports are asynchronous and reach the registers through two-flop synchronizers, and each must be held for at least four cycles of its clock. The port clears the first stage at once, so a pulse shorter than a clock period is still caught, and the second stage has no clear, so the synchronized reset is asserted and released on the clock edge. Flops use the synchronized reset synchronously, since the kit's scan flops have no asynchronous reset. A reset of one domain resets only that domain. While the core is in reset, every stream holds ``_tready`` and ``_tvalid`` low, and while the configuration side is in reset ``cfg_ack`` stays low. These outputs are gated by the domain's reset port directly, so no transfer is accepted before the synchronized reset reaches the registers.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -221,7 +221,7 @@ A reset of one side alone must not let a stale level complete a handshake. The c
 Modes and scan
 --------------
 
-In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift``, both are 1 and both clocks run at 10 ns. ``scan_mode`` makes each reset synchronizer pass its reset port straight through, so that reset is controlled from the pin in test. There are 16 chains, balanced within one flop and stitched by placement after the first global placement. A chain never crosses between the two clock domains without a lockup latch and never ends on a synchronizer's first stage. The reset synchronizers are the only flops that are not scanned.
+In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift``, both are 1 and both clocks run at 10 ns. ``scan_mode`` makes each reset synchronizer pass its reset port straight through, so that reset is controlled from the pin in test. There are 16 chains, balanced within one flop and stitched by placement after the first global placement. A chain never crosses between the two clock domains without a lockup latch and never ends on a synchronizer's first stage. The first stages of the two reset synchronizers are the only flops that are not scanned.
 
 Floorplan
 ---------

@@ -46,7 +46,7 @@ sdc = ["constraints/flameback_hdr_shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each domain's reset asserts asynchronously and is released through its own two-flop reset synchronizer"
+reason = "each reset port clears only the first stage of its domain's two-flop reset synchronizer, and the registers take the reset from the second stage, on the clock edge"
 
 [[crossing]]
 scheme = "synchroniser"

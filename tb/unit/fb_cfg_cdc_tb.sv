@@ -173,7 +173,9 @@ module fb_cfg_cdc_tb;
       note_changes();
       copy_time = clk_rise_time;
       got = shadow[31:0];
-      if (loads_since_core_reset == 0) begin
+      // A copy on the edge before the core reset is checked only at the next
+      // falling edge, so it is still bound by its own request.
+      if (loads_since_core_reset == 0 && copy_time > core_reset_time) begin
         bound_time = core_reset_time;
         bound_generation = generation_at_core_reset;
       end else begin
