@@ -61,7 +61,9 @@ export SCAN_SYNC_FIRST_STAGE ?= *u_sync_*.stage1*
 
 # CLOCK TREE
 export PORT_BUFFER ?= BUFx2_ASAP7_75t_R
-export CTS_BUFFERS ?= BUFx12_ASAP7_75t_SL
+# The tree sizes each cell by its load from this list. A tree of BUFx12 alone drew a third of the
+# standard-cell power at full load and 64% of that in partial load.
+export CTS_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW ?= 30
 export CTS_TRUNK_LAYERS ?= M6-M7
