@@ -230,14 +230,17 @@ equiv: $(RESULTS_DIR)/5_2_scan_stitch.odb
 
 # SIGN-OFF
 # The sign-off command on the routed design after the ECO stage, then the own measurements on the
-# final netlist with its extracted parasitics. Both run whatever the other gives.
+# final netlist with its extracted parasitics. Both run whatever the other gives. A run whose
+# figures are to become the record is started with SIGNOFF_ARGS=--record.
+SIGNOFF_ARGS ?=
 FINAL_MEASURES := MEASURE_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v MEASURE_DEF=$(RESULTS_DIR)/final.def \
   INSERTION_DESIGN=$(RESULTS_DIR)/final.def INSERTION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef \
   POWER_DESIGN=$(RESULTS_DIR)/final.def POWER_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef
 .PHONY: signoff
 signoff: final views final_picture
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --out build/signoff/$(DESIGN_NAME) || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) \
+	  || status=1; \
 	$(MAKE) --no-print-directory measure $(FINAL_MEASURES) || status=1; \
 	exit $$status
 
@@ -262,8 +265,8 @@ unit:
 	done; done; exit $$status
 
 # CONTINUOUS INTEGRATION
-# Every step runs, whatever failed before it.
-CI_CHECKS ?= lock,design,bench,mutants
+# Every step runs, whatever failed before it. Coverage runs from RTL freeze on.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := function unit place equiv early floorplan floorplan_bad fakeram_arcs
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 CI_DIR := $(BUILD_DIR)/ci

@@ -226,7 +226,19 @@ In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift``, both are 1 and b
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle at 52% utilization, taken as standard cells with scan and the macros over the core area after placement, before the clock tree. With about 8,000 um² of cells and 14,000 um² of macros this gives a core of about 252 x 168 um. The outline is fixed at RTL freeze from the measured area.
+The outline is a 3:2 die at 52% utilization, taken as the standard cells with scan and placement buffers, the taps and the macros over the core area after placement, before the clock tree. It was fixed at RTL freeze from the placement of the frozen RTL, before the outline was set:
+
+=====================================  ==============
+item                                   area (um²)
+=====================================  ==============
+standard cells with scan and buffers   10,834.2
+taps                                   205.6
+macros                                 14,012.9
+placed area                            25,052.7
+core at 52%                            48,178.3
+=====================================  ==============
+
+With the core 2.7 um inside the die on every side and the die 1.5 times as wide as it is high, ``(1.5 h - 5.4) (h - 5.4) = 48,178.3`` gives a die height ``h`` of 183.72 um. The core is then rounded to whole rows (660 rows of 0.27 um, 178.20 um) and whole sites (270.162 um), so the die is 275.562 x 183.600 um (50,593 um²) and the placed area fills 52.0% of the core. The flow takes the die height as a setting from then on.
 
 - The six relaxation macros stand in a row against the north edge in facing pairs (G0 and G1, F0 and F1, F2 and F3). The left macro of a pair is mirrored so that its pins face east and the right one is not, and each pair shares a channel of at least 14 um for its read registers and write drivers. The lanes sit in the band directly south of the row.
 - The window macros form two facing pairs, W0 and W1 above W2 and W3, each pair sharing a 14 um pin channel. The block of about 47 x 84 um sits south of normalize and gradient, with a strip of at least 14 um between it and the west edge for the mosaic input registers.
@@ -244,3 +256,8 @@ Power targets
 ~~~~~~~~~~~~~
 
 All power targets are at the slow corner and exclude the macros. Three testbench runs, each under 30,000 cycles and with the same slot period and iteration count, give the activity: full load (relaxation in every slot, merge active), partial load (relaxation in every other slot, merge off) at most 60% of full load, and idle (clocks on, no traffic) at most 15% of full load. Leakage at the slow corner weighs on the idle ratio, so SLVT cells go only where timing needs them (at most 35% of cells) and wide always-on registers are avoided.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 939e7f3, once the power reports of the routed design and the crossing check of the first sign-off run had been answered. The outline above was derived from the placement of that RTL. A later RTL change needs a reason from a report, a review or a failing test, and the commit message names it.

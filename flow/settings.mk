@@ -5,8 +5,8 @@ export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DL
 # FLOORPLAN
 export PLACE_SITE ?= asap7sc7p5t
 export CORE_UTILIZATION ?= 52
-# Empty until RTL freeze, when the outline is derived from the placed area and fixed here.
-export DIE_HEIGHT ?=
+# The outline fixed at RTL freeze, derived in the specification (Floorplan) from the placed area.
+export DIE_HEIGHT ?= 183.72
 # Ten rows between core and die hold the M8 and M9 supply ring clear of the rails.
 export CORE_MARGIN ?= 2.7
 # Taps take this share of the core, and placement repair adds this share to the cell area.
