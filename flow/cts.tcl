@@ -36,6 +36,20 @@ proc output_net {inst} {
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 detailed_placement
 
+# Later repair may fold a port buffer into buffering of its own, as it did with rst_n, so each
+# net between a port and its buffer is kept as it is. A port that placement repair had already
+# buffered keeps that buffer.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+}
+puts "port nets kept: $port_nets"
+
 # SRAM CLOCK PINS
 # The tree builder gives bare macro clock pins a tree of their own, clocked well before the
 # registers that talk to them, and an SRAM clock pin loads as much as about fifty flops. Each
@@ -132,7 +146,7 @@ set_propagated_clock [all_clocks]
 # REPAIR
 # Setup is repaired at the slow corner, hold at both with a margin for routing.
 estimate_parasitics -placement
-repair_design
+with_test_ports_free repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -7,7 +7,7 @@ set_dont_use $::env(PLACE_DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The scan enable reaches every scan flop from one port and gets its buffer tree here.
 estimate_parasitics -placement
-repair_design
+with_test_ports_free repair_design
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -19,9 +19,11 @@ proc extract {spef} {
 
 proc limit_violations {} {
   set count 0
-  foreach check {max_slew max_capacitance max_fanout} {
-    with_output_to_variable text {report_check_types -$check -violators}
-    incr count [regexp -all -line {VIOLATED\s*$} $text]
+  with_test_ports_free {
+    foreach check {max_slew max_capacitance max_fanout} {
+      with_output_to_variable text {report_check_types -$check -violators}
+      incr count [regexp -all -line {VIOLATED\s*$} $text]
+    }
   }
   return $count
 }
@@ -62,7 +64,7 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_SLACK_MARGIN) || $limits >
   remove_fillers
   global_route -start_incremental
   if {$limits > 0} {
-    repair_design
+    with_test_ports_free repair_design
   }
 
   # A round of setup repair on a routed design stops once its moves stall, so it runs again

@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 stage_report 8_global_route_before_repair
 
 # REPAIR
-repair_design
+with_test_ports_free repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

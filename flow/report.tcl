@@ -12,9 +12,11 @@ proc stage_report {stage {figures {}}} {
   lappend lines [list hold_wns_slow_ps [worst_slack -min -scene slow]]
 
   # Limits, counted from the list of violators.
-  foreach check {max_slew max_capacitance max_fanout} {
-    with_output_to_variable text {report_check_types -$check -violators}
-    lappend lines [list ${check}_violations [regexp -all -line {VIOLATED\s*$} $text]]
+  with_test_ports_free {
+    foreach check {max_slew max_capacitance max_fanout} {
+      with_output_to_variable text {report_check_types -$check -violators}
+      lappend lines [list ${check}_violations [regexp -all -line {VIOLATED\s*$} $text]]
+    }
   }
 
   set block [ord::get_db_block]
