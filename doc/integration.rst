@@ -24,7 +24,7 @@ The input ports present about 355 ps of budget to the west-edge front end and 40
 Power
 -----
 
-The block has one supply. The grid is fed from the chip's bumps on the M9 straps at a 50 um pitch. Standard-cell power follows the load, and the ten SRAMs add about 18 mW at full activity.
+The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. Standard-cell power follows the load, and the ten SRAMs add about 18 mW at full activity.
 
 Views
 -----

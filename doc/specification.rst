@@ -248,7 +248,7 @@ With the core 2.7 um inside the die on every side and the die 1.5 times as wide 
 Power grid
 ~~~~~~~~~~
 
-Signals route on M1 to M7. The grid is the M1 and M2 rails joined by via stacks to straps on M8 and M9, with the SRAMs' M4 supply pins reached by a macro grid. The limit is a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V, taking 3 mW for each 256x256, 2 mW for each 256x128 and 1 mW for each 256x64 macro (18 mW in all). The grid is fed from points on the M9 straps at a 50 um pitch, which stand for the chip's bump array.
+Signals route on M1 to M7. The grid is the M1 and M2 rails joined by via stacks to straps on M8 and M9, with the SRAMs' M4 supply pins reached by a macro grid. The limit is a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V, taking 3 mW for each 256x256, 2 mW for each 256x128 and 1 mW for each 256x64 macro (18 mW in all). The grid is fed from the chip's bump array, with the bumps of each rail 50 um apart in both directions and those of VDD and VSS offset by 25 um in each. A bump feeds the M9 straps of its net under its 16 um pad, which are three straps.
 
 The kit's fakeram Liberty charges 1.345 pJ on every clock edge and 128.9 uW of leakage for every size, which is an abstract figure. Power and drop analysis therefore read a copy of each fakeram Liberty with its power groups removed and its timing untouched, written at build time by a committed script that checks that every timing arc is kept, and the stated macro power is added for each macro. Every power figure that rests on these macros is an estimate.
 

@@ -24,13 +24,14 @@ name = "fakeram_256x64"
 lib = { slow = "$flow/lib/fakeram_256x64.lib", typical = "$flow/lib/fakeram_256x64.lib", fast = "$flow/lib/fakeram_256x64.lib" }
 
 # POWER
-# Feed points on the M9 straps at the 50 um bump pitch of the chip, VDD and VSS interleaved.
+# The chip's bumps, 50 um apart for each rail with VDD and VSS interleaved. Each bump feeds the M9
+# straps of its net under its 16 um pad, three straps for every bump.
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-sources.VDD = [["M9", 23.600, 25.0], ["M9", 23.600, 75.0], ["M9", 23.600, 125.0], ["M9", 23.600, 175.0], ["M9", 77.600, 25.0], ["M9", 77.600, 75.0], ["M9", 77.600, 125.0], ["M9", 77.600, 175.0], ["M9", 126.200, 25.0], ["M9", 126.200, 75.0], ["M9", 126.200, 125.0], ["M9", 126.200, 175.0], ["M9", 174.800, 25.0], ["M9", 174.800, 75.0], ["M9", 174.800, 125.0], ["M9", 174.800, 175.0], ["M9", 223.400, 25.0], ["M9", 223.400, 75.0], ["M9", 223.400, 125.0], ["M9", 223.400, 175.0]]
-sources.VSS = [["M9", 47.900, 50.0], ["M9", 47.900, 100.0], ["M9", 47.900, 150.0], ["M9", 101.900, 50.0], ["M9", 101.900, 100.0], ["M9", 101.900, 150.0], ["M9", 150.500, 50.0], ["M9", 150.500, 100.0], ["M9", 150.500, 150.0], ["M9", 199.100, 50.0], ["M9", 199.100, 100.0], ["M9", 199.100, 150.0], ["M9", 247.700, 50.0], ["M9", 247.700, 100.0], ["M9", 247.700, 150.0]]
+sources.VDD = [["M9", 18.200, 25.0], ["M9", 23.600, 25.0], ["M9", 29.000, 25.0], ["M9", 18.200, 75.0], ["M9", 23.600, 75.0], ["M9", 29.000, 75.0], ["M9", 18.200, 125.0], ["M9", 23.600, 125.0], ["M9", 29.000, 125.0], ["M9", 18.200, 175.0], ["M9", 23.600, 175.0], ["M9", 29.000, 175.0], ["M9", 72.200, 25.0], ["M9", 77.600, 25.0], ["M9", 83.000, 25.0], ["M9", 72.200, 75.0], ["M9", 77.600, 75.0], ["M9", 83.000, 75.0], ["M9", 72.200, 125.0], ["M9", 77.600, 125.0], ["M9", 83.000, 125.0], ["M9", 72.200, 175.0], ["M9", 77.600, 175.0], ["M9", 83.000, 175.0], ["M9", 120.800, 25.0], ["M9", 126.200, 25.0], ["M9", 131.600, 25.0], ["M9", 120.800, 75.0], ["M9", 126.200, 75.0], ["M9", 131.600, 75.0], ["M9", 120.800, 125.0], ["M9", 126.200, 125.0], ["M9", 131.600, 125.0], ["M9", 120.800, 175.0], ["M9", 126.200, 175.0], ["M9", 131.600, 175.0], ["M9", 169.400, 25.0], ["M9", 174.800, 25.0], ["M9", 180.200, 25.0], ["M9", 169.400, 75.0], ["M9", 174.800, 75.0], ["M9", 180.200, 75.0], ["M9", 169.400, 125.0], ["M9", 174.800, 125.0], ["M9", 180.200, 125.0], ["M9", 169.400, 175.0], ["M9", 174.800, 175.0], ["M9", 180.200, 175.0], ["M9", 218.000, 25.0], ["M9", 223.400, 25.0], ["M9", 228.800, 25.0], ["M9", 218.000, 75.0], ["M9", 223.400, 75.0], ["M9", 228.800, 75.0], ["M9", 218.000, 125.0], ["M9", 223.400, 125.0], ["M9", 228.800, 125.0], ["M9", 218.000, 175.0], ["M9", 223.400, 175.0], ["M9", 228.800, 175.0]]
+sources.VSS = [["M9", 42.500, 50.0], ["M9", 47.900, 50.0], ["M9", 53.300, 50.0], ["M9", 42.500, 100.0], ["M9", 47.900, 100.0], ["M9", 53.300, 100.0], ["M9", 42.500, 150.0], ["M9", 47.900, 150.0], ["M9", 53.300, 150.0], ["M9", 96.500, 50.0], ["M9", 101.900, 50.0], ["M9", 107.300, 50.0], ["M9", 96.500, 100.0], ["M9", 101.900, 100.0], ["M9", 107.300, 100.0], ["M9", 96.500, 150.0], ["M9", 101.900, 150.0], ["M9", 107.300, 150.0], ["M9", 145.100, 50.0], ["M9", 150.500, 50.0], ["M9", 155.900, 50.0], ["M9", 145.100, 100.0], ["M9", 150.500, 100.0], ["M9", 155.900, 100.0], ["M9", 145.100, 150.0], ["M9", 150.500, 150.0], ["M9", 155.900, 150.0], ["M9", 193.700, 50.0], ["M9", 199.100, 50.0], ["M9", 204.500, 50.0], ["M9", 193.700, 100.0], ["M9", 199.100, 100.0], ["M9", 204.500, 100.0], ["M9", 193.700, 150.0], ["M9", 199.100, 150.0], ["M9", 204.500, 150.0], ["M9", 242.300, 50.0], ["M9", 247.700, 50.0], ["M9", 253.100, 50.0], ["M9", 242.300, 100.0], ["M9", 247.700, 100.0], ["M9", 253.100, 100.0], ["M9", 242.300, 150.0], ["M9", 247.700, 150.0], ["M9", 253.100, 150.0]]
 
 # MODES
 [[mode]]
