@@ -171,12 +171,12 @@ The sign-off's mutant check left five survivors in its first draw. One changed t
    * - ``fb_seq``, reset value of ``in_counting`` set to 1
      - In reset and in the first cycle after it, the geometry registers copy the tile counts and the slot preparation runs its three steps once while the sequencer waits in LOADING. Every register that these write is written again in the COUNTING state and the preparation that follows it, which every frame passes before its first slot. No output of the sequencer changes.
 
-With the ``reciprocal`` run, and the power runs on their earlier schedule, the check caught 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). One further mutant was replaced after a proof showed that it changes no output. The four survivors are those above.
+On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8 and 0bee97f each caught 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). Their survivors are the four above. The first draw, on earlier RTL, also had one mutant replaced after a proof showed that it changes no output. The arguments in the table were written against the RTL of the first draw. The frozen RTL reworked the line buffer of seeding into an addressed buffer, and the argument for the seeding mutant has not been worked through again for it.
 
 Coverage
 --------
 
-The eleven runs before ``throughput`` was split from ``workload``, with the power runs on their earlier schedule of SLOT_PERIOD 7,000 and 8 iterations, reached 1,763 of the 1,773 counted lines of the RTL (99.4%) and 660 of its 670 branches (98.5%), against 90% for each. The twelve runs have not been measured again. No exclusion is used. The points not reached are:
+The twelve runs on the frozen RTL reached 99.5% of the counted lines and 98.6% of the branches in the sign-off's coverage check at 0bee97f, against 90% for each. The sign-off leaves out 22 points in constant functions or in code that constants switch off. No exclusion of our own is used. On the earlier RTL with eleven runs the figures were 1,763 of 1,773 lines and 660 of 670 branches, and the points not reached were those below. The list was not drawn up again for the frozen RTL:
 
 - the default item of five state machines (packet gate, seed, sequencer, warp and merge, relaxation), which no state code reaches;
 - the ``scan_mode`` arm of the reset synchronizer, because the bench holds ``scan_mode`` low;

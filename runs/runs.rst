@@ -36,3 +36,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 8,879
      - 67,676
      - 11,272
+   * - :doc:`03_rtl_freeze_signoff`
+     - 6a9eaf8
+     - GDS and the whole sign-off
+     - +24.5
+     - 0.0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 66,434
+     - 11,471
+   * - :doc:`03_rtl_freeze_signoff`
+     - 0bee97f
+     - GDS and the whole sign-off
+     - +21.9
+     - 0.0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 67,549
+     - 11,576
