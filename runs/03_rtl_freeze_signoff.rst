@@ -132,6 +132,7 @@ Weaknesses and what was not checked
 - The drop is over its limit near the west edge (signoff/pending).
 - The DRC deck ran on 107 of the die's 532 windows, drawn by the sign-off, and LVS traced metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck.
 - Four mutants survive. They are the ones the verification notes argue from the RTL (Mutants).
+- The project's own equivalence proof of the scan-stitched netlist (``make equiv``, in CI) ends without an answer since the freeze, at 300, 900 and 1200 s. The sign-off's ``equiv`` and ``rtl`` checks passed, the latter with 940 of 52,732 compare points resting on random runs.
 - The power runs did not vary the seed. The own power script ran on the final netlists of the trials and of the run at 0bee97f, not on the run at 6a9eaf8.
 
 .. image:: pictures/routed_0bee97f.png
