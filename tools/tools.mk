@@ -15,6 +15,8 @@ DRAW_VERSION = openroad -version
 # equiv.sh NETLIST STAGES FOLDER writes the reference and the job, and runs the proof in FOLDER.
 EQUIVALENCE = bash $(TOOLS_DIR)/equiv.sh
 EQUIV_VERSION = eqcheck --version
+# check_findings.sh FINDINGS fails on a source of x in the reference that the job does not know.
+CHECK_FINDINGS = bash $(TOOLS_DIR)/check_findings.sh
 
 # SIMULATION
 # $(call SIMULATE,TOP,FILES) runs a testbench in four states. SIMULATE_GATES does the same on a
