@@ -267,7 +267,7 @@ unit:
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever failed before it. Coverage runs from RTL freeze on.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := function unit place equiv early floorplan floorplan_bad fakeram_arcs
+CI_STEPS := function unit place equiv findings_bad early floorplan floorplan_bad fakeram_arcs
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 CI_DIR := $(BUILD_DIR)/ci
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
@@ -313,6 +313,16 @@ ci_floorplan_bad: | $(CI_DIR)
 	  grep -q "^FAIL $$item:" $(CI_DIR)/floorplan_bad.log || { echo "no FAIL $$item on the bad case"; missing=1; }; \
 	done; \
 	exit $$missing
+
+# The check of the reference's x sources must fail on the bad case and name each unknown source.
+FINDINGS_BAD_CASE ?= tests/cases/ref_findings_bad.txt
+ci_findings_bad: | $(CI_DIR)
+	@$(CHECK_FINDINGS) $(FINDINGS_BAD_CASE) > $(CI_DIR)/findings_bad.log 2>&1; status=$$?; \
+	cat $(CI_DIR)/findings_bad.log; \
+	test $$status -eq 1 || { echo "the findings check exited $$status on the bad case, not 1"; exit 1; }; \
+	for source in 'undriven u_relax.spare_bit' 'x u_warp_merge.blend_index'; do \
+	  grep -qxF "$$source" $(CI_DIR)/findings_bad.log || { echo "the findings check did not name $$source"; exit 1; }; \
+	done
 
 ci_fakeram_arcs: $(ADDITIONAL_LIBS)
 	@status=0; \
