@@ -5,10 +5,9 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # PICTURE
-# Cells and macros with the M8 straps. The rails, via stacks and M9 straps are hidden, since they
-# would cover the cells at this scale.
+# Cells and macros. The grid is hidden, since its straps would cover the cells at this scale.
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $::env(PICTURE_PNG)

@@ -8,38 +8,39 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 reach the M9 straps by via stacks, held to two cuts across so that they
-# block little of M3 to M7. M8 runs only where no rail lies under it, over the macros and in a
-# ring outside the rows, because rails within about 0.7 um of a horizontal M8 strap get no
-# via stack and are left cut off.
+# Rails on M1 and M2 reach vertical M7 straps by via stacks, held to two cuts across so that
+# they block little of M3 to M6. Horizontal M8 straps join the M7 straps below and the M9
+# straps above, so current from a bump spreads sideways on M8 as well as along M9. No stack
+# from the rails passes M8, so an M8 strap over the rows leaves every rail its stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_ring -grid core -layers {M8 M9} -widths $::env(PDN_RING_WIDTH) -spacings $::env(PDN_RING_SPACING) \
   -core_offsets $::env(PDN_RING_OFFSET)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing $::env(PDN_M7_SPACING) \
+  -pitch $::env(PDN_M7_PITCH) -offset $::env(PDN_M7_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_SPACING) \
+  -pitch $::env(PDN_M8_PITCH) -offset $::env(PDN_M8_OFFSET) -extend_to_core_ring
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
   -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET) -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 # V6 cuts at the default pitch stand 34 nm apart against the deck's 45 nm, so every stack
 # through M6 and M7 takes a wider cut pitch.
-add_pdn_connect -grid core -layers {M2 M9} -max_columns $::env(PDN_STACK_COLUMNS) -cut_pitch $::env(PDN_STACK_CUT_PITCH)
+add_pdn_connect -grid core -layers {M2 M7} -max_columns $::env(PDN_STACK_COLUMNS) -cut_pitch $::env(PDN_STACK_CUT_PITCH)
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $::env(PDN_M7_M8_CUT_PITCH)
 # V8 cuts at the default pitch break the deck's spacing rule, so their pitch is set.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
 
 # MACRO GRID
-# The fakeram supply pins are M4 bars across the macro. M5 straps cross them and climb to M8
-# straps over the macro, which meet the M9 straps. The grid stops at the macro's edge, because
-# rails near the end of an M8 strap get no via stack.
+# The fakeram supply pins are M4 bars across the macro. M5 straps cross them and climb to the
+# core grid's M8 straps, which run over the macros.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_MACRO_M5_WIDTH) -spacing $::env(PDN_MACRO_M5_SPACING) \
   -pitch $::env(PDN_MACRO_M5_PITCH) -offset $::env(PDN_MACRO_M5_OFFSET)
-add_pdn_stripe -grid sram -layer M8 -width $::env(PDN_MACRO_M8_WIDTH) -spacing $::env(PDN_MACRO_M8_SPACING) \
-  -pitch $::env(PDN_MACRO_M8_PITCH) -offset $::env(PDN_MACRO_M8_OFFSET)
 add_pdn_connect -grid sram -layers {M4 M5}
 # The stack's M6 landing takes the height of its via array, and M6 may be at most 0.64 um
 # wide, so the array is held to a few rows.
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $::env(PDN_STACK_CUT_PITCH) -max_rows $::env(PDN_MACRO_STACK_ROWS)
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
 
 pdngen -failed_via_report $::env(REPORTS_DIR)/3_failed_vias.rpt
 

@@ -27,7 +27,16 @@ export IO_PLACER_V ?= M5 M7
 export PDN_RING_WIDTH ?= 0.6
 export PDN_RING_SPACING ?= 0.5
 export PDN_RING_OFFSET ?= 0.7
-# Each rail gets a via stack every 5.4 um per net, which keeps the drop along the rails small.
+# Each rail gets a via stack to an M7 strap every 5.4 um per net, which keeps the drop along the
+# rails small. M8 straps carry current sideways between the M9 straps, which the bumps feed.
+export PDN_M7_WIDTH ?= 0.288
+export PDN_M7_SPACING ?= 2.412
+export PDN_M7_PITCH ?= 5.4
+export PDN_M7_OFFSET ?= 2.0
+export PDN_M8_WIDTH ?= 1.6
+export PDN_M8_SPACING ?= 3.8
+export PDN_M8_PITCH ?= 10.8
+export PDN_M8_OFFSET ?= 2.0
 export PDN_M9_WIDTH ?= 1.2
 export PDN_M9_SPACING ?= 1.5
 export PDN_M9_PITCH ?= 5.4
@@ -35,15 +44,12 @@ export PDN_M9_OFFSET ?= 2.0
 export PDN_STACK_COLUMNS ?= 2
 export PDN_STACK_CUT_PITCH ?= 0.08
 export PDN_MACRO_STACK_ROWS ?= 4
+export PDN_M7_M8_CUT_PITCH ?= 0.114
 export PDN_M8_M9_CUT_PITCH ?= 0.114
 export PDN_MACRO_M5_WIDTH ?= 0.12
 export PDN_MACRO_M5_SPACING ?= 2.04
 export PDN_MACRO_M5_PITCH ?= 4.32
 export PDN_MACRO_M5_OFFSET ?= 1.0
-export PDN_MACRO_M8_WIDTH ?= 1.6
-export PDN_MACRO_M8_SPACING ?= 3.8
-export PDN_MACRO_M8_PITCH ?= 10.8
-export PDN_MACRO_M8_OFFSET ?= 2.0
 
 # PLACEMENT
 export MIN_ROUTING_LAYER ?= M2
