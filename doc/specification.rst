@@ -248,7 +248,7 @@ With the core 2.7 um inside the die on every side and the die 1.5 times as wide 
 Power grid
 ~~~~~~~~~~
 
-Signals route on M1 to M7. The grid is the M1 and M2 rails joined by via stacks to straps on M8 and M9, with the SRAMs' M4 supply pins reached by a macro grid. The limit is a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V, taking 3 mW for each 256x256, 2 mW for each 256x128 and 1 mW for each 256x64 macro (18 mW in all). The grid is fed from the chip's bump array, with the bumps of each rail 50 um apart in both directions and those of VDD and VSS offset by 25 um in each. A bump feeds the M9 straps of its net under its 16 um pad, which are three straps.
+Signals route on M1 to M7. The grid is the M1 and M2 rails joined by via stacks to straps on M8 and M9, with the SRAMs' M4 supply pins reached by a macro grid. The stacks end on vertical M7 straps (0.288 um, one for each net every 5.4 um), so that none passes M8, and horizontal M8 straps (1.6 um, one for each net every 10.8 um) join the M7 straps below to the vertical M9 straps above (1.2 um, one for each net every 5.4 um). A horizontal M8 strap over stacks that reached M9 would have cut the rails under it off, and with M8 only over the macros a macro with no bump column of one rail above it drew that rail's current sideways through the rails and the ring. Over each SRAM, M5 straps cross its M4 supply bars and climb to the M8 straps. The M7 straps take about 5% of the global router's M7 capacity (1,223,377 against 1,285,127 at 0bee97f), and routing uses 6.1% of what is left (build of d895ea4). The limit is a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V, taking 3 mW for each 256x256, 2 mW for each 256x128 and 1 mW for each 256x64 macro (18 mW in all). The grid is fed from the chip's bump array, with the bumps of each rail 50 um apart in both directions and those of VDD and VSS offset by 25 um in each. A bump feeds the M9 straps of its net under its 16 um pad, which are three straps.
 
 The kit's fakeram Liberty charges 1.345 pJ on every clock edge and 128.9 uW of leakage for every size, which is an abstract figure. Power and drop analysis therefore read a copy of each fakeram Liberty with its power groups removed and its timing untouched, written at build time by a committed script that checks that every timing arc is kept, and the stated macro power is added for each macro. Every power figure that rests on these macros is an estimate.
 

@@ -171,7 +171,7 @@ The sign-off's mutant check left five survivors in its first draw. One changed t
    * - ``fb_seq``, reset value of ``in_counting`` set to 1
      - In reset and in the first cycle after it, the geometry registers copy the tile counts and the slot preparation runs its three steps once while the sequencer waits in LOADING. Every register that these write is written again in the COUNTING state and the preparation that follows it, which every frame passes before its first slot. No output of the sequencer changes.
 
-On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8 and 0bee97f each caught 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). Their survivors are the four above. The first draw, on earlier RTL, also had one mutant replaced after a proof showed that it changes no output. The arguments in the table were written against the RTL of the first draw. The frozen RTL reworked the line buffer of seeding into an addressed buffer, and the argument for the seeding mutant has not been worked through again for it.
+On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8, 0bee97f and d895ea4 each caught 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). Their survivors are the four above. The first draw, on earlier RTL, also had one mutant replaced after a proof showed that it changes no output. The arguments in the table were written against the RTL of the first draw. The frozen RTL reworked the line buffer of seeding into an addressed buffer, and the argument for the seeding mutant has not been worked through again for it.
 
 Coverage
 --------

@@ -56,3 +56,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - 67,549
      - 11,576
+   * - :doc:`04_power_grid_signoff`
+     - d895ea4
+     - GDS and the whole sign-off
+     - +20.4
+     - 0.0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 67,214
+     - 11,521

@@ -4,17 +4,17 @@ flameback_hdr,bench_iteration_cycles,524
 flameback_hdr,bench_lanes,4
 flameback_hdr,bench_load_end_ns,24891
 flameback_hdr,bench_load_start_ns,174
-flameback_hdr,cell_area_um2,11575.6
+flameback_hdr,cell_area_um2,11520.5
 flameback_hdr,core_area_um2,48142.9
 flameback_hdr,die_area_um2,50593.2
 flameback_hdr,excepted_endpoints,4428
 flameback_hdr,exceptions,20
-flameback_hdr,hold_slack_ns,0.003418
+flameback_hdr,hold_slack_ns,0.009842
 flameback_hdr,iteration_overhead_cycles,12
 flameback_hdr,max_delays_ns,5.889
 flameback_hdr,period_ns,0.889
-flameback_hdr,power_mw,32.2917
-flameback_hdr,setup_slack_ns,0.021914
+flameback_hdr,power_mw,31.9944
+flameback_hdr,setup_slack_ns,0.020426
 flameback_hdr,synth_cells,56949
 flameback_hdr,timed_endpoints,71556
-flameback_hdr,wire_length_um,442189
+flameback_hdr,wire_length_um,443849
