@@ -152,7 +152,7 @@ The bench was seen to fail on bad input. An earlier version of the RTL counted f
 Mutants
 -------
 
-The sign-off's mutant check left five survivors in its first draw. One changed the flow at the ports for a few denominators, and the ``reciprocal`` run now catches it. The other four only load registers in cycles in which nothing reads them. We argued each from the RTL, and every run of the bench passed with each of them, in the four-state simulator and in the sign-off's own runs. The sign-off could not decide them within its time limit, so they stay survivors. The design is not changed to remove a mutant.
+The sign-off's mutant check left five survivors in its first draw. One changed the flow at the ports for a few denominators, and the ``reciprocal`` run now catches it. The other four only load registers in cycles in which nothing reads them. Each is argued from the RTL below, and every run of the bench passed with each of them, in the four-state simulator and in the sign-off's own runs. The sign-off could not decide them within its time limit, so they stay survivors. The design is not changed to remove a mutant.
 
 .. list-table::
    :header-rows: 1
@@ -163,15 +163,15 @@ The sign-off's mutant check left five survivors in its first draw. One changed t
    * - ``fb_recip``, bit 4 of ``trial`` in stage 13 held at 1 in the subtraction
      - The partial remainder of that stage grows by 16 where the bit is 0. Of all 2^20 denominators, nine then get a mantissa one unit too large. Only 295761 and 383291 are below the largest denominator of 65535 + 2 x 512^2, and no other run produces either. The ``reciprocal`` run gives 295761 at 2112 of its 2176 pixels, and the first iteration then moves the flow of a few pixels by one unit. Caught for seeds 1 to 8.
    * - ``fb_seed``, reset term of ``beat_enable`` inverted
-     - Outside reset the beat register then loads in every cycle, also in the cycle after an upsampled beat is accepted. The window and line buffer take the beat register only in the cycle after an accept, when it still holds that beat, and in upsample mode no beat is accepted in that cycle. In reset the register can skip a load, but the values that the window and line buffer take in reset never reach a word. A word reads line-buffer entries only from coarse row 1 on, and window entries only from beats of its own tile.
+     - Outside reset the beat register then loads in every cycle, also in the cycle after an upsampled beat is accepted. The window, the row above and the 17 line slots take the beat register only in the cycle after an accept (their gate enables are registered from the accept), when it still holds that beat, and in upsample mode no beat is accepted in that cycle. In reset the register can skip a load, but the values that the window and the line slots take in reset never reach a word. A word reads the row above only from coarse row 1 of an upsampled tile on, and coarse row 0 has by then written all 17 slots, since the slot index steps once for every accepted beat and a coarse row has 17 beats; window entries come only from beats of the word's own tile.
    * - ``fb_warp_merge``, reset term of ``stage_enable`` of stages 3 to 15 inverted
      - Outside reset every stage gate is then open in every cycle. Each stage takes only the stage before it, and the entry queue takes a result only when the valid flag of stage 15 is set, so a valid entry carries the same values as with gated stages. The tile ratio, the shift and the read words come from registers on other gates.
    * - ``fb_warp_merge``, ``s1_u`` loaded in every cycle instead of at issue
      - Stage 2 takes ``s1_u`` only in the cycle after an issue, when it still holds the issued value, and in reset. Nothing else reads it.
    * - ``fb_seq``, reset value of ``in_counting`` set to 1
-     - In reset and in the first cycle after it, the geometry registers copy the tile counts and the slot preparation runs its three steps once while the sequencer waits in LOADING. Every register that these write is written again in the COUNTING state and the preparation that follows it, which every frame passes before its first slot. No output of the sequencer changes.
+     - In reset and in the first cycle after it, the geometry registers copy the tile counts and the slot preparation starts while the sequencer waits in LOADING. In the frozen RTL the frame gate stops the sequencer's clock one cycle after reset, with the preparation just restarted, and the preparation runs its steps in the sizing states of the first frame instead. Every register that these write is written again in the COUNTING state and the preparation that follows it, which every frame passes before its first slot. No output of the sequencer changes.
 
-On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8, 0bee97f and d895ea4 each caught 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). Their survivors are the four above. The first draw, on earlier RTL, also had one mutant replaced after a proof showed that it changes no output. The arguments in the table were written against the RTL of the first draw. The frozen RTL reworked the line buffer of seeding into an addressed buffer, and the argument for the seeding mutant has not been worked through again for it.
+On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8, 0bee97f and d895ea4 each caught 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). Their survivors are the four above. The first draw, on earlier RTL, also had one mutant replaced after a proof showed that it changes no output. The arguments in the table were first written against the RTL of the first draw. The frozen RTL reworked the line buffer of seeding into addressed slots and put most of the sequencer behind the frame gate, and the arguments for those two mutants were worked through again for it from the RTL; warp and merge has not changed since the first draw. No proof backs any of the four arguments.
 
 Coverage
 --------
