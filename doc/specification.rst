@@ -105,7 +105,7 @@ Each flow value that enters on flow in is a 16-bit two's complement number and i
 Warp and merge
 ~~~~~~~~~~~~~~
 
-The merge of a level-0 tile reads a 96x64 window of long W whose pixel ``(x, y)`` is tile pixel ``(x - 16, y - 16)``, its merge packet (the final flow of its core) and the short RGBW mosaic of its core. For each core pixel ``(i, j)`` with flow ``(U, V)``:
+The merge of a level-0 tile reads a 96x64 window of long W whose pixel ``(x, y)`` is tile pixel ``(x - 16, y - 16)``, its merge packet (the final flow of its core) and the short RGBW mosaic of its core. For each core pixel ``(i, j)`` with flow ``(U, V)``::
 
     xi = i + 16 + (U >>> 10),  fx = U mod 1024
     yi = j + 16 + (V >>> 10),  fy = V mod 1024
@@ -169,13 +169,13 @@ Memories
 
 All ten SRAMs are kit macros behind wrappers that assert chip enable only on an access.
 
-=====================  ==================  ===========  =====================================================================
-macros                 kit cell            size (um)    contents and mapping
-=====================  ==================  ===========  =====================================================================
-F0, F1 (A), F2, F3 (B) fakeram_256x128     16.72 x 84   four horizontally adjacent pixels (u and v, 28 bits each, 112 bits)
-G0, G1                 fakeram7_256x256    33.25 x 84   the same four pixels, 64 bits each (Ix, Iy, It, M, E)
-W0 to W3               fakeram_256x64      16.72 x 42   six long-W pixels of one parity class (60 bits)
-=====================  ==================  ===========  =====================================================================
+======================  ==================  ===========  =====================================================================
+macros                  kit cell            size (um)    contents and mapping
+======================  ==================  ===========  =====================================================================
+F0, F1 (A), F2, F3 (B)  fakeram_256x128     16.72 x 84   four horizontally adjacent pixels (u and v, 28 bits each, 112 bits)
+G0, G1                  fakeram7_256x256    33.25 x 84   the same four pixels, 64 bits each (Ix, Iy, It, M, E)
+W0 to W3                fakeram_256x64      16.72 x 42   six long-W pixels of one parity class (60 bits)
+======================  ==================  ===========  =====================================================================
 
 The tile is 16 bands of four columns by 32 rows. Band ``c`` (tile columns ``4c`` to ``4c + 3``) lies in bank ``c mod 2`` (F0 or F1, F2 or F3, G0 or G1) at address ``32 (c >> 1) + j``. Pixel ``4c + p`` of a word lies at bits ``28p`` to ``28p + 27`` of a flow word (``u`` low, ``v`` high) and at bits ``64p`` to ``64p + 63`` of a gradient word, where ``Ix`` is bits 9:0, ``Iy`` 19:10, ``It`` 29:20, ``M`` 45:30 and ``E`` 50:46.
 
