@@ -123,7 +123,7 @@ Weaknesses and what was not checked
 - Partial load is 0.7 points under its limit (59.3%). The clock tree is the largest share that does not halve with the relaxation, and the abstract SRAM models set the read data.
 - The equivalence proof in CI lets an x of the reference take any value. It rests on the argument that the reset clears the seeding line buffer's index and the index wraps after entry 16; the proof does not show that, and no bench assertion checks it.
 - The drop figures rest on the stated SRAM powers and the bump positions assumed in the integration notes. The kit's LEF gives M8 and M9 no resistance, so the drop rests on the sign-off's own values for them.
-- The DRC deck ran on 107 of the die's 532 windows, drawn by the sign-off, and LVS traced metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck.
+- The DRC deck ran on 107 of the die's 532 windows, drawn by the sign-off. Two more draws on the same layout (``--only drc --seed 2`` and ``--seed 3``, each with its own ``--out``) also passed, with no marker outside the stock classes in their 107 windows each; how far the three draws overlap was not worked out. LVS traced metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck.
 - Four mutants survive, the four that the verification notes argue from the RTL (Mutants).
 
 .. image:: pictures/routed_d895ea4.png
