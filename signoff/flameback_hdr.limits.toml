@@ -85,3 +85,8 @@ max = 6
 figure = "iteration_overhead_cycles"    # cycles per iteration beyond one pixel per lane per cycle
 value = "bench_iteration_cycles - 2048 / bench_lanes"
 max = 16
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # fixed at RTL freeze: 275.562 x 183.600 um, 3:2 at 52% utilization
+max = 50593.2
