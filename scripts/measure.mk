@@ -157,6 +157,33 @@ $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(SUM_DIR)/power_layout.sum
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power)
 	python3 scripts/check_power.py $^
 
+# POWER BREAKDOWN
+# Not a check: each run's power by unit and by class of cell, for the run records. The ratios are
+# also taken with the SRAM pins at half and at twice the abstract models' capacitance, to show how
+# far those loads move them.
+$(POWER_DIR)/%.instances.csv: $(POWER_DIR)/%.saif $(SUM_DIR)/power_layout.sum
+	POWER_RUN=$* POWER_DESIGN=$(POWER_DESIGN) POWER_SDC=$(SDC_FILE) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$< \
+	  POWER_RESULT=$(POWER_DIR)/$*.breakdown POWER_INSTANCES=$@ $(MEASURE_TCL) scripts/measure_power.tcl \
+	  > $(POWER_DIR)/$*.breakdown.log 2>&1 || { tail -20 $(POWER_DIR)/$*.breakdown.log; exit 1; }
+
+.PHONY: power_breakdown
+power_breakdown: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).instances.csv)
+	python3 scripts/power_breakdown.py $^ --netlist $(POWER_NETLIST) --lef $(CELLS_LEF) | tee $(POWER_DIR)/breakdown.txt
+
+PIN_SCALES := 0.5 2
+.PHONY: power_pin_loads
+power_pin_loads: $(foreach scale,$(PIN_SCALES),$(POWER_DIR)/pins_x$(scale)/check.log)
+
+$(POWER_DIR)/pins_x%/check.log: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).saif) $(SUM_DIR)/power_layout.sum scripts/scale_pin_caps.py
+	mkdir -p $(@D)
+	for lib in $(ADDITIONAL_LIBS); do python3 scripts/scale_pin_caps.py $$lib $(@D)/$$(basename $$lib) $* || exit 1; done
+	for run in $(POWER_RUNS); do \
+	  POWER_RUN=$$run POWER_DESIGN=$(POWER_DESIGN) POWER_SDC=$(SDC_FILE) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(POWER_DIR)/$$run.saif \
+	    POWER_RESULT=$(@D)/$$run.power ADDITIONAL_LIBS="$(addprefix $(@D)/,$(notdir $(ADDITIONAL_LIBS)))" \
+	    $(MEASURE_TCL) scripts/measure_power.tcl > $(@D)/$$run.power.log 2>&1 || { tail -20 $(@D)/$$run.power.log; exit 1; }; \
+	done
+	python3 scripts/check_power.py $(foreach run,$(POWER_RUNS),$(@D)/$(run).power) > $@.new; status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
 power_bad: | $(MEASURE_DIR)
 	@python3 scripts/check_power.py $(foreach run,$(POWER_RUNS),tests/cases/power_bad_$(run).power) \
 	  > $(MEASURE_DIR)/power_bad.log 2>&1; status=$$?; \

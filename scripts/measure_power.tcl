@@ -116,3 +116,31 @@ foreach group {Sequential Combinational Clock} {
 close $handle
 puts -nonewline $table
 puts "$run: [format %.3f [expr {[dict get $figures Total total] - [dict get $figures Macro total]}]] mW of standard cells, parasitics $parasitics, $annotated of $pins pins annotated"
+
+# INSTANCES
+# With POWER_INSTANCES set, each instance's power goes to that file, with its class, for the
+# breakdown by unit. Clock-tree cells are buffers and inverters that a clock reaches.
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+    set scene [sta::cmd_scene]
+    set handle [open $::env(POWER_INSTANCES) w]
+    puts $handle "instance,master,class,internal_mw,switching_mw,leakage_mw,total_mw"
+    foreach inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        set power [sta::instance_power $inst $scene]
+        if {[lindex $power 3] == 0.0} { continue }
+        switch -glob -- $master {
+            ICG* { set class clock_gate }
+            DFF* - SDF* - DLL* - DHL* { set class register }
+            BUF* - INV* - HB* {
+                set class logic
+                foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+                    if {[llength [get_property $pin clocks]]} { set class clock_tree }
+                }
+            }
+            default { set class logic }
+        }
+        puts $handle [format "%s,%s,%s,%.6g,%.6g,%.6g,%.6g" [get_full_name $inst] $master $class \
+            {*}[lmap value $power {expr {1000.0 * $value}}]]
+    }
+    close $handle
+}
