@@ -267,7 +267,8 @@ unit:
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever failed before it. Coverage runs from RTL freeze on.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := function unit place equiv findings_bad early floorplan floorplan_bad fakeram_arcs
+CI_STEPS := function unit lanes seed_slot_proof seed_slot_proof_bad place equiv findings_bad early floorplan floorplan_bad \
+  fakeram_arcs
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 CI_DIR := $(BUILD_DIR)/ci
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
@@ -288,6 +289,10 @@ ci_function:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --only $(CI_CHECKS) --out build/signoff/ci_function
 
 ci_unit: unit
+
+ci_seed_slot_proof: seed_slot_proof
+
+ci_seed_slot_proof_bad: seed_slot_proof_bad
 
 ci_place: place
 
@@ -351,3 +356,9 @@ FORCE:
 
 # OWN MEASUREMENTS
 include scripts/measure.mk
+
+# OTHER LANE COUNTS
+include tb/lanes.mk
+
+# SEEDING LINE BUFFER INDEX
+include tb/seed_check.mk

@@ -200,7 +200,7 @@ stage    work
 10       write data registered
 =======  ===================================================
 
-Each stage holds at most one multiply on its path. Operand registers are held still by gating their clock when a stage is empty, so no isolation gates sit on the multiplier inputs. With the 2048-pixel tile and four-pixel words, ``LANES`` of 2 and 4 run at one pixel per lane per cycle. Values of 3, 5 and 6 are legal for the parameter but need a mapping of their own to reach that rate.
+Each stage holds at most one multiply on its path. Operand registers are held still by gating their clock when a stage is empty, so no isolation gates sit on the multiplier inputs. With the 2048-pixel tile and four-pixel words, ``LANES`` of 2 and 4 run at one pixel per lane per cycle. Values of 3, 5 and 6 are legal for the parameter but need a mapping of their own to reach that rate. For every value from 2 to 6 an iteration must take at most ``2048 / LANES + 16`` cycles, which is 1,040 with 2 lanes, 698 with 3, 528 with 4, 425 with 5 and 357 with 6. The present engine meets this at 2 and 4 lanes only. It runs 3 lanes in two phases, like 2, and 5 or 6 as 4 with the extra lanes idle.
 
 Clocks and resets
 -----------------

@@ -111,7 +111,36 @@ The frame end of ``workload`` and ``partial`` fits within the 30,000 cycles, so 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
 
-Tile time can only be seen at the ports where the period does not bind, so the slope is measured in a run of its own. Together with the power frame it would not fit in 30,000 cycles. The frame of ``throughput`` has a SLOT_PERIOD short enough never to bind. The setup of each slot takes longer than the flow out of the tile before it, so each slot lasts the setup plus its iterations. Flow out of tile ``k`` starts as slot ``k + 1`` starts, so the spacing of flow-out packets gives the length of each slot. ``iteration_cycles`` is the difference between the slot of three iterations and the slot of one, divided by two. ``lanes`` is not visible at the ports, because the result does not depend on it. The bench instantiates the block with its default parameters and prints the default, 4, as ``lanes``. It fails if the measured iteration is shorter than ``2048 / 4`` cycles, which would mean that the default has changed.
+Tile time can only be seen at the ports where the period does not bind, so the slope is measured in a run of its own. Together with the power frame it would not fit in 30,000 cycles. The frame of ``throughput`` has a SLOT_PERIOD short enough never to bind. The setup of each slot takes longer than the flow out of the tile before it, so each slot lasts the setup plus its iterations. Flow out of tile ``k`` starts as slot ``k + 1`` starts, so the spacing of flow-out packets gives the length of each slot. ``iteration_cycles`` is the difference between the slot of three iterations and the slot of one, divided by two. ``lanes`` is not visible at the ports, because the result does not depend on it. The bench takes it from ``+lanes`` (4, the block's default, when absent) and prints it as ``lanes``. It fails if the measured iteration is shorter than ``2048 / lanes`` cycles, which would mean that the block has other lanes than the bench was told, or longer than ``2048 / lanes + 16``, the limit of the specification (Lane pipeline).
+
+The power runs scale their iteration count with ``+lanes``, so that the iterations at the limit take no longer than 22 of them with four lanes: 11 with two lanes, and 16, 27 and 32 with three, five and six. With four lanes the runs are unchanged.
+
+Other lane counts
+~~~~~~~~~~~~~~~~~
+
+The bench passes no parameter to the block, so ``make lanes`` builds it against a copy of the top whose default ``LANES`` is changed, one build for each count, and runs all twelve runs with ``+lanes``. The copy must differ from the top in that one line. CI runs the two-lane build (``make ci_lanes``), about a minute and a half on 4 threads.
+
+At 2 lanes all twelve runs pass, with an iteration of 1,036 cycles. At 3, 5 and 6 lanes every output beat still matches the model, but ``throughput``, ``workload`` and ``partial`` fail. These three are listed misses of the RTL, not of the bench:
+
+=====  ==================  ==============  ============================================================
+LANES  iteration (cycles)  limit (cycles)  result
+=====  ==================  ==============  ============================================================
+4      524                 528             all twelve pass
+2      1,036               1,040           all twelve pass
+3      1,036               698.7           ``throughput`` fails, and a relaxed power slot lasts 18,864 cycles
+5      524                 425.6           ``throughput`` fails, and a relaxed power slot lasts 16,436 cycles
+6      524                 357.3           ``throughput`` fails, and a relaxed power slot lasts 19,056 cycles
+=====  ==================  ==============  ============================================================
+
+The throughput check was seen to fail with a four-lane block told ``+lanes=2`` and a two-lane block told ``+lanes=4``, and ``+lanes`` of 1 or 7 ends a run. The relaxation engine has no mapping of its own for 3, 5 and 6 lanes. Three lanes sweep each row of a band in two phases, like two, and five or six run the four-lane sweep with the extra lanes idle. The power runs at those counts outlast SLOT_PERIOD and end at the 30,000-cycle watchdog. Figures from ``make lanes LANES_LIST="4 2 3 5 6"`` at 5d1c0e2 with Verilator 5.046; the four-state simulator gave the same cycle counts at 4 and 2 lanes.
+
+Seeding line buffer index
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seeding unit reads its 17-slot line buffer with a 5-bit index, so an index above 16 would read past the buffer. The equivalence proof lets such a read take any value (Tools, Equivalence), which is sound only if no read past the buffer reaches a used value. Two checks back this:
+
+- A proof by k-induction (``make seed_slot_proof``) on the seeding unit alone, with every input free, ``scan_en`` included, that once a line clock edge has been taken in reset the index stays below 17. It closes at depth 8 in about 2 s. ``make seed_slot_proof_bad`` asks for an index below 16, and must get a counterexample; it does, at step 33. CI runs both.
+- An assertion bound into the seeding unit from a checker file (``tb/fb_seed_checks.sv``), that at every line clock edge outside reset, after a reset edge, the index is below 17. That edge is where ``above`` takes the read. The sign-off refuses a bench that reaches inside the block, so the checker is not in the sign-off's bench. ``make seed_check`` builds the bench with it and runs all twelve runs, which pass. Seven of them upsample and take 290 to 1,157 line clock edges with the index up to 16, and the other five check only the edge after reset. ``make seed_check_bad`` forces the index to 17 in ``partial`` (``tests/cases/seed_slot_bad.sv``) and passes only when the run stops on the assertion. Both run with the own measurements of ``make signoff``.
 
 Reading of the specification
 ----------------------------
@@ -191,5 +220,5 @@ Not checked
 - An error that arrives in the same cycle as its clear, which the ports cannot line up.
 - That a reset of the core lands while a configuration load is acknowledged. The six resets with RUN clear step through the load period, but the handshake is not visible at the ports.
 - The exact lag of STATUS, beyond the bounds above.
-- LANES other than the default, and the frame sizes of 1080p60. Frames are kept small so that all runs finish in a few seconds.
+- LANES other than the default in the sign-off's bench, which runs at 4 only, and the frame sizes of 1080p60. Frames are kept small so that all runs finish in a few seconds.
 - Core heights of 5 to 8 rows, which the tile formulas of the specification allow for heights of 33 to 36 but which the specification also excludes (Levels and tiles).

@@ -6,7 +6,7 @@ MEASURE_DEF ?= $(RESULTS_DIR)/6_detail_place.def
 SCAN_CHAIN_FILE ?= $(RESULTS_DIR)/scan_chains.txt
 CELL_MODELS := $(MEASURE_DIR)/cell_models.v
 SRAM_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
-MEASURES := cells scan_shift four_state insertion power
+MEASURES := cells scan_shift four_state insertion power seed_check
 
 .PHONY: measure measure_bad $(MEASURES) $(addsuffix _bad,$(MEASURES)) four_state_netlist
 

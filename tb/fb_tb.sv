@@ -57,6 +57,7 @@ module fb_tb;
   // RUN STATE
   string test;
   int run_seed;
+  int lanes;                      // LANES of the block as built, from +lanes
   longint cycle_limit;
   int pyr_offers_pushed;
   int flow_offers_pushed;
@@ -609,11 +610,23 @@ module fb_tb;
 
   // RUNS
   localparam int DEFAULT_LANES = 4;   // LANES of the block as instantiated, its default
+  localparam int LANE_OVERHEAD = 16;  // cycles an iteration may take beyond 2048 / LANES
+
+  function automatic int pixel_cycles();
+    return (2048 + lanes - 1) / lanes;
+  endfunction
 
   // Shared by the workload, partial and idle runs, so that their power figures compare
   localparam int POWER_PERIOD = 13900;
   localparam int POWER_ITERATIONS = 22;
   localparam int POWER_SLOTS = 2;
+
+  // With other lanes the count is scaled so that its iterations, each at the limit of
+  // 2048 / LANES + 16 cycles, take no longer than 22 with four lanes, and the period binds as
+  // it does there: 11 iterations with two lanes, and 16, 27 and 32 with three, five and six.
+  function automatic int power_iterations();
+    return POWER_ITERATIONS * (2048 / DEFAULT_LANES + LANE_OVERHEAD) / (pixel_cycles() + LANE_OVERHEAD);
+  endfunction
 
   // Window of a power frame: from its first pyramid beat to the start of the
   // frame end, which begins with the flow out of the last tile
@@ -666,7 +679,7 @@ module fb_tb;
     fb_frame only;
 
     // Every slot relaxed, the merge of tile 0 beside the relaxation of tile 1
-    load = make_settings(1, 1'b1, 0, POWER_PERIOD, POWER_ITERATIONS, POWER_ITERATIONS, POWER_ITERATIONS,
+    load = make_settings(1, 1'b1, 0, POWER_PERIOD, power_iterations(), power_iterations(), power_iterations(),
                          68, 16, 64, 16, 16, 16);
     power_up(1'b1);
     write_settings(load, 1'b1);
@@ -677,7 +690,7 @@ module fb_tb;
     stop_after_frame(load);
     wait_window(only);
     expect_binding(only);
-    $display("FIGURE lanes %0d", DEFAULT_LANES);
+    $display("FIGURE lanes %0d", lanes);
     window_figures();
     finish_power_frame(only);
   endtask
@@ -685,7 +698,7 @@ module fb_tb;
   task automatic run_idle();
     fb_settings_t load;
 
-    load = make_settings(1, 1'b1, 0, POWER_PERIOD, POWER_ITERATIONS, POWER_ITERATIONS, POWER_ITERATIONS,
+    load = make_settings(1, 1'b1, 0, POWER_PERIOD, power_iterations(), power_iterations(), power_iterations(),
                          68, 16, 64, 16, 16, 16);
     power_up(1'b1);
     write_settings(load, 1'b0);
@@ -708,7 +721,7 @@ module fb_tb;
     fb_frame only;
 
     // Level 1 relaxes and level 0 does not, so the two slots alternate
-    load = make_settings(2, 1'b0, 3'b001, POWER_PERIOD, 0, POWER_ITERATIONS, 0, 64, 16, 64, 16, 16, 16);
+    load = make_settings(2, 1'b0, 3'b001, POWER_PERIOD, 0, power_iterations(), 0, 64, 16, 64, 16, 16, 16);
     power_up(1'b1);
     write_settings(load, 1'b1);
     only = plan(1, load, STYLE_SCENE, SEED_DERIVED, no_images);
@@ -744,15 +757,18 @@ module fb_tb;
     relaxed_thrice = spacing(1, 1, 2);
     iteration_cycles = $itor(relaxed_thrice - relaxed_once) / 2.0;
     $display("slot of one iteration %0d cycles, of three iterations %0d cycles", relaxed_once, relaxed_thrice);
-
-    // An iteration faster than one pixel per lane per cycle means the default has changed
-    if (iteration_cycles < 2048.0 / DEFAULT_LANES)
-      bench_fail($sformatf("iteration of %0.1f cycles is faster than %0d lanes allow", iteration_cycles, DEFAULT_LANES));
     if (iteration_cycles == $itor($rtoi(iteration_cycles)))
       $display("FIGURE iteration_cycles %0d", $rtoi(iteration_cycles));
     else
       $display("FIGURE iteration_cycles %0.1f", iteration_cycles);
-    $display("FIGURE lanes %0d", DEFAULT_LANES);
+    $display("FIGURE lanes %0d", lanes);
+
+    // An iteration faster than one pixel per lane per cycle means the block has other lanes than +lanes says
+    if (iteration_cycles < 2048.0 / lanes)
+      bench_fail($sformatf("iteration of %0.1f cycles is faster than %0d lanes allow", iteration_cycles, lanes));
+    if (iteration_cycles - 2048.0 / lanes > LANE_OVERHEAD)
+      bench_fail($sformatf("iteration of %0.1f cycles with %0d lanes is %0.1f cycles beyond 2048 / %0d, more than %0d",
+                           iteration_cycles, lanes, iteration_cycles - 2048.0 / lanes, lanes, LANE_OVERHEAD));
     expect_idle(1);
     check_errors();
     finish_run();
@@ -1324,6 +1340,10 @@ module fb_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", run_seed))
       run_seed = 1;
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = DEFAULT_LANES;
+    if (lanes < 2 || lanes > 6)
+      bench_fail($sformatf("+lanes=%0d is outside 2 to 6", lanes));
     cycle_limit = 45000;
     status_margin = 240;
     status_settled = 0;
@@ -1336,7 +1356,7 @@ module fb_tb;
       no_images[n] = null;
     if (test == "workload" || test == "partial" || test == "idle")
       cycle_limit = POWER_RUN_CYCLES;
-    $display("test %s, seed %0d", test, run_seed);
+    $display("test %s, seed %0d, lanes %0d", test, run_seed, lanes);
     case (test)
       "workload": run_workload();
       "idle": run_idle();

@@ -1,0 +1,85 @@
+# OTHER LANE COUNTS
+# The bench passes no parameter to the block, so it is built against a copy of the top whose LANES
+# default is changed, and +lanes tells it the count to check against.
+LANES_DIR := $(BUILD_DIR)/lanes
+LANES_LIST ?= 2 3 5 6
+LANES_THREADS := 4
+LANES_RUN_TIMEOUT_S := 300
+LANES_TOP := rtl/flameback_hdr.sv
+LANES_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LANES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LANES_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LANES_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Runs of the sign-off, by name. An entry with more than +test=NAME leaves the list empty, and the
+# target then fails.
+LANES_RUNS ?= $(shell python3 -c 'import json, re; entries = json.load(open("design.json"))["bench"]["plusargs"]; \
+  names = [re.fullmatch(r"\+test=(\w+)", entry) for entry in entries]; print(" ".join(name.group(1) for name in names) if all(names) else "")')
+
+.PHONY: lanes ci_lanes
+.PRECIOUS: $(LANES_DIR)/%/flameback_hdr.sv
+
+# TOP WITH ANOTHER DEFAULT
+$(LANES_DIR)/%/flameback_hdr.sv: $(LANES_TOP) tb/lanes.mk
+	mkdir -p $(@D)
+	@test "$$(grep -c '^  parameter int LANES = 4$$' $<)" -eq 1 \
+	  || { echo "$< holds the line 'parameter int LANES = 4' not exactly once"; exit 1; }
+	sed 's/^  parameter int LANES = 4$$/  parameter int LANES = $*/' $< > $@
+	@test "$$(grep -c '^  parameter int LANES = $*$$' $@)" -eq 1 \
+	  && test "$$(diff $< $@ | grep -c '^>')" -eq "$$(test $* -eq 4 && echo 0 || echo 1)" \
+	  || { echo "$@ does not differ from $< in the LANES line alone"; exit 1; }
+
+# BENCH
+# The C++ is compiled without optimization. The bench's main process becomes one large function,
+# which took about six minutes to compile at -O1 on 4 threads and one minute at -O0. The runs are
+# then about five times slower, which still leaves them at a few seconds each.
+$(LANES_DIR)/%/obj/bench: $(LANES_DIR)/%/flameback_hdr.sv $(LANES_RTL) $(LANES_BENCH) $(LANES_MODELS) design.json
+	rm -rf $(@D)
+	verilator --binary --timing -j $(LANES_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+	  --top-module fb_tb -Mdir $(@D) -o bench \
+	  $(LANES_MODELS) $< $(filter-out $(LANES_TOP),$(LANES_RTL)) $(LANES_BENCH) > $(LANES_DIR)/$*/build.log 2>&1 \
+	  || { tail -20 $(LANES_DIR)/$*/build.log; exit 1; }
+
+# RUNS
+# Every run at one count, four at a time, then a line for each. A run passes as in the sign-off:
+# exit status 0, BENCH PASS as its last line before the simulator's report (lines that begin with
+# '- '), and no BENCH FAIL or error.
+lanes_run_%: $(LANES_DIR)/%/obj/bench
+	@test -n "$(LANES_RUNS)" || { echo "no runs: design.json has a plusargs entry other than +test=NAME"; exit 1; }
+	@rm -f $(LANES_DIR)/$*/run_*.log $(LANES_DIR)/$*/run_*.status
+	@printf '%s\n' $(LANES_RUNS) | xargs -P $(LANES_THREADS) -I RUN sh -c \
+	  'timeout $(LANES_RUN_TIMEOUT_S) $< +test=RUN +lanes=$* +period_ns=$(LANES_PERIOD_NS) > $(LANES_DIR)/$*/run_RUN.log 2>&1; \
+	   echo $$? > $(LANES_DIR)/$*/run_RUN.status'
+	@failed=0; \
+	for run in $(LANES_RUNS); do \
+	  log=$(LANES_DIR)/$*/run_$$run.log; \
+	  figures="$$(grep -E '^FIGURE (cycles|iteration_cycles) ' $$log | sed 's/^FIGURE //' | paste -sd, - | sed 's/,/, /g')"; \
+	  if [ "$$(cat $(LANES_DIR)/$*/run_$$run.status)" = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] \
+	    && ! grep -q '^BENCH FAIL\|%Error\|%Fatal' $$log; then \
+	    echo "PASS lanes $* $$run$${figures:+ ($$figures)}"; \
+	  else \
+	    echo "FAIL lanes $* $$run$${figures:+ ($$figures)}: $$(grep -m1 '^BENCH FAIL\|%Error\|%Fatal' $$log || echo "exit status $$(cat $(LANES_DIR)/$*/run_$$run.status)")"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# Every count is built and run, whatever failed before it.
+lanes:
+	@failed=0; \
+	for count in $(LANES_LIST); do \
+	  start=$$(date +%s); \
+	  if ! $(MAKE) --no-print-directory $(LANES_DIR)/$$count/obj/bench; then \
+	    echo "FAIL lanes $$count build"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  built=$$(date +%s); \
+	  $(MAKE) --no-print-directory lanes_run_$$count || failed=$$((failed + 1)); \
+	  echo "lanes $$count: build $$((built - start)) s, runs $$(( $$(date +%s) - built )) s"; \
+	done; \
+	echo "lanes: $$failed of $(words $(LANES_LIST)) lane counts failed"; \
+	test $$failed -eq 0
+
+ci_lanes:
+	$(MAKE) --no-print-directory lanes LANES_LIST=2
