@@ -132,7 +132,7 @@ LANES  iteration (cycles)  limit (cycles)  result
 6      524                 357.3           ``throughput`` fails, and a relaxed power slot lasts 19,056 cycles
 =====  ==================  ==============  ============================================================
 
-The throughput check was seen to fail with a four-lane block told ``+lanes=2`` and a two-lane block told ``+lanes=4``, and ``+lanes`` of 1 or 7 ends a run. The relaxation engine has no mapping of its own for 3, 5 and 6 lanes. Three lanes sweep each row of a band in two phases, like two, and five or six run the four-lane sweep with the extra lanes idle. The power runs at those counts outlast SLOT_PERIOD and end at the 30,000-cycle watchdog. Figures from ``make lanes LANES_LIST="4 2 3 5 6"`` at 5d1c0e2 with Verilator 5.046; the four-state simulator gave the same cycle counts at 4 and 2 lanes.
+The throughput check was seen to fail with a four-lane block told ``+lanes=2`` and a two-lane block told ``+lanes=4``, and ``+lanes`` of 1 or 7 ends a run. The relaxation engine has no mapping of its own for 3, 5 and 6 lanes. Three lanes sweep each row of a band in two phases, like two, and five or six run the four-lane sweep with the extra lanes idle. The power runs at those counts outlast SLOT_PERIOD and end at the 30,000-cycle watchdog. Figures from ``make lanes LANES_LIST="4 2 3 5 6"`` at 533ef3a with Verilator 5.046; the four-state simulator gave the same cycle counts at 4 and 2 lanes.
 
 Seeding line buffer index
 ~~~~~~~~~~~~~~~~~~~~~~~~~
