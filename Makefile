@@ -230,18 +230,22 @@ equiv: $(RESULTS_DIR)/5_2_scan_stitch.odb
 
 # SIGN-OFF
 # The sign-off command on the routed design after the ECO stage, then the own measurements on the
-# final netlist with its extracted parasitics. Both run whatever the other gives. A run whose
-# figures are to become the record is started with SIGNOFF_ARGS=--record.
+# final netlist with its extracted parasitics, the power view, and the view check with its bad
+# case. Each runs whatever the others give. A run whose figures are to become the record is
+# started with SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
 FINAL_MEASURES := MEASURE_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v MEASURE_DEF=$(RESULTS_DIR)/final.def \
   INSERTION_DESIGN=$(RESULTS_DIR)/final.def INSERTION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef \
   POWER_DESIGN=$(RESULTS_DIR)/final.def POWER_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef
 .PHONY: signoff
-signoff: final views final_picture
+signoff: final $(VIEWS) final_picture
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS) \
 	  || status=1; \
 	$(MAKE) --no-print-directory measure $(FINAL_MEASURES) || status=1; \
+	$(MAKE) --no-print-directory views_power $(FINAL_MEASURES) || status=1; \
+	$(MAKE) --no-print-directory view_check || status=1; \
+	$(MAKE) --no-print-directory views_bad || status=1; \
 	exit $$status
 
 # UNIT BENCH
@@ -350,12 +354,16 @@ clean:
 	rm -rf $(SUM_DIR) $(REPORTS_DIR) $(LOG_DIR) $(LIB_DIR) $(RESULTS_DIR)/1_synth_stages $(EQUIV_DIR)
 	rm -f $(RESULTS_DIR)/*.v $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.def $(RESULTS_DIR)/*.png $(RESULTS_DIR)/scan_chains.txt
 	rm -f $(RESULTS_DIR)/*.spef $(RESULTS_DIR)/final.gds
-	rm -rf $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) $(BUILD_DIR)/view_check
+	rm -f $(RESULTS_DIR)/11_abstract.lef
 
 FORCE:
 
 # OWN MEASUREMENTS
 include scripts/measure.mk
+
+# HAND-OFF VIEWS AND THEIR CHECK
+include scripts/views.mk
 
 # OTHER LANE COUNTS
 include tb/lanes.mk

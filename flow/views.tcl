@@ -23,7 +23,8 @@ read_spef $::env(RESULTS_DIR)/10_eco.spef
 set views $::env(VIEWS_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef $views/$::env(DESIGN_NAME).lef
+  # The abstract as drawn, whose signal layers are closed over the die afterwards.
+  write_abstract_lef $::env(RESULTS_DIR)/11_abstract.lef
   write_verilog -remove_cells $::env(FILL_CELLS) $views/$::env(DESIGN_NAME).v
   file copy -force $::env(RESULTS_DIR)/10_eco.spef $views/$::env(DESIGN_NAME).spef
 }

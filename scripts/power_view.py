@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+
+import argparse
+import sys
+
+from check_power import LIMITS, RUNS, read_result
+
+NAMES = {"workload": "Full load", "partial": "Partial load", "idle": "Idle"}
+SRAM_STATED_MW = 18.0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="The power figures for the hand-off")
+    parser.add_argument("results", nargs=3, metavar="RESULT", help="power results of the workload, partial and idle runs")
+    parser.add_argument("output")
+    arguments = parser.parse_args()
+
+    try:
+        results = {run: read_result(path, run) for run, path in zip(RUNS, arguments.results)}
+    except ValueError as error:
+        print(f"power_view: {error}", file=sys.stderr)
+        return 1
+    if any(not values.get("parasitics", "").startswith("extracted") for values in results.values()):
+        print("power_view: the results rest on estimated parasitics, not on the extracted ones", file=sys.stderr)
+        return 1
+
+    full = results["workload"]["cell_total_mw"]
+    rows = []
+    for run, values in results.items():
+        limit = f"at most {100 * LIMITS[run]:.0f}%" if run in LIMITS else "reference"
+        rows.append((NAMES[run], f"{values['cell_total_mw']:.2f}", f"{values['clock_total_mw']:.2f}",
+                     f"{values['cell_leakage_mw']:.2f}", f"{100 * values['cell_total_mw'] / full:.1f}%", limit))
+    rows.append(("SRAMs, stated", f"{SRAM_STATED_MW:.2f}", "", "", "", "not in the ratios"))
+    header = ("Run", "Cells (mW)", "Clock (mW)", "Leakage (mW)", "Of full load", "Target")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    table = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    table += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    table.append(rule)
+
+    lines = [
+        "Flameback-HDR power",
+        "===================",
+        "",
+        "Standard-cell power at the slow corner (SS, 0.63 V, 100 C), from simulation of the routed netlist",
+        "with its extracted parasitics. Each run is under 30,000 cycles, and all three use the same slot",
+        "period and iteration count. The clock column is the clock network's share of the cell power.",
+        "",
+        *table,
+        "",
+        "These figures are estimates, because the SRAM read data in the simulation come from abstract",
+        "macro models. The cell figures and their ratios leave the ten SRAMs out. Their stated power is",
+        f"{SRAM_STATED_MW:g} mW in all, 3 mW for each 256x256, 2 mW for each 256x128 and 1 mW for each 256x64 macro.",
+    ]
+    with open(arguments.output, "w") as output:
+        output.write("\n".join(lines) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
