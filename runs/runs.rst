@@ -66,3 +66,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - 67,214
      - 11,521
+   * - :doc:`05_release_bars`
+     - f2c3b0c
+     - GDS and the whole sign-off with the release bars
+     - +20.4
+     - 0.0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 67,214
+     - 11,521
