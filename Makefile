@@ -228,6 +228,25 @@ export EQUIV_WALL_S ?= 300
 equiv: $(RESULTS_DIR)/5_2_scan_stitch.odb
 	$(EQUIVALENCE) $(EQUIV_NETLIST) $(RESULTS_DIR)/1_synth_stages $(EQUIV_DIR)
 
+# SURVIVING MUTANTS
+# Mutants of the sign-off's draw as patches, each proved against the frozen RTL at its unit's ports
+# from reset. The two survivors that close must prove equal, and three mutants that the bench
+# catches must be shown to differ. Survivors 1 and 107 stay undecided and are not run here.
+MUTANTS_EQUAL := m025_merge_stage_enable m096_seq_counting_reset
+MUTANTS_DIFFER := m000_flow_out_issue m002_seq_load_request m092_seed_window_gate
+MUTANT_DIR := $(BUILD_DIR)/mutproof
+.PHONY: mutant_proofs
+mutant_proofs:
+	@failed=0; \
+	for name in $(MUTANTS_EQUAL) $(MUTANTS_DIFFER); do \
+	  expected=$$(case " $(MUTANTS_EQUAL) " in *" $$name "*) echo 0 ;; *) echo 1 ;; esac); \
+	  bash scripts/mutant_proof.sh tests/cases/mutants/$$name.patch $(MUTANT_DIR)/$$name > $(MUTANT_DIR)_$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq $$expected ]; then echo "PASS $$name: $$(tail -1 $(MUTANT_DIR)_$$name.log)"; \
+	  else echo "FAIL $$name: exit $$status, expected $$expected: $$(tail -1 $(MUTANT_DIR)_$$name.log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # SIGN-OFF
 # The sign-off command on the routed design after the ECO stage, then the own measurements on the
 # final netlist with its extracted parasitics, the power view, and the view check with its bad
@@ -271,8 +290,8 @@ unit:
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever failed before it. Coverage runs from RTL freeze on.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := function unit lanes seed_slot_proof seed_slot_proof_bad place equiv findings_bad early floorplan floorplan_bad \
-  fakeram_arcs
+CI_STEPS := function unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs place equiv findings_bad early floorplan \
+  floorplan_bad fakeram_arcs
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 CI_DIR := $(BUILD_DIR)/ci
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
@@ -297,6 +316,8 @@ ci_unit: unit
 ci_seed_slot_proof: seed_slot_proof
 
 ci_seed_slot_proof_bad: seed_slot_proof_bad
+
+ci_mutant_proofs: mutant_proofs
 
 ci_place: place
 
