@@ -193,14 +193,23 @@ The sign-off's mutant check left five survivors in its first draw. One changed t
      - The partial remainder of that stage grows by 16 where the bit is 0. Of all 2^20 denominators, nine then get a mantissa one unit too large. Only 295761 and 383291 are below the largest denominator of 65535 + 2 x 512^2, and no other run produces either. The ``reciprocal`` run gives 295761 at 2112 of its 2176 pixels, and the first iteration then moves the flow of a few pixels by one unit. Caught for seeds 1 to 8.
    * - ``fb_seed``, reset term of ``beat_enable`` inverted
      - Outside reset the beat register then loads in every cycle, also in the cycle after an upsampled beat is accepted. The window, the row above and the 17 line slots take the beat register only in the cycle after an accept (their gate enables are registered from the accept), when it still holds that beat, and in upsample mode no beat is accepted in that cycle. In reset the register can skip a load, but the values that the window and the line slots take in reset never reach a word. A word reads the row above only from coarse row 1 of an upsampled tile on, and coarse row 0 has by then written all 17 slots, since the slot index steps once for every accepted beat and a coarse row has 17 beats; window entries come only from beats of the word's own tile.
-   * - ``fb_warp_merge``, reset term of ``stage_enable`` of stages 3 to 15 inverted
-     - Outside reset every stage gate is then open in every cycle. Each stage takes only the stage before it, and the entry queue takes a result only when the valid flag of stage 15 is set, so a valid entry carries the same values as with gated stages. The tile ratio, the shift and the read words come from registers on other gates.
+   * - ``fb_warp_merge``, reset term of ``stage_enable`` of stage 12 inverted
+     - Outside reset that stage's gate is then open in every cycle. Each stage takes only the stage before it, and the entry queue takes a result only when the valid flag of stage 15 is set, so a valid entry carries the same values as with a gated stage. The tile ratio, the shift and the read words come from registers on other gates. Proved equal.
    * - ``fb_warp_merge``, ``s1_u`` loaded in every cycle instead of at issue
      - Stage 2 takes ``s1_u`` only in the cycle after an issue, when it still holds the issued value, and in reset. Nothing else reads it.
    * - ``fb_seq``, reset value of ``in_counting`` set to 1
-     - In reset and in the first cycle after it, the geometry registers copy the tile counts and the slot preparation starts while the sequencer waits in LOADING. In the frozen RTL the frame gate stops the sequencer's clock one cycle after reset, with the preparation just restarted, and the preparation runs its steps in the sizing states of the first frame instead. Every register that these write is written again in the COUNTING state and the preparation that follows it, which every frame passes before its first slot. No output of the sequencer changes.
+     - In reset and in the first cycle after it, the geometry registers copy the tile counts and the slot preparation starts while the sequencer waits in LOADING. In the frozen RTL the frame gate stops the sequencer's clock one cycle after reset, with the preparation just restarted, and the preparation runs its steps in the sizing states of the first frame instead. Every register that these write is written again in the COUNTING state and the preparation that follows it, which every frame passes before its first slot. No output of the sequencer changes. Proved equal.
 
-On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8, 0bee97f and d895ea4 each caught 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). Their survivors are the four above. The first draw, on earlier RTL, also had one mutant replaced after a proof showed that it changes no output. The arguments in the table were first written against the RTL of the first draw. The frozen RTL reworked the line buffer of seeding into addressed slots and put most of the sequencer behind the frame gate, and the arguments for those two mutants were worked through again for it from the RTL; warp and merge has not changed since the first draw. No proof backs any of the four arguments.
+On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8, 0bee97f and d895ea4 each caught 28 of the 30 mutants drawn over all modules (26 are required) and 18 of the 20 drawn in control logic (14 are required). Their survivors are the four above. The first draw, on earlier RTL, also had one mutant replaced after a proof showed that it changes no output. The arguments in the table were first written against the RTL of the first draw. The frozen RTL reworked the line buffer of seeding into addressed slots and put most of the sequencer behind the frame gate, and the arguments for those two mutants were worked through again for it from the RTL; warp and merge has not changed since the first draw. The mutant check's own proof could not decide the four within its time limit. We then tried to prove each mutant equal to the frozen RTL at the ports of its unit, from reset (``make mutant_proofs``, at 72d75d2):
+
+- Both copies power up in the same arbitrary state, the reset is held for the first four cycles and every later reset lasts at least four, as the interface requires, and ``scan_en`` is 0. Every other input is free in every cycle, and the outputs are compared from the first cycle after the first reset. Clock gates are read as enables of the registers behind them, as the mutant check reads them, and the sequencer is proved together with the top's frame clock gate.
+- ``scripts/mutant_proof.sh`` builds a miter of the two units and proves it by k-induction of depth 5 with lemmas, registers that the mutant may change listed in ``tests/cases/mutants``. A read past the end of an array is read as 0 in both copies, and the same proof shows that none happens after the first reset.
+- Mutant 25 (warp and merge, stage 12) is proved equal in 13 s and mutant 96 (sequencer) in 5 s. The units run on the frame clock with the core's synchronized reset, and the rest of the top is the same in both designs, so equal unit outputs give equal ports.
+- Mutants 1 (seeding) and 107 (``s1_u``) stay undecided: the induction timed out at 240 s for 107, reachability in ABC stopped at frame 21 for 1, and the reset mode of the equivalence tool gave no answer for either in 240 s. Both remain argued from the RTL only.
+- The method was seen to fail: mutants 0, 2 and 92, which the bench catches, are shown to differ at the unit's ports in 0 to 7 s, and the equivalence tool's reset mode found mutant 2 different in 12 s.
+- With resets of a single cycle, which the interface excludes, mutant 1 does change the seeding unit's write data at cycle 8, because registers behind a gate whose enable is registered from the reset never see such a reset.
+
+The sign-off's draw is unchanged, and the two proved mutants still count as survivors there.
 
 Coverage
 --------
