@@ -6,9 +6,21 @@ Flameback-HDR is delivered as a hard macro, ``flameback_hdr``, for the ISP of ea
 Clocks and resets
 -----------------
 
-- ``clk`` runs at 1.125 GHz and ``cfg_clk`` at up to 200 MHz, with no phase relation. The block's own tree on ``clk`` has an insertion delay of at most 350 ps, so the neighbouring ISP stages balance to that figure.
+- ``clk`` runs at 1.125 GHz and ``cfg_clk`` at up to 200 MHz, with no phase relation. The neighbouring ISP stages balance their trees to the insertion delay of the block's own, which is at most 350 ps to every sink.
+
+The insertion delays of the routed block, from the clock port to every register and SRAM clock pin with extracted parasitics, are given below (``make signoff`` at 19d0340, own measurements). The port budgets of the constraints count from a register near the mean.
+
+=============================  ==========  ==========  ==========
+clock, corner                  least (ps)  mean (ps)   most (ps)
+=============================  ==========  ==========  ==========
+``clk``, SS                    289.7       303.0       320.9
+``clk``, FF                    185.2       196.1       212.7
+``cfg_clk``, SS                134.8       142.4       144.7
+``cfg_clk``, FF                80.3        84.9        87.1
+=============================  ==========  ==========  ==========
+
+The ten SRAM clock pins lie at 296.6 to 310.4 ps at SS and 188.2 to 198.8 ps at FF.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted at any time and independently, and each must be held low for at least four cycles of its clock with the clock running. The block synchronizes their release.
-- In test, ``scan_mode`` passes both resets straight to the flops, ``scan_en`` shifts the 16 chains, and both clocks run at 100 MHz.
 
 Streams and the DMA
 -------------------
@@ -21,12 +33,83 @@ The read DMA feeds pyramid, mosaic and flow in, and the write DMA takes flow out
 
 The input ports present about 355 ps of budget to the west-edge front end and 400 ps to the flow-in DMA, and the outputs leave 445 ps for the distant write DMA. Each port has a registered skid buffer behind it.
 
+Pins
+----
+
+The signal pins lie on the edges that face their neighbours, on the layers below. Offsets run from the block's lower left corner, in um.
+
+===================================  ======  ==========  ================
+ports                                edge    layers      offset
+===================================  ======  ==========  ================
+``mos_*`` (mosaic in)                west    M4, M6      3.0 to 90.8
+``pyr_*`` (pyramid in)               west    M4, M6      92.9 to 111.6
+``bayer_*`` (Bayer out)              east    M4, M6      23.1 to 63.1
+``flow_in_*``                        north   M5, M7      141.9 to 168.1
+``flow_out_*``                       north   M5, M7      142.9 to 219.3
+``cfg_*`` (register port)            south   M5, M7      3.0 to 134.9
+``clk``, ``rst_n``                   south   M5, M7      134.9 to 135.0
+``scan_*``, ``scan_mode``            south   M5, M7      141.9 to 272.5
+===================================  ======  ==========  ================
+
+The die is 275.562 x 183.600 um. VDD and VSS are pins on the M9 straps, 1.2 um wide every 5.4 um, where the chip's grid lands. Below M8 the LEF closes the whole die, and M8 and M9 carry the block's own straps.
+
 Power
 -----
 
-The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. Standard-cell power follows the load, and the ten SRAMs add about 18 mW at full activity.
+The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. With those bumps the static drop was 0.87% on VDD and 1.52% on VSS.
+
+Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and bench activity. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios.
+
+=============  ===========  =============
+run            power (mW)   of full load
+=============  ===========  =============
+full load      13.87        100%
+partial load   8.22         59.3%
+idle           1.11         8.0%
+SRAMs, stated  18
+=============  ===========  =============
 
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty at the slow and fast corners, the SDC of each mode, the scan netlist with its chain order, and the SPEF. ``make views`` builds them from the routed database.
+``make views`` builds the hand-off views from the routed database into the views folder of the build, and checks them against the layout. They are not kept in the repository.
+
+=====================================  ========  ==============================================================
+view                                   size      use
+=====================================  ========  ==============================================================
+``flameback_hdr.gds``                  141 MB    layout with filler cells in every row; the SRAMs are black boxes
+``flameback_hdr.lef``                  116 KB    abstract for the chip's floorplan and router
+``flameback_hdr_slow.lib``             1.8 MB    timing model at SS (0.63 V, 100 C)
+``flameback_hdr_fast.lib``             1.8 MB    timing model at FF
+``flameback_hdr_func.sdc``             5 KB      constraints of functional mode, stand-alone
+``flameback_hdr_shift.sdc``            4 KB      constraints of scan shift, stand-alone
+``flameback_hdr.v``                    9.4 MB    final netlist with scan flops, without filler cells
+``flameback_hdr_scan_chains.txt``      795 KB    chain order
+``flameback_hdr.spef``                 76 MB     parasitics of the final layout
+``flameback_hdr_power.rst``            1 KB      the three power figures
+=====================================  ========  ==============================================================
+
+The view check holds the LEF's die and pins to the DEF, every port's arcs in both Liberty files, the port slacks of the stand-alone constraints to those of the project's within 1 ps at both corners and in both modes, and the chain order to the chains that the scan shift simulation shifts.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty file was written in a session of its own, from the functional constraints without a driving cell, so an input arc does not include a driver of ours. Every input has setup and hold arcs and every output a clock-to-output arc, against ``clk`` or ``cfg_clk``, with the clocks' minimum period and pulse width and the insertion delay. The models leave out these ports: the two clocks, ``scan_en`` and ``scan_mode``, which the functional constraints hold low, ``rst_n`` and ``cfg_rst_n``, whose hold check the constraints cut since the block synchronizes them, and the 23 input bits that the design does not read. The models cover functional mode only, and carry no power, for the cells or for the SRAMs.
+
+Constraints
+~~~~~~~~~~~
+
+The stand-alone constraints source no script. Each is the project's constraints with every port delay counted from one register of its clock, the one nearest that clock's mean arrival at both corners, whose arrival is given in a comment. Every exception keeps its written reason.
+
+Scan
+----
+
+In test, ``scan_mode`` passes both resets straight to the flops and ``scan_en`` shifts the 16 chains. Both clocks run at 100 MHz in shift. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 1 and 2 hold 1,065 flops and chains 3 to 15 hold 1,064, all on ``clk``. Chain 0 holds 1,065 elements: 666 flops on ``clk``, a lockup latch, the 398 flops on ``cfg_clk``, a second lockup latch and one more flop on ``clk``. The lockup latches hold the last bit of each stretch for half a cycle, so that the chain crosses between the clock trees safely. The SDFH scan flops have only an inverted output, so the data inverts at each flop, as the chain order file and the scan shift simulation take into account. The chain order file lists each chain with its ports, length and clock stretches, then its elements in shift order from ``scan_in``, lockup latches marked.
+
+Not checked
+-----------
+
+- The views were checked against the block's own layout and constraints only. No chip-level timing, drop or DRC with this block placed was run.
+- The power figures rest on the abstract SRAM models, and the drop on the assumed bump positions.
+- The Liberty models were not compared with flat timing of the block in a chip.
+- The DRC deck ran on sampled windows of the die, and LVS traced metal to the cells' pins without extracting devices.
