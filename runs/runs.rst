@@ -76,3 +76,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - 67,214
      - 11,521
+   * - :doc:`06_release_1_0`
+     - 19d0340
+     - release 1.0: GDS, views, the whole sign-off with the record and with the release bars
+     - +20.4
+     - 0.0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 67,214
+     - 11,521
