@@ -100,7 +100,7 @@ Weaknesses and what was not checked
 -----------------------------------
 
 - LANES 3, 5 and 6 miss the iteration limit, which stays open in ``signoff/pending`` under a key of the project's own. The sign-off runs the bench at LANES 4 only.
-- Partial load keeps 0.7 points of margin, and the power figures rest on the abstract SRAM models (runs/05_release_bars.rst).
+- Partial load keeps 0.7 points of margin, and the power figures rest on the abstract SRAM models (Release bars and power margin, Power breakdown).
 - Mutants 1 and 107 stay undecided and argued from the RTL.
 - The DRC deck ran on 107 of the die's 532 windows, and LVS traced metal and vias without extracting devices.
 - The view check's port slacks include ports that have no timing path, the unread inputs, for which the timer gives a figure that is not a path slack; the check only shows that both sets of constraints give the same one.
