@@ -23,6 +23,10 @@ CHECK_FINDINGS = bash $(TOOLS_DIR)/check_findings.sh
 # netlist with the kit's cell models, whose timing checks are left out.
 SIMULATE = poppy sim --threads $(NUM_THREADS) --top $(1) $(2)
 SIMULATE_GATES = poppy sim -nospecify --threads $(NUM_THREADS) --top $(1) $(2)
+# $(call SIMULATE_GATES_RANDOM,TOP,FILES,SEED,MODULE) runs the netlist MODULE in two states from
+# register and memory contents drawn from SEED, and the rest of the bench in four states.
+SIMULATE_GATES_RANDOM = poppy sim -nospecify --threads $(NUM_THREADS) --two-state=random:$(3) --two-state-module $(4) \
+  --top $(1) $(2)
 SIMULATE_VERSION = poppy --version
 
 # GDS
