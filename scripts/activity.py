@@ -200,6 +200,9 @@ def main():
     parser.add_argument("netlist", help="the simulated netlist")
     parser.add_argument("output")
     parser.add_argument("--scope", default="fb_tb.dut")
+    parser.add_argument("--max-unknown", type=int, help="fail where more nets than this are unknown for more than "
+                        "half the window")
+    parser.add_argument("--unknown-list", help="write the nets unknown for more than half the window to this file")
     arguments = parser.parse_args()
 
     try:
@@ -227,10 +230,17 @@ def main():
         print("activity: no cell pin of the netlist is on a dumped net", file=sys.stderr)
         return 1
     write_saif(arguments.output, arguments.scope, names, durations, toggles, duration, cells)
-    unknown = sum(1 for held in durations["x"] if held > duration // 2)
+    unknown = [name for name, held in zip(names, durations["x"]) if held > duration // 2]
     busy = sum(1 for count in toggles if count)
     print(f"activity: {len(names)} nets and {pins} pins of {len(cells)} cells from {start_ns} to {end_ns} ns, "
-          f"{busy} nets toggle, {unknown} are unknown for more than half the window")
+          f"{busy} nets toggle, {len(unknown)} are unknown for more than half the window")
+    if arguments.unknown_list:
+        with open(arguments.unknown_list, "w") as listing:
+            listing.writelines(f"{name}\n" for name in unknown)
+    if arguments.max_unknown is not None and len(unknown) > arguments.max_unknown:
+        print(f"activity: {len(unknown)} nets are unknown for more than half the window, more than "
+              f"{arguments.max_unknown}", file=sys.stderr)
+        return 1
     return 0
 
 

@@ -122,31 +122,48 @@ insertion_bad: $(ADDITIONAL_LIBS) | $(MEASURE_DIR)
 # Each bench run is simulated on the netlist with its nets dumped, the dump is reduced to a SAIF
 # over the run's load window, and the power at the slow corner is read from the layout with
 # POWER_SPEF or, without it, with parasitics estimated from placement.
+# A chip starts with its registers and SRAM words at some value, never unknown, and the activity
+# script counts no toggle into or out of an unknown. The netlist therefore runs in two states from
+# contents drawn from each seed of POWER_SEEDS, every run with every seed, and every seed must meet
+# the limits; the check gives the mean and the spread. A seed of x runs the netlist in four states
+# from unknowns, as the release 1.0 figures were first taken.
 POWER_RUNS := workload partial idle
+POWER_SEEDS ?= 1 2 3
+POWER_CASES = $(foreach seed,$(POWER_SEEDS),$(foreach run,$(POWER_RUNS),$(run)_s$(seed)))
 POWER_DIR := $(MEASURE_DIR)/power
 POWER_NETLIST ?= $(MEASURE_NETLIST)
 POWER_DESIGN ?= $(MEASURE_DEF)
 POWER_SPEF ?=
+POWER_LIMITS ?=
+POWER_REFERENCE ?=
 BENCH_FILES := $(shell cat tb/bench.f)
+power_run = $(word 1,$(subst _s, ,$(1)))
+power_seed = $(word 2,$(subst _s, ,$(1)))
 
 # Each step depends on the sum of its inputs and of the names given, so that another netlist or
 # layout redoes the runs even where its files are older than the results.
 POWER_SIM_INPUTS = $(POWER_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) scripts/power_dump.sv \
-  scripts/activity.py scripts/netlist.py
+  scripts/activity.py scripts/netlist.py $(TOOLS_DIR)/tools.mk
 POWER_LAYOUT_INPUTS = $(POWER_DESIGN) $(POWER_SPEF) $(SDC_FILE) $(ADDITIONAL_LIBS) scripts/measure_power.tcl
 $(eval $(call stage_sum,power_activity,$(POWER_SIM_INPUTS),POWER_NETLIST))
 $(eval $(call stage_sum,power_layout,$(POWER_LAYOUT_INPUTS),POWER_DESIGN POWER_SPEF))
 
+POWER_SIM_FILES = $(POWER_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) scripts/power_dump.sv
 $(POWER_DIR)/%.vcd: $(SUM_DIR)/power_activity.sum | $(POWER_DIR)
-	$(call SIMULATE_GATES,fb_tb,$(POWER_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) scripts/power_dump.sv \
-	  +test=$* +activity=$@) > $(POWER_DIR)/$*.log 2>&1 || { tail -20 $(POWER_DIR)/$*.log; exit 1; }
+	$(if $(filter x,$(call power_seed,$*)),$(call SIMULATE_GATES,fb_tb,$(POWER_SIM_FILES) \
+	  +test=$(call power_run,$*) +activity=$@),$(call SIMULATE_GATES_RANDOM,fb_tb,$(POWER_SIM_FILES) \
+	  +test=$(call power_run,$*) +activity=$@,$(call power_seed,$*),$(DESIGN_NAME))) > $(POWER_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/$*.log; exit 1; }
 	@grep -E "^(BENCH|FIGURE)" $(POWER_DIR)/$*.log; grep -q "^BENCH PASS" $(POWER_DIR)/$*.log
 
-# The dumps are large and go once their SAIF is written, and the SAIF is kept.
-.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).saif)
+# The dumps are large and go once their SAIF is written, and the SAIF is kept. A run from drawn
+# contents may leave no net unknown.
+.SECONDARY: $(foreach case,$(POWER_CASES),$(POWER_DIR)/$(case).saif)
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/%.vcd
-	python3 scripts/activity.py $< $(POWER_DIR)/$*.log $(POWER_NETLIST) $@
+	python3 scripts/activity.py $< $(POWER_DIR)/$*.log $(POWER_NETLIST) $@ \
+	  $(if $(filter x,$(call power_seed,$*)),,--max-unknown 0) --unknown-list $(POWER_DIR)/$*.unknown
+	rm -f $<
 
 $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(SUM_DIR)/power_layout.sum
 	POWER_RUN=$* POWER_DESIGN=$(POWER_DESIGN) POWER_SDC=$(SDC_FILE) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$< \
@@ -154,38 +171,53 @@ $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(SUM_DIR)/power_layout.sum
 	  || { tail -20 $(POWER_DIR)/$*.power.log; exit 1; }
 	@grep -E "^$*: " $(POWER_DIR)/$*.power.log
 
-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power)
-	python3 scripts/check_power.py $^
+# POWER_LIMITS (RUN=SHARE ...) tightens the limits, and POWER_REFERENCE names a folder of results
+# of another build whose full-load and idle power may rise by no more than 1%.
+POWER_CHECK_ARGS = $(foreach limit,$(POWER_LIMITS),--limit $(limit)) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
+power: $(foreach case,$(POWER_CASES),$(POWER_DIR)/$(case).power)
+	python3 scripts/check_power.py $(POWER_CHECK_ARGS) $^ > $(POWER_DIR)/check.log; status=$$?; cat $(POWER_DIR)/check.log; \
+	  exit $$status
 
 # POWER BREAKDOWN
-# Not a check: each run's power by unit and by class of cell, for the run records. The ratios are
-# also taken with the SRAM pins at half and at twice the abstract models' capacitance, to show how
-# far those loads move them.
+# Not a check: each run's power by unit and by class of cell, for the run records, from the
+# contents of BREAKDOWN_SEED. The ratios are also taken with the SRAM pins at half and at twice
+# the abstract models' capacitance, to show how far those loads move them.
+BREAKDOWN_SEED ?= 1
+BREAKDOWN_CASES = $(foreach run,$(POWER_RUNS),$(run)_s$(BREAKDOWN_SEED))
 $(POWER_DIR)/%.instances.csv: $(POWER_DIR)/%.saif $(SUM_DIR)/power_layout.sum
 	POWER_RUN=$* POWER_DESIGN=$(POWER_DESIGN) POWER_SDC=$(SDC_FILE) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$< \
 	  POWER_RESULT=$(POWER_DIR)/$*.breakdown POWER_INSTANCES=$@ $(MEASURE_TCL) scripts/measure_power.tcl \
 	  > $(POWER_DIR)/$*.breakdown.log 2>&1 || { tail -20 $(POWER_DIR)/$*.breakdown.log; exit 1; }
 
 .PHONY: power_breakdown
-power_breakdown: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).instances.csv)
-	python3 scripts/power_breakdown.py $^ --netlist $(POWER_NETLIST) --lef $(CELLS_LEF) | tee $(POWER_DIR)/breakdown.txt
+power_breakdown: $(foreach case,$(BREAKDOWN_CASES),$(POWER_DIR)/$(case).instances.csv)
+	python3 scripts/power_breakdown.py $^ --netlist $(POWER_NETLIST) --lef $(CELLS_LEF) > $(POWER_DIR)/breakdown_s$(BREAKDOWN_SEED).txt; \
+	  status=$$?; cat $(POWER_DIR)/breakdown_s$(BREAKDOWN_SEED).txt; exit $$status
 
 PIN_SCALES := 0.5 2
 .PHONY: power_pin_loads
 power_pin_loads: $(foreach scale,$(PIN_SCALES),$(POWER_DIR)/pins_x$(scale)/check.log)
 
-$(POWER_DIR)/pins_x%/check.log: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).saif) $(SUM_DIR)/power_layout.sum scripts/scale_pin_caps.py
+$(POWER_DIR)/pins_x%/check.log: $(foreach case,$(BREAKDOWN_CASES),$(POWER_DIR)/$(case).saif) $(SUM_DIR)/power_layout.sum \
+  scripts/scale_pin_caps.py
 	mkdir -p $(@D)
 	for lib in $(ADDITIONAL_LIBS); do python3 scripts/scale_pin_caps.py $$lib $(@D)/$$(basename $$lib) $* || exit 1; done
-	for run in $(POWER_RUNS); do \
-	  POWER_RUN=$$run POWER_DESIGN=$(POWER_DESIGN) POWER_SDC=$(SDC_FILE) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(POWER_DIR)/$$run.saif \
-	    POWER_RESULT=$(@D)/$$run.power ADDITIONAL_LIBS="$(addprefix $(@D)/,$(notdir $(ADDITIONAL_LIBS)))" \
-	    $(MEASURE_TCL) scripts/measure_power.tcl > $(@D)/$$run.power.log 2>&1 || { tail -20 $(@D)/$$run.power.log; exit 1; }; \
+	for case in $(BREAKDOWN_CASES); do \
+	  POWER_RUN=$$case POWER_DESIGN=$(POWER_DESIGN) POWER_SDC=$(SDC_FILE) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(POWER_DIR)/$$case.saif \
+	    POWER_RESULT=$(@D)/$$case.power ADDITIONAL_LIBS="$(addprefix $(@D)/,$(notdir $(ADDITIONAL_LIBS)))" \
+	    $(MEASURE_TCL) scripts/measure_power.tcl > $(@D)/$$case.power.log 2>&1 || { tail -20 $(@D)/$$case.power.log; exit 1; }; \
 	done
-	python3 scripts/check_power.py $(foreach run,$(POWER_RUNS),$(@D)/$(run).power) > $@.new; status=$$?; cat $@.new; mv $@.new $@; exit $$status
+	python3 scripts/check_power.py $(foreach case,$(BREAKDOWN_CASES),$(@D)/$(case).power) > $@.new; status=$$?; cat $@.new; \
+	  mv $@.new $@; exit $$status
 
+# The bad cases are results that miss both limits, and an activity dump with a net left unknown,
+# which a run from drawn contents may not have.
 power_bad: | $(MEASURE_DIR)
 	@python3 scripts/check_power.py $(foreach run,$(POWER_RUNS),tests/cases/power_bad_$(run).power) \
 	  > $(MEASURE_DIR)/power_bad.log 2>&1; status=$$?; \
+	python3 scripts/activity.py tests/cases/activity_bad.vcd tests/cases/activity_bad.log tests/cases/activity_bad.v \
+	  $(MEASURE_DIR)/activity_bad.saif --max-unknown 0 >> $(MEASURE_DIR)/power_bad.log 2>&1 \
+	  && echo "PASS activity: the dump with an unknown net was taken" >> $(MEASURE_DIR)/power_bad.log \
+	  || echo "FAIL activity: the dump with an unknown net was refused" >> $(MEASURE_DIR)/power_bad.log; \
 	cat $(MEASURE_DIR)/power_bad.log; \
 	$(call expect_failure,$(MEASURE_DIR)/power_bad.log,tests/cases/power_bad.fails)

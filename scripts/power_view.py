@@ -3,7 +3,7 @@
 import argparse
 import sys
 
-from check_power import LIMITS, RUNS, read_result
+from check_power import LIMITS, RUNS, read_cases, spread
 
 NAMES = {"workload": "Full load", "partial": "Partial load", "idle": "Idle"}
 SRAM_STATED_MW = 18.0
@@ -11,25 +11,31 @@ SRAM_STATED_MW = 18.0
 
 def main():
     parser = argparse.ArgumentParser(description="The power figures for the hand-off")
-    parser.add_argument("results", nargs=3, metavar="RESULT", help="power results of the workload, partial and idle runs")
+    parser.add_argument("results", nargs="+", metavar="RESULT",
+                        help="power results of the workload, partial and idle runs, for one or more seeds")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
     try:
-        results = {run: read_result(path, run) for run, path in zip(RUNS, arguments.results)}
+        seeds = read_cases(arguments.results)
     except ValueError as error:
         print(f"power_view: {error}", file=sys.stderr)
         return 1
-    if any(not values.get("parasitics", "").startswith("extracted") for values in results.values()):
+    if any(not values.get("parasitics", "").startswith("extracted") for runs in seeds.values() for values in runs.values()):
         print("power_view: the results rest on estimated parasitics, not on the extracted ones", file=sys.stderr)
         return 1
 
-    full = results["workload"]["cell_total_mw"]
+    def mean(run, field):
+        return spread([runs[run][field] for runs in seeds.values()])[0]
+
     rows = []
-    for run, values in results.items():
+    for run in RUNS:
         limit = f"at most {100 * LIMITS[run]:.0f}%" if run in LIMITS else "reference"
-        rows.append((NAMES[run], f"{values['cell_total_mw']:.2f}", f"{values['clock_total_mw']:.2f}",
-                     f"{values['cell_leakage_mw']:.2f}", f"{100 * values['cell_total_mw'] / full:.1f}%", limit))
+        ratios = [runs[run]["cell_total_mw"] / runs["workload"]["cell_total_mw"] for runs in seeds.values()]
+        _, low, high = spread(ratios)
+        share = f"{100 * spread(ratios)[0]:.1f}%" + (f" ({100 * low:.1f} to {100 * high:.1f})" if len(ratios) > 1 else "")
+        rows.append((NAMES[run], f"{mean(run, 'cell_total_mw'):.2f}", f"{mean(run, 'clock_total_mw'):.2f}",
+                     f"{mean(run, 'cell_leakage_mw'):.2f}", share, limit))
     rows.append(("SRAMs, stated", f"{SRAM_STATED_MW:.2f}", "", "", "", "not in the ratios"))
     header = ("Run", "Cells (mW)", "Clock (mW)", "Leakage (mW)", "Of full load", "Target")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
@@ -38,6 +44,11 @@ def main():
     table += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
     table.append(rule)
 
+    if "-" in seeds:
+        seed_lines = ["The simulation starts from unknown register and SRAM contents."]
+    else:
+        seed_lines = [f"Each figure is the mean over {len(seeds)} simulations, each from register and SRAM contents",
+                      "drawn from its own seed, and the share gives the lowest and highest ratio in brackets."]
     lines = [
         "Flameback-HDR power",
         "===================",
@@ -45,6 +56,7 @@ def main():
         "Standard-cell power at the slow corner (SS, 0.63 V, 100 C), from simulation of the routed netlist",
         "with its extracted parasitics. Each run is under 30,000 cycles, and all three use the same slot",
         "period and iteration count. The clock column is the clock network's share of the cell power.",
+        *seed_lines,
         "",
         *table,
         "",

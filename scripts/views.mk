@@ -28,7 +28,7 @@ $(VIEW_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/10_eco.odb s
 $(VIEW_NAME)_scan_chains.txt: $(VIEW_NAME).v scripts/scan_chain_view.py
 	python3 scripts/scan_chain_view.py $< $(SCAN_CHAINS) $@
 
-POWER_RESULTS = $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power)
+POWER_RESULTS = $(foreach case,$(POWER_CASES),$(POWER_DIR)/$(case).power)
 views_power: $(VIEW_NAME)_power.rst
 
 $(VIEW_NAME)_power.rst: $(POWER_RESULTS) scripts/power_view.py scripts/check_power.py | $(VIEWS_DIR)
