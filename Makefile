@@ -196,7 +196,8 @@ $(RESULTS_DIR)/10_eco.odb: $(SUM_DIR)/10_eco.sum | $(REPORTS_DIR) $(LOG_DIR)
 # Each corner's Liberty is written in a session of its own, from the constraints without
 # set_driving_cell, which the model would add to every input arc.
 VIEWS_DIR := $(RESULTS_DIR)/views
-export VIEWS_DIR
+FINAL_STAGE ?= 10_eco
+export VIEWS_DIR FINAL_STAGE
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),_slow.lib _fast.lib .lef .v .spef)
 views: $(VIEWS)
 $(VIEWS_DIR):
@@ -205,7 +206,7 @@ $(VIEWS_DIR):
 $(VIEWS_DIR)/$(DESIGN_NAME)_model.sdc: $(SDC_FILE) | $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/10_eco.odb $(VIEWS_DIR)/$(DESIGN_NAME)_model.sdc $(SCRIPTS_DIR)/views.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEWS_DIR)/$(DESIGN_NAME)_model.sdc $(SCRIPTS_DIR)/views.tcl
 	VIEW_CORNER=$* SDC_FILE=$(VIEWS_DIR)/$(DESIGN_NAME)_model.sdc $(call run_stage,11_views_$*,views.tcl)
 
 $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .spef): $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
@@ -215,7 +216,7 @@ $(RESULTS_DIR)/6_detail_place.png: $(RESULTS_DIR)/6_detail_place.odb $(SCRIPTS_D
 	PICTURE_DEF=$(abspath $(RESULTS_DIR)/6_detail_place.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(DRAW) $(SCRIPTS_DIR)/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 || { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
 
-$(RESULTS_DIR)/final.png: $(RESULTS_DIR)/10_eco.odb $(SCRIPTS_DIR)/picture_route.tcl
+$(RESULTS_DIR)/final.png: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(SCRIPTS_DIR)/picture_route.tcl
 	PICTURE_DEF=$(abspath $(RESULTS_DIR)/final.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(DRAW) $(SCRIPTS_DIR)/picture_route.tcl > $(LOG_DIR)/10_picture.log 2>&1 || { tail -20 $(LOG_DIR)/10_picture.log; exit 1; }
 
@@ -250,8 +251,9 @@ mutant_proofs:
 # SIGN-OFF
 # The sign-off command on the routed design after the ECO stage, then the own measurements on the
 # final netlist with its extracted parasitics, the power view, and the view check with its bad
-# case. Each runs whatever the others give. A run whose figures are to become the record is
-# started with SIGNOFF_ARGS=--record.
+# case. Release 1.1 follows with the same on the functional ECO (eco_signoff). Each runs whatever
+# the others give. A run whose figures are to become the record is started with
+# SIGNOFF_ARGS=--record, and ECO_SIGNOFF_ARGS=--record for release 1.1.
 SIGNOFF_ARGS ?=
 FINAL_MEASURES := MEASURE_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v MEASURE_DEF=$(RESULTS_DIR)/final.def \
   INSERTION_DESIGN=$(RESULTS_DIR)/final.def INSERTION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef \
@@ -265,6 +267,7 @@ signoff: final $(VIEWS) final_picture
 	$(MAKE) --no-print-directory views_power $(FINAL_MEASURES) || status=1; \
 	$(MAKE) --no-print-directory view_check || status=1; \
 	$(MAKE) --no-print-directory views_bad || status=1; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 
 # UNIT BENCH
@@ -391,3 +394,9 @@ include tb/lanes.mk
 
 # SEEDING LINE BUFFER INDEX
 include tb/seed_check.mk
+
+# FUNCTIONAL ECO OF RELEASE 1.1
+include scripts/eco.mk
+
+# PORT TRACES OF RELEASE 1.1
+include scripts/port_traces.mk

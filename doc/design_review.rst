@@ -75,3 +75,51 @@ The plan was reviewed before design work by working concrete cases through it: a
      - serious
      - Each side's synchronizer of the other side's signal resets to 1, and each side waits to see the other's signal low before raising its own, for both handshakes.
      - bench run ``reset_core`` (reset while a load is acknowledged) and the crossing check of sign-off
+
+Partial-load power ECO
+----------------------
+
+The plan of the release 1.1 ECO (Partial-load power ECO) changes the clocking, so it was
+reviewed the same way before the change was made, by working cases through the requirements
+and the plan with its RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 32 27
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The unit enable was widened by each packet gate's next busy state, for a long packet that a gate still drops after the merge ends. In 1.0 the unit already waits in DRAIN until both gates are idle, and a gate is armed only in ARM, so the wider enable never differs. It only added cells and a path from the stream handshakes to the enable of the unit gate.
+     - moderate
+     - Dropped. The change only moves the gates' clock pins.
+     - ``make port_traces`` (all twelve runs equal to 1.0 at every port and cycle), and the equivalence of the ECO netlist with the changed RTL in the ECO's sign-off
+   * - The moved registers are clocked later, by the unit gate and its branch. Hold from the frame-clock state machine (``arm``) and from scan neighbours into them shrinks at the fast corner, and setup from ``taking`` into the frame-clock control shrinks at the slow corner. The plan listed no timing run.
+     - serious
+     - The ECO stage repairs hold with the start cells locked (106 buffers in the ECO run), and the ECO's sign-off times both modes at both corners.
+     - sign-off ``slack`` of the ECO configuration, both modes and corners
+   * - "Each sink to the nearest leaf" can pile the 86 sinks onto one or two leaves of the unit branch, and a frame leaf left with no sink keeps switching.
+     - moderate
+     - Each sink goes to the nearest leaf whose register load stays within the largest leaf load of the branch in 1.0. Frame leaf buffers left driving nothing are removed (two in the ECO run).
+     - sign-off ``clocks`` and ``frozen`` of the ECO configuration, and ``make insertion`` on the ECO netlist
+   * - The points of each candidate were taken as the net saving over 0.139 mW, which ignores that full load falls too. The change taken is worth 0.43 points, not 0.47.
+     - minor
+     - The plan gives the ratio after each change, from P, F and both savings.
+     - the power runs of the ECO netlist
+   * - The plan expected about five cells removed, but the wider enable kept every gate of the old one.
+     - minor
+     - The ECO size comes from the ECO run and bounds the goals of its configuration.
+     - sign-off ``goals`` of the ECO configuration
+   * - The breakdown column was said to add up to 1.30 mW and added up to 2.73 mW.
+     - minor
+     - The table gives each part's partial and full-load power.
+     - none needed
+
+Two open questions of the review were answered from the netlist: the two gates hold 86 registers
+(both kind bits are kept), and ``fb_packet_gate`` also serves the pyramid and seeding inputs,
+whose instances do not change. The invariant that a gate is busy only while the unit is not idle
+was shown by the review by induction on 1.0 and is covered by the port traces; it is not
+asserted in a testbench run. The review also noted that a gate in DROP keeps its ready high
+through the first reset cycle in 1.0 and 1.1 alike; the skid buffer between gate and port holds
+the port's ready low by the reset port, so no port sees it.

@@ -10,14 +10,14 @@ foreach lib [concat $libraries $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 set_thread_count $::env(NUM_THREADS)
-read_db $::env(RESULTS_DIR)/10_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(FINAL_STAGE).odb
 
 # The constraints are read without set_driving_cell, which the model would otherwise count
 # into every arc from an input.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/constraints.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/10_eco.spef
+read_spef $::env(RESULTS_DIR)/$::env(FINAL_STAGE).spef
 
 # VIEWS
 set views $::env(VIEWS_DIR)
@@ -26,5 +26,5 @@ if {$corner eq "slow"} {
   # The abstract as drawn, whose signal layers are closed over the die afterwards.
   write_abstract_lef $::env(RESULTS_DIR)/11_abstract.lef
   write_verilog -remove_cells $::env(FILL_CELLS) $views/$::env(DESIGN_NAME).v
-  file copy -force $::env(RESULTS_DIR)/10_eco.spef $views/$::env(DESIGN_NAME).spef
+  file copy -force $::env(RESULTS_DIR)/$::env(FINAL_STAGE).spef $views/$::env(DESIGN_NAME).spef
 }

@@ -12,7 +12,7 @@ views: $(VIEW_EXTRAS) view_check
 # The sign-off needs the views built, and checks them after its own run, whatever that gives.
 signoff: $(VIEW_EXTRAS)
 
-$(VIEW_NAME).gds: $(RESULTS_DIR)/10_eco.odb | $(VIEWS_DIR)
+$(VIEW_NAME).gds: $(RESULTS_DIR)/$(FINAL_STAGE).odb | $(VIEWS_DIR)
 	cp $(RESULTS_DIR)/final.gds $@
 
 $(VIEW_NAME).lef: $(VIEW_NAME)_slow.lib scripts/abstract_lef.py
@@ -20,9 +20,9 @@ $(VIEW_NAME).lef: $(VIEW_NAME)_slow.lib scripts/abstract_lef.py
 
 # The project's constraints with each clock's reference register, as the sign-off's timer finds it
 # on the routed layout.
-$(VIEW_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/10_eco.odb scripts/view_sdc.tcl $(CORNER_INPUTS) \
+$(VIEW_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb scripts/view_sdc.tcl $(CORNER_INPUTS) \
   | $(VIEWS_DIR) $(LOG_DIR)
-	VIEW_DEF=$(RESULTS_DIR)/final.def VIEW_SPEF=$(RESULTS_DIR)/10_eco.spef VIEW_SOURCE_SDC=$< VIEW_SDC=$@ \
+	VIEW_DEF=$(RESULTS_DIR)/final.def VIEW_SPEF=$(RESULTS_DIR)/$(FINAL_STAGE).spef VIEW_SOURCE_SDC=$< VIEW_SDC=$@ \
 	  $(MEASURE_TCL) scripts/view_sdc.tcl > $(LOG_DIR)/11_views_$*_sdc.log 2>&1 || { tail -20 $(LOG_DIR)/11_views_$*_sdc.log; exit 1; }
 
 $(VIEW_NAME)_scan_chains.txt: $(VIEW_NAME).v scripts/scan_chain_view.py
@@ -52,15 +52,15 @@ define port_slacks
 endef
 
 define slack_rules
-$(VIEW_CHECK_DIR)/project/%_$(1).txt: constraints/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/10_eco.odb $(VIEW_NAME).spef scripts/port_slacks.tcl
+$(VIEW_CHECK_DIR)/project/%_$(1).txt: constraints/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_NAME).spef scripts/port_slacks.tcl
 	$$(call port_slacks,$(1),$$<)
 
-$(CHECK_OUT)/%_$(1).txt: $(CHECKED_VIEWS)/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/10_eco.odb $(VIEW_NAME).spef scripts/port_slacks.tcl
+$(CHECK_OUT)/%_$(1).txt: $(CHECKED_VIEWS)/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_NAME).spef scripts/port_slacks.tcl
 	$$(call port_slacks,$(1),$$<)
 endef
 $(foreach corner,slow fast,$(eval $(call slack_rules,$(corner))))
 
-$(CHECK_OUT)/lef_pins.txt: $(CHECKED_VIEWS)/$(DESIGN_NAME).lef $(RESULTS_DIR)/10_eco.odb scripts/lef_pins.tcl
+$(CHECK_OUT)/lef_pins.txt: $(CHECKED_VIEWS)/$(DESIGN_NAME).lef $(RESULTS_DIR)/$(FINAL_STAGE).odb scripts/lef_pins.tcl
 	mkdir -p $(@D)
 	LEF_PINS_LEF=$< LEF_PINS_DEF=$(RESULTS_DIR)/final.def LEF_PINS_RESULT=$@ $(MEASURE_TCL) scripts/lef_pins.tcl \
 	  > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }

@@ -1,0 +1,129 @@
+Partial-load power ECO
+======================
+
+Release 1.0 draws 59.3% of its full-load standard-cell power in partial load, against the
+specification's 60%. Release 1.1 takes power back by a functional ECO on the routed database of
+1.0, with its own target of 55%. This note gives the cause, the change, its estimate and the
+limits of what an ECO can reach. The layout, pins, clock tree and timing of 1.0 stay as they are.
+
+Activity
+--------
+
+The power runs now start the netlist from drawn register and SRAM contents, one run for each of
+three seeds, and no net is unknown (Power targets in the specification). On that basis release
+1.0 draws:
+
+============  =========  =========  ==================
+run           mean (mW)  of full    spread over seeds
+============  =========  =========  ==================
+full load     13.914     100%       0.01%
+partial load  8.254      59.3%      0.02%
+idle          1.215      8.7%       0.2%
+============  =========  =========  ==================
+
+Cause
+-----
+
+Partial load relaxes every other tile, so half of the relaxation work and none of the merge
+work is left. Everything else in a slot is done in both loads. Partial-load power minus half of
+full-load power is the part that does not halve, 1.30 mW, and to reach 55% it must fall by
+0.60 mW while full load stays put.
+
+=====================================  ============  =========  ========================================
+part (mW, seed 1)                      partial load  full load  why it does not halve
+=====================================  ============  =========  ========================================
+relaxation                             5.146         9.409      the relaxed level-1 tile toggles more
+                                                                than a full-load tile (data), and its
+                                                                leakage
+normalize and gradient                 0.783         1.016      takes each pyramid packet, also when the
+                                                                tile is skipped
+pyramid skid buffer                    0.314         0.312      stores every beat of every packet
+seeding, flow out, sequencer           0.640         0.661      every slot's own work
+warp, merge and infill                 0.500         1.048      packet gates and enable registers on the
+                                                                frame clock while merge is off
+=====================================  ============  =========  ========================================
+
+Two parts cut across these units. The clock tree under the frame gate (83 buffers) draws
+0.756 mW in both loads, because it runs in every cycle of a frame. Leakage is 0.845 mW in partial
+load and 0.787 mW in full load, half of it in the SLVT buffers of the clock tree. Neither can
+change in an ECO that keeps the clock tree.
+
+Candidates
+----------
+
+Each candidate is estimated from the per-instance power of release 1.0 (``make power_breakdown``,
+seed 1). With P = 8.254 mW and F = 13.914 mW, a saving of S_partial and S_full moves the ratio from
+P / F to (P - S_partial) / (F - S_full).
+
+=========================================================  =========  ======  =====================
+change                                                     S_partial  S_full  ratio after (points)
+=========================================================  =========  ======  =====================
+merge packet gates on the merge unit's clock               0.11       0.085   58.89% (0.43)
+pyramid beat data held in tiles without iterations         0.12       0       58.46% (0.86)
+merge and infill enable registers on their unit clocks     0.07       0.05    59.03% (0.29)
+W bank clocks gated while no merge runs                    0.08       0.06    59.00% (0.32)
+seeding and pyramid packet gates gated while idle          0.07       0.07    59.12% (0.21)
+all five                                                   0.45       0.265   57.18% (2.14)
+=========================================================  =========  ======  =====================
+
+So 55% is out of reach of a functional ECO on this tree: the five together recover 0.31 mW of
+the 0.60 mW needed. The first is taken in 1.1, because it is the only one that is exactly
+equivalent at every register output that the rest of the design reads and needs no new clock
+gate or register:
+
+- The pyramid data gate needs a new gate and enable register and must follow which packet is in
+  the skid buffer, which the buffer does not know.
+- The infill enable registers would keep the value of the last cycle before their unit stops,
+  which can open a bank slot for one edge when the unit starts again.
+- A gate in front of the W banks moves their clock pins behind a cell and changes their hold
+  at the fast corner.
+- The pyramid and seeding gates are armed in the cycle that starts their unit, before its
+  clock runs.
+
+The change
+----------
+
+The flow and mosaic packet gates of warp and merge (``u_flow_gate``, ``u_mos_gate``, 86
+registers) move from the frame clock to the unit clock of warp and merge. Nothing else changes.
+A gate is armed only in the unit's ARM state, and the unit waits in DRAIN until both gates are
+idle (``drained``), so a gate is busy only while the unit clock runs. An idle gate that is not
+armed reloads every register with its own value in 1.0, so stopping its clock then changes no
+output. The unit enable is untouched, so every gate enable is still a register output one cycle
+ahead with no logic after it, 1 in reset, and every gate's test enable is ``scan_en``.
+
+The clock pins move by query on the routed database. Each goes to the nearest leaf net of the
+unit gate's branch whose register load stays within the largest leaf load of that branch in
+1.0. Leaf buffers of the frame branch that are left driving nothing are removed. The moved
+registers are clocked later than before by the unit gate and its branch, so hold is repaired on
+the data paths into them, with the start cells locked.
+
+Equivalence and tests
+---------------------
+
+- The twelve runs of the unchanged testbench on the changed RTL, with the port traces of every
+  run compared cycle by cycle with those of 1.0 (``make port_traces``, with a bad case that must
+  fail).
+- The sign-off's equivalence of the ECO netlist with the changed RTL, its bench, coverage and
+  mutants on the changed RTL, and setup and hold in both modes at both corners on the ECO's
+  layout.
+- The scan shift and the other own measurements on the ECO netlist.
+
+ECO size
+--------
+
+The first ECO run on release 1.0's database gave these figures, which bound the goals of the
+ECO's sign-off configuration:
+
+===================================  =========  =====
+figure                               ECO run    goal
+===================================  =========  =====
+clock pins moved                     86
+cells added (hold buffers)           106        150
+cells removed (frame leaf buffers)   2          4
+cells resized                        8          30
+start cells moved                    0          0
+nets routed again                    235        400
+===================================  =========  =====
+
+Expected figures: partial load about 8.14 mW against a full load of about 13.83 mW, 58.9%. The
+55% target is missed, and signoff/pending lists it with its cause.
