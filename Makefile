@@ -291,28 +291,54 @@ unit:
 	done; done; exit $$status
 
 # CONTINUOUS INTEGRATION
-# Every step runs, whatever failed before it. Coverage runs from RTL freeze on.
+# Every step runs, whatever failed before it. Coverage runs from RTL freeze on. The steps run in
+# four lanes side by side, each with four threads, and each lane writes one verdict a step.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := function unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs place equiv findings_bad early floorplan \
-  floorplan_bad fakeram_arcs
-.PHONY: ci $(addprefix ci_,$(CI_STEPS))
+CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_arcs
+CI_LANE_function := function
+CI_LANE_eco := eco_function
+CI_LANE_checks := unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad
+CI_LANES := flow function eco checks
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_THREADS := 4
+.PHONY: ci $(addprefix ci_,$(CI_STEPS)) $(addprefix ci_lane_,$(CI_LANES))
 CI_DIR := $(BUILD_DIR)/ci
-SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 
+# The patched copy of the RTL is written first, since two lanes read it.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci_$$step; then verdict=PASS; passed=$$((passed + 1)); \
-	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_DIR)/verdicts && mkdir -p $(CI_DIR)/verdicts
+	@$(MAKE) --no-print-directory eco_rtl > $(CI_DIR)/eco_rtl.log 2>&1 || { cat $(CI_DIR)/eco_rtl.log; echo "ci: 0 passed, 1 failed"; exit 1; }
+	-@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=target $(addprefix ci_lane_,$(CI_LANES))
+	@cat $(CI_DIR)/verdicts/*.txt; \
+	passed=$$(cat $(CI_DIR)/verdicts/*.txt | grep -c '^PASS '); \
+	failed=$$(cat $(CI_DIR)/verdicts/*.txt | grep -c '^FAIL '); \
+	missing=$$(( $(words $(CI_STEPS)) - passed - failed )); \
+	echo "ci: $$passed passed, $$((failed + missing)) failed"; \
+	test $$failed -eq 0 && test $$missing -eq 0
+
+define ci_lane
+ci_lane_$(1):
+	@for step in $$(CI_LANE_$(1)); do \
+	  start=$$$$(date +%s); \
+	  if $$(MAKE) --no-print-directory NUM_THREADS=$$(CI_THREADS) ci_$$$$step > $$(CI_DIR)/$$$$step.log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; fi; \
+	  tail -5 $$(CI_DIR)/$$$$step.log; \
+	  echo "$$$$verdict $$$$step ($$$$(( $$$$(date +%s) - start )) s)" | tee -a $$(CI_DIR)/verdicts/$(1).txt; \
+	done
+endef
+$(foreach lane,$(CI_LANES),$(eval $(call ci_lane,$(lane))))
 
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --only $(CI_CHECKS) --out build/signoff/ci_function
+
+ci_eco_function: eco_rtl
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) --only $(CI_CHECKS) --out build/signoff/ci_eco_function
+
+ci_port_traces: port_traces
+
+ci_port_traces_bad: port_traces_bad
 
 ci_unit: unit
 

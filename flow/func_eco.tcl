@@ -133,6 +133,7 @@ foreach inst $added {
 # A clock pin that the patch puts on the root of a gated branch goes to the nearest leaf of
 # that branch whose load stays within the largest leaf load of the branch in the start design.
 set moved_clock_pins 0
+set eco_listing {}
 set branch_leaves [dict create]
 set old_clock_nets {}
 foreach entry $eco_connections {
@@ -164,6 +165,7 @@ foreach entry $eco_connections {
     if {$best eq "NULL"} { error "no leaf of [$net getName] has room for $inst_name/$pin_name" }
     set net $best
     incr moved_clock_pins
+    lappend eco_listing [list clock_sink $inst_name [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   if {$old ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
     lappend old_clock_nets $old
@@ -187,6 +189,7 @@ while {[llength $pending] > 0} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input_net [$iterm getNet] }
   }
+  lappend eco_listing [list removed [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   incr removed_cells
@@ -290,6 +293,59 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_SLACK_MARGIN)} {
 set route_violations [detailed_route_num_drvs]
 set added [lsort -unique $added]
 
+# LEAKAGE
+# A logic cell or register off the clock tree whose pins all keep ECO_VT_SLACK of setup slack at
+# the slow corner takes the next higher threshold of the same cell, which has the same footprint
+# and pins, so no wire changes and the extracted parasitics stay valid. Cells on the paths that
+# then fall below the target go back, until none does.
+proc pin_slack {inst} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+
+set swapped [dict create]
+if {$::env(ECO_VT_SLACK) > 0} {
+  set target [expr {min([worst_slack -max -scene slow], $::env(ECO_VT_TARGET))}]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP|ICG)} $base]} continue
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} { set on_clock 1 }
+    }
+    if {$on_clock} continue
+    set slack [pin_slack $inst]
+    if {$slack eq "" || $slack < $::env(ECO_VT_SLACK)} continue
+    set higher [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $flavour]]
+    if {$higher eq "NULL"} continue
+    dict set swapped [$inst getName] $master
+    $inst swapMaster $higher
+  }
+  puts "threshold swaps: [dict size $swapped], setup [format %.1f [worst_slack -max -scene slow]] ps against $target ps"
+  for {set round 0} {$round < 20 && [worst_slack -max -scene slow] < $target} {incr round} {
+    set reverted 0
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -slack_max $target] {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $swapped $name]} {
+          [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
+          dict unset swapped $name
+          incr reverted
+        }
+      }
+    }
+    puts "round $round: $reverted swaps reverted, setup [format %.1f [worst_slack -max -scene slow]] ps"
+    if {$reverted == 0} break
+  }
+}
+
 # Start cells that moved, which must be none.
 set moved 0
 foreach inst [$block getInsts] {
@@ -301,6 +357,22 @@ foreach inst [$block getInsts] {
 
 write_db $results/$::env(ECO_STAGE).odb
 write_def $results/final.def
+
+# The cells that the ECO added, moved a clock pin of, removed or gave another threshold, with
+# their places in um, for the picture and the record.
+foreach inst $added {
+  lappend eco_listing [list added [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+foreach name [dict keys $swapped] {
+  set inst [$block findInst $name]
+  lappend eco_listing [list threshold $name [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set listing [open $results/$::env(ECO_STAGE)_cells.txt w]
+foreach entry $eco_listing {
+  lassign $entry kind name master x y
+  puts $listing [format "%-12s %-60s %-28s %.3f %.3f" $kind $name $master [um $x] [um $y]]
+}
+close $listing
 stage_report $::env(ECO_STAGE) [concat [clock_figures] [list router_violations $route_violations \
   clock_pins_moved $moved_clock_pins cells_added [llength $added] cells_removed $removed_cells \
-  start_cells_moved $moved nets_rerouted $rerouted]]
+  start_cells_moved $moved nets_rerouted $rerouted threshold_swaps [dict size $swapped]]]

@@ -100,3 +100,10 @@ export FILL_CELLS ?= $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLER
 export ECO_HOLD_SLACK_MARGIN ?= 5
 export ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 export ECO_SETUP_ROUNDS ?= 3
+
+# FUNCTIONAL ECO
+# Cells off the clock tree with this much setup slack (ps) at the slow corner take the next
+# higher threshold, and swaps go back until the worst slack is the smaller of its value before
+# the swaps and ECO_VT_TARGET.
+export ECO_VT_SLACK ?= 60
+export ECO_VT_TARGET ?= 10

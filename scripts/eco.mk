@@ -61,7 +61,7 @@ $(ECO_DIR)/$(ECO_STAGE)_patch.tcl: $(ECO_DIR)/sums/$(ECO_STAGE)_patch.sum
 # The patch on the routed database of release 1.0, then extraction, fill and the GDS.
 $(eval $(call eco_sum,$(ECO_STAGE),$(RELEASE_DIR)/10_eco.odb $(ECO_DIR)/$(ECO_STAGE)_patch.tcl $(SCRIPTS_DIR)/func_eco.tcl \
   $(SCRIPTS_DIR)/stream_gds.py $(CORNER_INPUTS) $(RCX_RULES) $(GDS_FILES),ECO_HOLD_SLACK_MARGIN ECO_HOLD_BUFFER \
-  DRT_END_ITERATION FILL_CELLS $(REPAIR_SETTINGS)))
+  ECO_VT_SLACK ECO_VT_TARGET DRT_END_ITERATION FILL_CELLS $(REPAIR_SETTINGS)))
 eco_final: $(ECO_DIR)/$(ECO_STAGE).odb
 
 $(ECO_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/sums/$(ECO_STAGE).sum
@@ -75,9 +75,15 @@ $(ECO_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/sums/$(ECO_STAGE).sum
 	$(STREAM_GDS) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(KLAYOUT_TECH) > $(ECO_DIR)/logs/$(ECO_STAGE)_gds.log 2>&1 \
 	  || { rm -f $(ECO_DIR)/final.gds; tail -20 $(ECO_DIR)/logs/$(ECO_STAGE)_gds.log; exit 1; }
 
-# VIEWS
-eco_views: $(ECO_DIR)/$(ECO_STAGE).odb
+# VIEWS AND PICTURE
+eco_views: $(ECO_DIR)/$(ECO_STAGE).odb $(ECO_DIR)/final_eco.png
 	@$(ECO_MAKE) views final_picture
+
+$(ECO_DIR)/final_eco.png: $(ECO_DIR)/$(ECO_STAGE).odb $(SCRIPTS_DIR)/picture_eco.tcl
+	PICTURE_DEF=$(abspath $(ECO_DIR)/final.def) PICTURE_CELLS=$(abspath $(ECO_DIR)/$(ECO_STAGE)_cells.txt) \
+	  PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(DRAW) $(SCRIPTS_DIR)/picture_eco.tcl > $(ECO_DIR)/logs/$(ECO_STAGE)_picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/$(ECO_STAGE)_picture.log; exit 1; }
 
 # SIGN-OFF OF THE ECO
 # Its own configuration, then the own measurements on the ECO netlist, held to the ECO's power

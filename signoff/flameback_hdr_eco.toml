@@ -26,7 +26,7 @@ except = ["clkbuf_leaf_29__018320_", "clkbuf_leaf_33__018320_", "u_warp_merge.u_
 
 # ECO SIZE
 # Bounds from the plan of the change (Partial-load power ECO, ECO size): the 86 clock sinks, the
-# hold buffers that their later clock needs, and no start cell moved.
+# hold buffers that their later clock needs, the threshold swaps, and no start cell moved.
 [[goal]]
 figure = "cells_added"
 max = 150
@@ -37,7 +37,7 @@ max = 4
 
 [[goal]]
 figure = "cells_resized"
-max = 30
+max = 5500
 
 [[goal]]
 figure = "cells_moved"
