@@ -127,3 +127,15 @@ nets routed again                    235        400
 
 Expected figures: partial load about 8.14 mW against a full load of about 13.83 mW, 58.9%. The
 55% target is missed, and signoff/pending lists it with its cause.
+
+Second attempt
+--------------
+
+Leakage is 10% of partial-load power and comes in every slot. Cells off the clock tree whose
+pins all keep 60 ps of setup slack at SS take the next higher threshold of the same cell (SLVT
+to LVT, LVT to RVT), which has the same footprint and pins, so the wires and the extracted
+parasitics stay as they are. Swaps on paths that then fall below 10 ps go back. Clock buffers
+and clock gates keep their threshold, since the tree and its insertion delay are frozen. The
+swap saves leakage in all three runs alike, so the ratio gains less than the partial-load power
+falls. On release 1.0's database it swapped 4,872 cells at a setup WNS of 11.5 ps in the flow's
+timing, and took the ECO's goal for resized cells to 5,500.

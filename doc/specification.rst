@@ -209,6 +209,8 @@ Clocks and resets
 
 Clock gates use the kit's ICG cell behind ``fb_clock_gate``, with the test enable driven by ``scan_en``. A frame gate after the root stops the units, their SRAMs, the stream buffers and most of the sequencer while the sequencer waits between frames, and only the register port, the crossing, the reset synchronizers and the sequencer's registers that start a frame run on the free clock. The tree builder buffers below the frame gate as part of the trunk, so it gets no extra buffer of its own. Each unit has a gate near the root, and each lane stage and register bank has a leaf gate, so that at least 90% of flops sit behind a gate. A gate near the root sees its clock up to about 250 ps before the flops that compute its enable, so every gate enable is a register output one cycle ahead, with no logic after the register. Gate-enable registers reset to 1, and every gate is forced open while its domain is in reset, so the synchronous reset reaches every flop.
 
+From release 1.1 the flow and mosaic packet gates of warp and merge run on that unit's clock rather than on the frame clock (Partial-load power ECO). A gate is armed only while the unit is in its ARM state and the unit waits in DRAIN until both gates are idle, so a gate is busy only while the unit clock runs, and an idle gate that is not armed holds every register. Their 86 flops hang on leaves of the unit gate's branch, and the unit enable is unchanged.
+
 Both reset ports are asynchronous and reach the registers through two-flop synchronizers, and each must be held for at least four cycles of its clock. The port clears the first stage at once, so a pulse shorter than a clock period is still caught, and the second stage has no clear, so the synchronized reset is asserted and released on the clock edge. Flops use the synchronized reset synchronously, since the kit's scan flops have no asynchronous reset. A reset of one domain resets only that domain. While the core is in reset, every stream holds ``_tready`` and ``_tvalid`` low, and while the configuration side is in reset ``cfg_ack`` stays low. These outputs are gated by the domain's reset port directly, so no transfer is accepted before the synchronized reset reaches the registers.
 
 Configuration crossing
@@ -255,7 +257,7 @@ The kit's fakeram Liberty charges 1.345 pJ on every clock edge and 128.9 uW of l
 Power targets
 ~~~~~~~~~~~~~
 
-All power targets are at the slow corner and exclude the macros. Three testbench runs, each under 30,000 cycles and with the same slot period and iteration count, give the activity: full load (relaxation in every slot, merge active), partial load (relaxation in every other slot, merge off) at most 60% of full load, and idle (clocks on, no traffic) at most 15% of full load. Leakage at the slow corner weighs on the idle ratio, so SLVT cells go only where timing needs them (at most 35% of cells) and wide always-on registers are avoided.
+All power targets are at the slow corner and exclude the macros. Three testbench runs, each under 30,000 cycles and with the same slot period and iteration count, give the activity, each simulated on the netlist from register and SRAM contents drawn from three seeds so that no net is unknown: full load (relaxation in every slot, merge active), partial load (relaxation in every other slot, merge off) at most 60% of full load, and idle (clocks on, no traffic) at most 15% of full load. Leakage at the slow corner weighs on the idle ratio, so SLVT cells go only where timing needs them (at most 35% of cells) and wide always-on registers are avoided.
 
 RTL freeze
 ----------

@@ -108,6 +108,13 @@ The frame end of ``workload`` and ``partial`` fits within the 30,000 cycles, so 
 
 ``workload`` needs 29,643 cycles, so the frame end leaves little room. A change that lengthens the frame end by more than about 350 cycles fails the run at its watchdog.
 
+The power measurement simulates the netlist of each run from register and SRAM contents drawn from three seeds, so that no net is unknown in its window. In the four-state runs of release 1.0, 9,575 of the 72,494 nets were unknown for more than half of the full-load window, 11,487 in partial load and 40,978 idle, mostly the outputs and fan-out of datapath registers without reset that the run never loads (warp, merge and infill in full load, relaxation when idle) and SRAM read data, which the macro models make unknown after a cycle without chip enable (``scripts/unknown_nets.py``). The seeds move the three figures by 0.2% at most.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes the RTL by the patch in eco/, applied to a copy. The unchanged testbench judges the copy: the sign-off's bench, coverage and mutants run on it through the ECO's configuration, and ``make port_traces`` runs all twelve runs on the frozen RTL and on the copy and compares every port at every rising edge of both clocks. All twelve runs give equal traces. The bad case of that comparison makes ``pyr_tready`` rise one cycle late when the pyramid buffer is wanted again, which the testbench does not notice, and the comparison fails on the eleven runs that carry pyramid packets.
+
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
 

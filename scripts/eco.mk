@@ -7,6 +7,8 @@
 RELEASE_DIR := build/flow
 ECO_DIR := build/eco
 ECO_STAGE := 12_eco
+DIE_WIDTH_UM := 275.562
+DIE_HEIGHT_UM := 183.6
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO_RTL_FILES := $(addprefix $(ECO_DIR)/,$(DESIGN_RTL))
@@ -76,14 +78,13 @@ $(ECO_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/sums/$(ECO_STAGE).sum
 	  || { rm -f $(ECO_DIR)/final.gds; tail -20 $(ECO_DIR)/logs/$(ECO_STAGE)_gds.log; exit 1; }
 
 # VIEWS AND PICTURE
-eco_views: $(ECO_DIR)/$(ECO_STAGE).odb $(ECO_DIR)/final_eco.png
-	@$(ECO_MAKE) views final_picture
-
-$(ECO_DIR)/final_eco.png: $(ECO_DIR)/$(ECO_STAGE).odb $(SCRIPTS_DIR)/picture_eco.tcl
-	PICTURE_DEF=$(abspath $(ECO_DIR)/final.def) PICTURE_CELLS=$(abspath $(ECO_DIR)/$(ECO_STAGE)_cells.txt) \
-	  PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
-	  $(DRAW) $(SCRIPTS_DIR)/picture_eco.tcl > $(ECO_DIR)/logs/$(ECO_STAGE)_picture.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/$(ECO_STAGE)_picture.log; exit 1; }
+# The picture of the routed ECO with its added cells, re-clocked registers and removed buffers
+# circled. The layout tool's picture draws no highlight without a window, so the circles are
+# drawn onto the picture afterwards.
+eco_views: $(ECO_DIR)/$(ECO_STAGE).odb
+	@$(ECO_MAKE) view_files final_picture
+	python3 scripts/mark_picture.py $(ECO_DIR)/final.png $(ECO_DIR)/$(ECO_STAGE)_cells.txt $(ECO_DIR)/final_eco.png \
+	  --die $(DIE_WIDTH_UM) $(DIE_HEIGHT_UM) --resolution $(PICTURE_RESOLUTION)
 
 # SIGN-OFF OF THE ECO
 # Its own configuration, then the own measurements on the ECO netlist, held to the ECO's power

@@ -6,8 +6,9 @@
 VIEW_MODES := func shift
 VIEW_NAME := $(VIEWS_DIR)/$(DESIGN_NAME)
 VIEW_EXTRAS := $(VIEW_NAME).gds $(VIEW_NAME)_scan_chains.txt $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc)
-.PHONY: views_power view_check views_bad
+.PHONY: views_power view_check views_bad view_files
 views: $(VIEW_EXTRAS) view_check
+view_files: $(VIEWS) $(VIEW_EXTRAS)
 
 # The sign-off needs the views built, and checks them after its own run, whatever that gives.
 signoff: $(VIEW_EXTRAS)
