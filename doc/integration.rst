@@ -81,13 +81,20 @@ view                                   size      use
 ``flameback_hdr.lef``                  116 KB    abstract for the chip's floorplan and router
 ``flameback_hdr_slow.lib``             1.8 MB    timing model at SS (0.63 V, 100 C)
 ``flameback_hdr_fast.lib``             1.8 MB    timing model at FF
-``flameback_hdr_func.sdc``             5 KB      constraints of functional mode, stand-alone
-``flameback_hdr_shift.sdc``            4 KB      constraints of scan shift, stand-alone
+``flameback_hdr_func_slow.sdc``        5 KB      constraints of functional mode at SS, stand-alone
+``flameback_hdr_func_fast.sdc``        5 KB      constraints of functional mode at FF, stand-alone
+``flameback_hdr_shift_slow.sdc``       4 KB      constraints of scan shift at SS, stand-alone
+``flameback_hdr_shift_fast.sdc``       4 KB      constraints of scan shift at FF, stand-alone
 ``flameback_hdr.v``                    9.4 MB    final netlist with scan flops, without filler cells
 ``flameback_hdr_scan_chains.txt``      795 KB    chain order
 ``flameback_hdr.spef``                 76 MB     parasitics of the final layout
 ``flameback_hdr_power.rst``            1 KB      the three power figures
 =====================================  ========  ==============================================================
+
+The stand-alone constraints come in one file for each mode and corner. Each names the register
+that the port delays of a clock count from, and that register is the one nearest the clock's mean
+arrival at that corner, as the sign-off times one corner at a time; a single file for both corners
+named another register on the layout of 1.1, whose output slacks then differed by up to 1.37 ps.
 
 The view check holds the LEF's die and pins to the DEF, every port's arcs in both Liberty files, the port slacks of the stand-alone constraints to those of the project's within 1 ps at both corners and in both modes, and the chain order to the chains that the scan shift simulation shifts.
 

@@ -6,7 +6,7 @@ import re
 import shutil
 import sys
 
-CHECKED = (".lef", "_slow.lib", "_fast.lib", "_func.sdc", "_shift.sdc", "_scan_chains.txt")
+CHECKED = (".lef", "_slow.lib", "_fast.lib", "_func_slow.sdc", "_func_fast.sdc", "_shift_slow.sdc", "_shift_fast.sdc", "_scan_chains.txt")
 
 
 class CaseError(Exception):

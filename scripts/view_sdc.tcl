@@ -1,19 +1,30 @@
 # INPUTS
-foreach name {VIEW_DEF VIEW_SPEF VIEW_SOURCE_SDC VIEW_SDC} {
+foreach name {VIEW_DEF VIEW_SPEF VIEW_SOURCE_SDC VIEW_SDC VIEW_CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
 }
+set corner $::env(VIEW_CORNER)
+if {$corner ni {slow fast}} {
+  error "corner $corner, wanted slow or fast"
+}
 
 # LAYOUT
-# Both corners are loaded, as in the flow after the clock tree, so each clock's reference register
-# is the one nearest the mean arrival at both. The parasitics are read for each corner, since
-# the timer gives them to the first one alone otherwise.
-source $::env(SCRIPTS_DIR)/corners.tcl
-read_def $::env(VIEW_DEF)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(VIEW_SPEF)
+# One corner a session, as the sign-off times each corner. With both corners loaded, the register
+# nearest the mean arrival is chosen against both means at once, and can differ from the one that
+# each corner picks alone; the port slacks of the view then differ from those of the project's
+# constraints. So each mode has a stand-alone file for each corner.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
 }
+set libraries [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(LIB_FILES)}]
+foreach lib [concat $libraries $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+suppress_message STA 1122
+read_def $::env(VIEW_DEF)
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 set source_sdc $::env(VIEW_SOURCE_SDC)
 read_sdc $source_sdc
@@ -27,16 +38,13 @@ foreach key [array names ::clock_arrival::chosen] {
   if {[dict exists $registers $clock]} {
     error "the constraints chose more than one register for $clock"
   }
-  set arrivals {}
-  foreach corner {slow fast} {
-    tee -quiet -variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin_name]]
-    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-      error "no arrival of $clock at $pin_name at the $corner corner"
-    }
-    lappend arrivals [format %.1f [expr {($early + $late) / 2}]]
+  tee -quiet -variable text [list report_arrival -digits 3 [get_pins $pin_name]]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    error "no arrival of $clock at $pin_name at the $corner corner"
   }
+  set arrival [format %.1f [expr {($early + $late) / 2}]]
   dict set registers $clock [list \
-    "# $clock: [lindex $arrivals 0] ps at the slow corner and [lindex $arrivals 1] ps at the fast one" \
+    "# $clock: $arrival ps at the $corner corner" \
     "set ${clock}_register \[get_pins {$pin_name}\]"]
 }
 
@@ -50,8 +58,8 @@ set variables {}
 set output_lines {}
 foreach line $lines {
   if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
-    lappend output_lines "# Each clock's register is the one nearest its mean arrival on the routed layout at both corners,"
-    lappend output_lines "# which it gets at these times."
+    lappend output_lines "# For the $corner corner alone: each clock's register is the one nearest its mean arrival on"
+    lappend output_lines "# the routed layout at this corner, which it gets at these times."
     continue
   }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {

@@ -5,7 +5,9 @@
 # which the sign-off runs after the measurements.
 VIEW_MODES := func shift
 VIEW_NAME := $(VIEWS_DIR)/$(DESIGN_NAME)
-VIEW_EXTRAS := $(VIEW_NAME).gds $(VIEW_NAME)_scan_chains.txt $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc)
+VIEW_CORNERS := slow fast
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner).sdc))
+VIEW_EXTRAS := $(VIEW_NAME).gds $(VIEW_NAME)_scan_chains.txt $(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS))
 .PHONY: views_power view_check views_bad view_files
 views: $(VIEW_EXTRAS) view_check
 view_files: $(VIEWS) $(VIEW_EXTRAS)
@@ -20,11 +22,15 @@ $(VIEW_NAME).lef: $(VIEW_NAME)_slow.lib scripts/abstract_lef.py
 	python3 scripts/abstract_lef.py $(RESULTS_DIR)/11_abstract.lef $@
 
 # The project's constraints with each clock's reference register, as the sign-off's timer finds it
-# on the routed layout.
-$(VIEW_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb scripts/view_sdc.tcl $(CORNER_INPUTS) \
+# on the routed layout at one corner, in a file for each mode and corner.
+# view_sdc MODE CORNER
+define view_sdc
+$(VIEW_NAME)_$(1)_$(2).sdc: constraints/$(DESIGN_NAME)_$(1).sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb scripts/view_sdc.tcl $(CORNER_INPUTS) \
   | $(VIEWS_DIR) $(LOG_DIR)
-	VIEW_DEF=$(RESULTS_DIR)/final.def VIEW_SPEF=$(RESULTS_DIR)/$(FINAL_STAGE).spef VIEW_SOURCE_SDC=$< VIEW_SDC=$@ \
-	  $(MEASURE_TCL) scripts/view_sdc.tcl > $(LOG_DIR)/11_views_$*_sdc.log 2>&1 || { tail -20 $(LOG_DIR)/11_views_$*_sdc.log; exit 1; }
+	VIEW_DEF=$(RESULTS_DIR)/final.def VIEW_SPEF=$(RESULTS_DIR)/$(FINAL_STAGE).spef VIEW_SOURCE_SDC=$$< VIEW_SDC=$$@ VIEW_CORNER=$(2) \
+	  $(MEASURE_TCL) scripts/view_sdc.tcl > $(LOG_DIR)/11_views_$(1)_$(2)_sdc.log 2>&1 || { tail -20 $(LOG_DIR)/11_views_$(1)_$(2)_sdc.log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
 $(VIEW_NAME)_scan_chains.txt: $(VIEW_NAME).v scripts/scan_chain_view.py
 	python3 scripts/scan_chain_view.py $< $(SCAN_CHAINS) $@
@@ -56,7 +62,7 @@ define slack_rules
 $(VIEW_CHECK_DIR)/project/%_$(1).txt: constraints/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_NAME).spef scripts/port_slacks.tcl
 	$$(call port_slacks,$(1),$$<)
 
-$(CHECK_OUT)/%_$(1).txt: $(CHECKED_VIEWS)/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_NAME).spef scripts/port_slacks.tcl
+$(CHECK_OUT)/%_$(1).txt: $(CHECKED_VIEWS)/$(DESIGN_NAME)_%_$(1).sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_NAME).spef scripts/port_slacks.tcl
 	$$(call port_slacks,$(1),$$<)
 endef
 $(foreach corner,slow fast,$(eval $(call slack_rules,$(corner))))
@@ -71,7 +77,7 @@ view_check: $(VIEWS) $(VIEW_EXTRAS)
 	@python3 scripts/check_views.py --lef-table $(CHECK_OUT)/lef_pins.txt \
 	  --liberty $(CHECKED_VIEWS)/$(DESIGN_NAME)_slow.lib $(CHECKED_VIEWS)/$(DESIGN_NAME)_fast.lib \
 	  --model-sdc $(VIEW_NAME)_model.sdc --config $(SIGNOFF_CONFIG) \
-	  --sdc $(VIEW_MODES:%=$(CHECKED_VIEWS)/$(DESIGN_NAME)_%.sdc) --slacks $(VIEW_CHECK_DIR)/project $(CHECK_OUT) \
+	  --sdc $(addprefix $(CHECKED_VIEWS)/,$(VIEW_SDCS)) --slacks $(VIEW_CHECK_DIR)/project $(CHECK_OUT) \
 	  --chains $(CHECKED_VIEWS)/$(DESIGN_NAME)_scan_chains.txt $(SCAN_CHAIN_FILE) --chain-count $(SCAN_CHAINS)
 
 # The check must fail on a copy of the views with one fault for each item, and name every item.
