@@ -123,3 +123,76 @@ was shown by the review by induction on 1.0 and is covered by the port traces; i
 asserted in a testbench run. The review also noted that a gate in DROP keeps its ready high
 through the first reset cycle in 1.0 and 1.1 alike; the skid buffer between gate and port holds
 the port's ready low by the reset port, so no port sees it.
+
+Third attempt of the ECO
+------------------------
+
+The third attempt (Partial-load power ECO, Third attempt) moves the window memories onto the unit
+clock of warp and merge. Its plan and RTL patch were read against the requirements before the
+attempt was taken into the ECO, and cases were worked through them in the same way. The claim
+that the memories miss only edges at which their chip enable is low held in every case worked:
+reset in LOAD and in IDLE, a start in the first cycle after IDLE or after reset, each packet error
+of both gates, and scan shift, in which the gate is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 32 27
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The plan said that hold into the memories stays about as it is, but the registers that launch into them do not move while the memory clock comes later, so every hold check into the 280 memory inputs loses that difference.
+     - moderate
+     - The text was corrected. The ECO stage repairs hold at both corners after the move (288 buffers against 106 in the second attempt), and the worst hold slack into the memories is 21.4 ps.
+     - sign-off ``slack`` of the ECO configuration, both modes and corners
+   * - The read data launch later into ``read_word``, whose clock does not move, and the second attempt left 11.5 ps of setup slack. The nearest leaf is chosen by distance, not by latency.
+     - moderate
+     - The setup WNS of the flow's timing stays 11.5 ps after the move. The leaf rule was kept.
+     - sign-off ``slack`` of the ECO configuration, both modes and corners
+   * - The memories move behind a gate onto a deeper branch, and the plan gave no insertion delay against the 350 ps limit. The leaf load rule counts register pins only, so a memory pin does not count against it.
+     - moderate
+     - The memory clock pins arrive at 337.9 to 342.2 ps at the slow corner, 7.8 ps inside the limit, and are now the latest sinks of ``clk``.
+     - ``make insertion`` on the ECO netlist, sign-off ``electrical`` for slew and capacitance
+   * - The threshold swaps of the second attempt were chosen on the old clocking, and the order of the swaps and the hold repair was not given.
+     - moderate
+     - The ECO stage moves the pins, repairs hold, and only then swaps and takes back swaps on paths below the setup target.
+     - flow timing of the ECO stage, sign-off ``slack``
+   * - The goals and the [frozen] table were not updated for four more clock pins, more hold buffers and the removed memory clock buffers.
+     - moderate
+     - The goals come from the ECO run (350 added, 8 removed, 700 nets), and ``except`` names the four macros and the four memory clock buffers with the reason.
+     - sign-off ``frozen`` and ``goals`` of the ECO configuration
+   * - Nothing checks the central claim directly. A later edit that left ``port_ce`` high on the last unit edge would lose an access, and only runs that reach it would show it at the ports.
+     - moderate
+     - Every port-trace run on both copies checks that the chip enables are low at every frame-clock edge at which the unit gate is closed. The testbench is locked, so the check is bound in by the port-trace runs.
+     - ``make port_traces`` and its bad case ``make window_clock_bad``, the equivalence of the ECO netlist in the sign-off, ``make scan_shift`` on the ECO netlist
+   * - The saving could not be traced to cells or nets.
+     - moderate
+     - The saving is in the four ``BUFx12`` memory clock buffers of the frame tree, removed by the ECO, and in the wires to the clock pins.
+     - the power runs of the ECO netlist
+   * - The plan gave the macros' fixed power figures as the reason that their power does not count. Those figures feed the IR drop only, and the power targets count standard cells.
+     - minor
+     - The text was corrected, and the estimate is marked as resting on the abstract macro models.
+     - none needed
+   * - Hold at the slow corner was not mentioned.
+     - minor
+     - Hold is repaired at both corners.
+     - sign-off ``slack``
+   * - The condition under which the unit clock runs left out scan shift and the frame gate.
+     - minor
+     - The plan states the full condition.
+     - the window clock check
+   * - The latest clock sink changes, so the insertion delay handed to integration changes.
+     - minor
+     - The views of 1.1 are rebuilt and the integration notes give the new insertion delay.
+     - the view check on the ECO's views
+   * - The plan did not say that this is the third attempt at the 55% target, after which a miss stays listed with its best figure.
+     - minor
+     - signoff/pending and the README state it.
+     - none needed
+
+Two questions stayed open in the review. The review did not see the memory wrapper
+(``fb_sram_256x64``), which contains only the macro and its word padding, and it could not tell
+how the router treats the new clock wires to pins that are declared as signals. They are routed
+with the other changed nets of the ECO stage. Whether a clock routing rule applies to them was
+not checked.

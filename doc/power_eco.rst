@@ -139,3 +139,87 @@ and clock gates keep their threshold, since the tree and its insertion delay are
 swap saves leakage in all three runs alike, so the ratio gains less than the partial-load power
 falls. On release 1.0's database it swapped 4,872 cells at a setup WNS of 11.5 ps in the flow's
 timing, and took the ECO's goal for resized cells to 5,500.
+
+Third attempt
+-------------
+
+The four window memories of warp and merge (``u_sram_w0`` to ``u_sram_w3``) are clocked by the
+frame clock, so their clock pins and the four ``BUFx12`` buffers of the frame tree that drive them
+switch in every cycle of a frame. Only warp and merge use the memories, and in partial load that
+unit does not run. The third attempt clocks the memories by the unit clock of warp and merge
+(``w_clk`` out of ``fb_warp_merge``), with no new gate or enable register.
+
+- The memory port registers (``port_ce``, ``port_we``, ``port_addr``) are already on that unit
+  clock and are cleared in every cycle that loads or reads nothing.
+- The unit clock passes a frame-clock edge when ``unit_enable`` or ``scan_en`` was high in the
+  cycle before. ``unit_enable`` is registered as ``rst || state_next != IDLE``, so outside reset
+  and scan shift the unit clock stops exactly while the unit is in IDLE, and it never runs while
+  the frame gate is closed.
+- The unit leaves DRAIN for IDLE only when ``drained`` holds, that is when every issued read has
+  retired, so no read is set up in that cycle and ``port_ce`` is 0 after the last unit edge. It
+  stays 0 until the unit clock runs again, so the memories miss only edges at which their chip
+  enable is low, where a macro neither reads nor writes and holds its read data.
+- The gate enable is unchanged, so the clocking rules of the specification hold as in 1.0: the
+  enable is a register output one cycle ahead with no logic after it, 1 in reset, and the gate
+  is open in scan shift.
+
+The power targets count standard cells only, so the saving is in the four memory clock buffers,
+which are left driving nothing and are removed, and in the wires to the four clock pins, whose
+load comes from the abstract macro models. The estimate of the candidate list (0.08 mW in partial
+load and 0.06 mW in full load, about 0.3 points) is an estimate on those models.
+
+In the layout the four clock pins move by query like the registers of the first attempt, each to
+the nearest leaf of the unit gate's branch. The macros' clock pins are declared as signal pins,
+so the ECO stage treats a pin as a clock pin when the clock tree drove it before. The memories
+are then clocked about 44 ps later at the slow corner (297 ps by the frame tree, 338 to 342 ps
+on the unit branch), which costs hold into the memory inputs and setup of the read data into
+``read_word``. The ECO stage repairs hold at both corners after the move and before the threshold
+swaps, and the swaps then go back on any path below the setup target, as in the second attempt.
+
+=======================================  ==========  ==========
+figure (ECO stage, slow corner)          attempt 2   attempt 3
+=======================================  ==========  ==========
+clock pins moved                         86          90
+cells added (hold buffers)               106         288
+cells removed                            2           6
+threshold swaps                          4,872       4,882
+nets routed again                        240         595
+setup WNS (flow timing)                  11.5 ps     11.5 ps
+hold WNS (flow timing)                   10.1 ps     10.1 ps
+=======================================  ==========  ==========
+
+=======================================  ===========  ==========
+window memories (slow corner)            release 1.0  attempt 3
+=======================================  ===========  ==========
+clock insertion                          296.6 to     337.9 to
+                                         297.7 ps     342.2 ps
+worst hold slack into the inputs         22.5 ps      21.4 ps
+=======================================  ===========  ==========
+
+The memory clock pins are now the latest sinks of ``clk``, 7.8 ps inside the 350 ps limit of the
+specification, so the insertion delay given to integration rises from 320.9 ps to 342.2 ps. The
+goals of the ECO's configuration are taken from this run: 350 cells added, 8 removed and 700 nets
+routed again. These replace the goals of the ECO size table above.
+
+Every bench run on the frozen RTL and on the patched copy checks the claim above
+(``scripts/window_clock_check.sv``, bound into the port-trace runs): at every frame-clock edge at
+which the unit gate is closed, the memory chip enables must be low. It holds in all runs in which
+the frame clock runs with the gate closed, and fails on its bad case, in which the chip enables
+are not cleared after the last read (``make window_clock_bad``).
+
+Result
+------
+
+Three seeds of each run on the ECO netlist of the third attempt give:
+
+============  ===========  ===========  ===========  ===========
+run           1.0 (mW)     attempt 2    attempt 3    of full, 3
+============  ===========  ===========  ===========  ===========
+full load     13.914       13.662       13.590       100%
+partial load  8.254        8.007        7.925        58.3%
+idle          1.215        1.118        1.117        8.2%
+============  ===========  ===========  ===========  ===========
+
+The third attempt takes 0.3 points, as estimated, and full and idle power fall by 2.3% and 8.1%
+against 1.0. The 55% target is missed by all three attempts. It stays listed in signoff/pending
+with the best figure, and release 1.1 goes on from the routed database of the third attempt.

@@ -143,7 +143,9 @@ foreach entry $eco_connections {
   set iterm [$inst findITerm $pin_name]
   set net [patch_net $label]
   set old [$iterm getNet]
-  if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [llength [tree_leaves $net]] > 0} {
+  # A macro's clock pin is declared as a signal, so a pin counts as a clock pin when the tree drove it.
+  set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || ($old ne "NULL" && [$old getSigType] eq "CLOCK")}]
+  if {$clock_pin && [llength [tree_leaves $net]] > 0} {
     if {![dict exists $branch_leaves [$net getName]]} {
       set leaves [tree_leaves $net]
       set limit 0
@@ -167,7 +169,7 @@ foreach entry $eco_connections {
     incr moved_clock_pins
     lappend eco_listing [list clock_sink $inst_name [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  if {$old ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+  if {$old ne "NULL" && $clock_pin} {
     lappend old_clock_nets $old
   }
   $iterm disconnect
