@@ -297,7 +297,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_arcs
 CI_LANE_function := function
 CI_LANE_eco := eco_function
-CI_LANE_checks := unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad
+CI_LANE_checks := unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad window_clock_bad
 CI_LANES := flow function eco checks
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_THREADS := 4
@@ -339,6 +339,8 @@ ci_eco_function: eco_rtl
 ci_port_traces: port_traces
 
 ci_port_traces_bad: port_traces_bad
+
+ci_window_clock_bad: window_clock_bad
 
 ci_unit: unit
 

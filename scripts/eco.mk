@@ -81,7 +81,7 @@ $(ECO_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/sums/$(ECO_STAGE).sum
 # The picture of the routed ECO with its added cells, re-clocked registers and removed buffers
 # circled. The layout tool's picture draws no highlight without a window, so the circles are
 # drawn onto the picture afterwards.
-eco_views: $(ECO_DIR)/$(ECO_STAGE).odb
+eco_views: $(ECO_DIR)/$(ECO_STAGE).odb $(ECO_DIR)/design.json
 	@$(ECO_MAKE) view_files final_picture
 	python3 scripts/mark_picture.py $(ECO_DIR)/final.png $(ECO_DIR)/$(ECO_STAGE)_cells.txt $(ECO_DIR)/final_eco.png \
 	  --die $(DIE_WIDTH_UM) $(DIE_HEIGHT_UM) --resolution $(PICTURE_RESOLUTION)

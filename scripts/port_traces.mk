@@ -9,7 +9,8 @@ PORT_TRACE_TIMEOUT_S := 300
 PORT_TRACE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 PORT_TRACE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 PORT_TRACE_MODELS := $(SRAM_MODELS) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-PORT_TRACE_INPUTS := $(PORT_TRACE_MODELS) $(PORT_TRACE_BENCH) scripts/port_trace.sv design.json $(TOOLS_DIR)/tools.mk
+PORT_TRACE_INPUTS := $(PORT_TRACE_MODELS) $(PORT_TRACE_BENCH) scripts/port_trace.sv scripts/window_clock_check.sv design.json \
+  $(TOOLS_DIR)/tools.mk
 
 # Runs of the sign-off, by name. An entry with more than +test=NAME leaves the list empty, and the
 # targets then fail.
@@ -27,7 +28,7 @@ define port_trace_runs
 	rm -rf $(@D) && mkdir -p $(@D)
 	@start=$$(date +%s); \
 	printf '%s\n' $(PORT_TRACE_RUNS) | xargs -P $(PORT_TRACE_JOBS) -I RUN sh -c \
-	  'timeout $(PORT_TRACE_TIMEOUT_S) $(call SIMULATE,fb_tb,$(PORT_TRACE_MODELS) $(2) $(PORT_TRACE_BENCH) scripts/port_trace.sv \
+	  'timeout $(PORT_TRACE_TIMEOUT_S) $(call SIMULATE,fb_tb,$(PORT_TRACE_MODELS) $(2) $(PORT_TRACE_BENCH) scripts/port_trace.sv scripts/window_clock_check.sv \
 	     +test=RUN +period_ns=$(PORT_TRACE_PERIOD_NS) +port_trace=$(@D)/RUN.trace) > $(@D)/RUN.log 2>&1; \
 	   echo $$? > $(@D)/RUN.status'; \
 	echo "$(1): $(words $(PORT_TRACE_RUNS)) runs in $$(( $$(date +%s) - start )) s"
@@ -45,18 +46,27 @@ $(PORT_TRACE_DIR)/eco/runs.txt: $(ECO_DIR)/rtl/files.txt $(PORT_TRACE_INPUTS)
 
 # VERDICTS
 # $(call port_trace_benches,SIDES): a bench passes as in the sign-off, with exit status 0, BENCH
-# PASS as its last line before the simulator's report (lines that begin with '- ') and no BENCH
-# FAIL. The count of failed benches is left in the shell variable benches_failed.
+# PASS as its last line before the simulator's report (lines that begin with '- ' and the window
+# clock check's line) and no BENCH FAIL. The window clock check must pass in every run whose frame
+# clock runs with the warp and merge gate closed, and in one run at least. The count of failures
+# is left in the shell variable benches_failed.
 define port_trace_benches
 	benches_failed=0; \
 	for side in $(1); do for run in $(PORT_TRACE_RUNS); do \
 	  log=$(PORT_TRACE_DIR)/$$side/$$run.log; \
 	  status=$$(cat $(PORT_TRACE_DIR)/$$side/$$run.status); \
-	  if [ "$$status" != 0 ] || [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	  if [ "$$status" != 0 ] || [ "$$(grep -v '^- \|^window_clock: ' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
 	    echo "FAIL bench $$side $$run: $$(grep -m1 '^BENCH FAIL\|FATAL\|ERROR' $$log || echo "exit status $$status")"; \
 	    benches_failed=$$((benches_failed + 1)); \
+	  elif ! grep -q '^window_clock: \(PASS\|NONE\)' $$log; then \
+	    echo "FAIL window clock $$side $$run: $$(grep -m1 '^window_clock: FAIL' $$log || echo "no verdict")"; \
+	    benches_failed=$$((benches_failed + 1)); \
 	  fi; \
-	done; done
+	done; \
+	grep -q '^window_clock: PASS' $(PORT_TRACE_DIR)/$$side/*.log || { \
+	  echo "FAIL window clock $$side: no run has an edge with the warp and merge gate closed"; \
+	  benches_failed=$$((benches_failed + 1)); }; \
+	done
 endef
 
 # $(call port_trace_compare,REFERENCE,CANDIDATE,LOG): one line for each run, and the count of runs
@@ -99,3 +109,25 @@ port_traces_bad: $(PORT_TRACE_DIR)/frozen/runs.txt $(PORT_TRACE_DIR)/bad/runs.tx
 	$(call port_trace_compare,frozen,bad,$(PORT_TRACE_DIR)/compare_bad.log); \
 	status=$$runs_failed; \
 	$(call expect_failure,$(PORT_TRACE_DIR)/compare_bad.log,tests/cases/port_traces_bad.fails)
+
+# WINDOW CLOCK BAD CASE
+# In 1.1 the window memories run on the warp and merge unit clock, which hides nothing only while
+# their chip enables are low at every frame-clock edge where that unit's gate is closed. Every run
+# above checks this on both copies. Here the chip enables stay high after the last read, and the
+# workload run must fail the check.
+WINDOW_CLOCK_BAD_PATCH := tests/cases/window_clock_bad.patch
+WINDOW_CLOCK_BAD_COPY := $(PORT_TRACE_DIR)/window_clock_bad
+.PHONY: window_clock_bad
+window_clock_bad: override NUM_THREADS := 1
+window_clock_bad: $(ECO_DIR)/rtl/files.txt $(WINDOW_CLOCK_BAD_PATCH) $(PORT_TRACE_INPUTS)
+	rm -rf $(WINDOW_CLOCK_BAD_COPY)
+	mkdir -p $(WINDOW_CLOCK_BAD_COPY)/rtl
+	cp $(ECO_RTL_FILES) $(WINDOW_CLOCK_BAD_COPY)/rtl/
+	patch -d $(WINDOW_CLOCK_BAD_COPY) -p1 -s --no-backup-if-mismatch < $(WINDOW_CLOCK_BAD_PATCH)
+	@timeout $(PORT_TRACE_TIMEOUT_S) $(call SIMULATE,fb_tb,$(PORT_TRACE_MODELS) $(addprefix $(WINDOW_CLOCK_BAD_COPY)/,$(DESIGN_RTL)) \
+	  $(PORT_TRACE_BENCH) scripts/port_trace.sv scripts/window_clock_check.sv +test=workload +period_ns=$(PORT_TRACE_PERIOD_NS) \
+	  +port_trace=$(WINDOW_CLOCK_BAD_COPY)/workload.trace) > $(WINDOW_CLOCK_BAD_COPY)/workload.log 2>&1; \
+	grep '^window_clock: ' $(WINDOW_CLOCK_BAD_COPY)/workload.log; \
+	grep -q '^window_clock: FAIL chip enable high' $(WINDOW_CLOCK_BAD_COPY)/workload.log \
+	  || { echo "window_clock_bad: the check did not fail on the bad case"; exit 1; }
+	@echo "window_clock_bad: the check fails on the bad case, as it must"
