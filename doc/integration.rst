@@ -6,7 +6,7 @@ Flameback-HDR is delivered as a hard macro, ``flameback_hdr``, for the ISP of ea
 Clocks and resets
 -----------------
 
-- ``clk`` runs at 1.125 GHz and ``cfg_clk`` at up to 200 MHz, with no phase relation. The neighbouring ISP stages balance their trees to the insertion delay of the block's own, which is at most 350 ps to every sink.
+- ``clk`` runs at 1.125 GHz and ``cfg_clk`` at up to 200 MHz, with no phase relation. The neighbouring ISP stages balance their trees to the insertion delay of the block's own, which is at most 350 ps to every sink. In release 1.1 it is 279 to 342 ps at SS, the window memories being the latest sinks, against 290 to 321 ps in 1.0.
 
 The insertion delays of the routed block, from the clock port to every register and SRAM clock pin with extracted parasitics, are given below (``make signoff`` at 19d0340, own measurements). The port budgets of the constraints count from a register near the mean.
 
@@ -58,16 +58,16 @@ Power
 
 The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. With those bumps the static drop was 0.87% on VDD and 1.52% on VSS.
 
-Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and bench activity. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios.
+Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and bench activity, each the mean over three seeds of drawn register and SRAM contents. Release 1.1 is the functional ECO of release 1.0 that recovers partial-load power, and its figures are the ones to plan with. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios.
 
-=============  ===========  =============
-run            power (mW)   of full load
-=============  ===========  =============
-full load      13.87        100%
-partial load   8.22         59.3%
-idle           1.11         8.0%
-SRAMs, stated  18
-=============  ===========  =============
+=============  ===============  =============  ===============  =============
+run            1.1 power (mW)   of full load   1.0 power (mW)   of full load
+=============  ===============  =============  ===============  =============
+full load      13.59            100%           13.91            100%
+partial load   7.93             58.3%          8.25             59.3%
+idle           1.12             8.2%           1.22             8.7%
+SRAMs, stated  18                              18
+=============  ===============  =============  ===============  =============
 
 Views
 -----
