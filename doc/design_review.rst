@@ -144,7 +144,7 @@ of both gates, and scan shift, in which the gate is open.
      - covered by
    * - The plan said that hold into the memories stays about as it is, but the registers that launch into them do not move while the memory clock comes later, so every hold check into the 280 memory inputs loses that difference.
      - moderate
-     - The text was corrected. The ECO stage repairs hold at both corners after the move (288 buffers against 106 in the second attempt), and the worst hold slack into the memories is 21.4 ps.
+     - The text was corrected. The ECO stage repairs hold at both corners after the move (246 buffers against 106 in the second attempt), and the worst hold slack into the memories is 19.1 ps.
      - sign-off ``slack`` of the ECO configuration, both modes and corners
    * - The read data launch later into ``read_word``, whose clock does not move, and the second attempt left 11.5 ps of setup slack. The nearest leaf is chosen by distance, not by latency.
      - moderate
@@ -152,15 +152,15 @@ of both gates, and scan shift, in which the gate is open.
      - sign-off ``slack`` of the ECO configuration, both modes and corners
    * - The memories move behind a gate onto a deeper branch, and the plan gave no insertion delay against the 350 ps limit. The leaf load rule counts register pins only, so a memory pin does not count against it.
      - moderate
-     - The memory clock pins arrive at 337.9 to 342.2 ps at the slow corner, 7.8 ps inside the limit, and are now the latest sinks of ``clk``.
-     - ``make insertion`` on the ECO netlist, sign-off ``electrical`` for slew and capacitance
+     - Each memory keeps its own clock buffer from 1.0, whose input moves to the nearest leaf instead of the macro pin. The first layout hung the macro pins on the leaves and failed the sign-off's clock slew at the typical corner (76 ps against 60 ps on 22 pins), which this finding foresaw. With the buffers kept the memory clock pins arrive at 331.7 to 339.4 ps at the slow corner, 10.6 ps inside the limit, and are the latest sinks of ``clk``.
+     - ``make insertion`` on the ECO netlist, sign-off ``clocks`` (clock slew) and ``electrical``
    * - The threshold swaps of the second attempt were chosen on the old clocking, and the order of the swaps and the hold repair was not given.
      - moderate
      - The ECO stage moves the pins, repairs hold, and only then swaps and takes back swaps on paths below the setup target.
      - flow timing of the ECO stage, sign-off ``slack``
    * - The goals and the [frozen] table were not updated for four more clock pins, more hold buffers and the removed memory clock buffers.
      - moderate
-     - The goals come from the ECO run (350 added, 8 removed, 700 nets), and ``except`` names the four macros and the four memory clock buffers with the reason.
+     - The goals come from the ECO run (350 added, 4 removed, 700 nets), and ``except`` names the four memory clock buffers, whose inputs move, with the reason.
      - sign-off ``frozen`` and ``goals`` of the ECO configuration
    * - Nothing checks the central claim directly. A later edit that left ``port_ce`` high on the last unit edge would lose an access, and only runs that reach it would show it at the ports.
      - moderate
@@ -168,7 +168,7 @@ of both gates, and scan shift, in which the gate is open.
      - ``make port_traces`` and its bad case ``make window_clock_bad``, the equivalence of the ECO netlist in the sign-off, ``make scan_shift`` on the ECO netlist
    * - The saving could not be traced to cells or nets.
      - moderate
-     - The saving is in the four ``BUFx12`` memory clock buffers of the frame tree, removed by the ECO, and in the wires to the clock pins.
+     - The saving is in the four ``BUFx12`` memory clock buffers, which switch only while the unit clock runs, and in the wires to the clock pins.
      - the power runs of the ECO netlist
    * - The plan gave the macros' fixed power figures as the reason that their power does not count. Those figures feed the IR drop only, and the power targets count standard cells.
      - minor

@@ -6,7 +6,7 @@ Flameback-HDR is delivered as a hard macro, ``flameback_hdr``, for the ISP of ea
 Clocks and resets
 -----------------
 
-- ``clk`` runs at 1.125 GHz and ``cfg_clk`` at up to 200 MHz, with no phase relation. The neighbouring ISP stages balance their trees to the insertion delay of the block's own, which is at most 350 ps to every sink. In release 1.1 it is 279 to 342 ps at SS, the window memories being the latest sinks, against 290 to 321 ps in 1.0.
+- ``clk`` runs at 1.125 GHz and ``cfg_clk`` at up to 200 MHz, with no phase relation. The neighbouring ISP stages balance their trees to the insertion delay of the block's own, which is at most 350 ps to every sink. In release 1.1 it is 279 to 339 ps at SS, the window memories being the latest sinks, against 290 to 321 ps in 1.0.
 
 The insertion delays of the routed block, from the clock port to every register and SRAM clock pin with extracted parasitics, are given below (``make signoff`` at 19d0340, own measurements). The port budgets of the constraints count from a register near the mean.
 
@@ -63,7 +63,7 @@ Standard-cell power follows the load. The figures below are at SS from the extra
 =============  ===============  =============  ===============  =============
 run            1.1 power (mW)   of full load   1.0 power (mW)   of full load
 =============  ===============  =============  ===============  =============
-full load      13.59            100%           13.91            100%
+full load      13.60            100%           13.91            100%
 partial load   7.93             58.3%          8.25             59.3%
 idle           1.12             8.2%           1.22             8.7%
 SRAMs, stated  18                              18

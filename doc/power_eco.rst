@@ -164,26 +164,29 @@ unit does not run. The third attempt clocks the memories by the unit clock of wa
   is open in scan shift.
 
 The power targets count standard cells only, so the saving is in the four memory clock buffers,
-which are left driving nothing and are removed, and in the wires to the four clock pins, whose
+which then switch only while the unit clock runs, and in the wires to the four clock pins, whose
 load comes from the abstract macro models. The estimate of the candidate list (0.08 mW in partial
 load and 0.06 mW in full load, about 0.3 points) is an estimate on those models.
 
-In the layout the four clock pins move by query like the registers of the first attempt, each to
-the nearest leaf of the unit gate's branch. The macros' clock pins are declared as signal pins,
-so the ECO stage treats a pin as a clock pin when the clock tree drove it before. The memories
-are then clocked about 44 ps later at the slow corner (297 ps by the frame tree, 338 to 342 ps
-on the unit branch), which costs hold into the memory inputs and setup of the read data into
-``read_word``. The ECO stage repairs hold at both corners after the move and before the threshold
-swaps, and the swaps then go back on any path below the setup target, as in the second attempt.
+In the layout each memory keeps the ``BUFx12`` clock buffer that drives it alone in 1.0, and the
+buffer's input moves by query to the nearest leaf of the unit gate's branch, like the registers
+of the first attempt. The first layout of this attempt put the memory clock pins on the leaves
+themselves. A ``BUFx4`` leaf cannot drive a macro clock pin, and the sign-off's clock slew check
+failed at the typical corner (76 ps against 60 ps on 22 pins of the four leaves). With the
+buffers kept, that check passes. The memories are clocked about 40 ps later at the slow corner
+than in 1.0 (297 ps by the frame tree, 332 to 339 ps through the unit branch and their buffers),
+which costs hold into the memory inputs and setup of the read data into ``read_word``. The ECO
+stage repairs hold at both corners after the move and before the threshold swaps, and the swaps
+then go back on any path below the setup target, as in the second attempt.
 
 =======================================  ==========  ==========
 figure (ECO stage, slow corner)          attempt 2   attempt 3
 =======================================  ==========  ==========
 clock pins moved                         86          90
-cells added (hold buffers)               106         288
-cells removed                            2           6
+cells added (hold buffers)               106         246
+cells removed                            2           2
 threshold swaps                          4,872       4,882
-nets routed again                        240         595
+nets routed again                        240         528
 setup WNS (flow timing)                  11.5 ps     11.5 ps
 hold WNS (flow timing)                   10.1 ps     10.1 ps
 =======================================  ==========  ==========
@@ -191,14 +194,14 @@ hold WNS (flow timing)                   10.1 ps     10.1 ps
 =======================================  ===========  ==========
 window memories (slow corner)            release 1.0  attempt 3
 =======================================  ===========  ==========
-clock insertion                          296.6 to     337.9 to
-                                         297.7 ps     342.2 ps
-worst hold slack into the inputs         22.5 ps      21.4 ps
+clock insertion                          296.6 to     331.7 to
+                                         297.7 ps     339.4 ps
+worst hold slack into the inputs         22.5 ps      19.1 ps
 =======================================  ===========  ==========
 
-The memory clock pins are now the latest sinks of ``clk``, 7.8 ps inside the 350 ps limit of the
-specification, so the insertion delay given to integration rises from 320.9 ps to 342.2 ps. The
-goals of the ECO's configuration are taken from this run: 350 cells added, 8 removed and 700 nets
+The memory clock pins are now the latest sinks of ``clk``, 10.6 ps inside the 350 ps limit of the
+specification, so the insertion delay given to integration rises from 320.9 ps to 339.4 ps. The
+goals of the ECO's configuration are taken from this run: 350 cells added, 4 removed and 700 nets
 routed again. These replace the goals of the ECO size table above.
 
 Every bench run on the frozen RTL and on the patched copy checks the claim above
@@ -215,11 +218,11 @@ Three seeds of each run on the ECO netlist of the third attempt give:
 ============  ===========  ===========  ===========  ===========
 run           1.0 (mW)     attempt 2    attempt 3    of full, 3
 ============  ===========  ===========  ===========  ===========
-full load     13.914       13.662       13.590       100%
-partial load  8.254        8.007        7.925        58.3%
-idle          1.215        1.118        1.117        8.2%
+full load     13.914       13.662       13.597       100%
+partial load  8.254        8.007        7.927        58.3%
+idle          1.215        1.118        1.119        8.2%
 ============  ===========  ===========  ===========  ===========
 
-The third attempt takes 0.3 points, as estimated, and full and idle power fall by 2.3% and 8.1%
+The third attempt takes 0.3 points, as estimated, and full and idle power fall by 2.3% and 7.9%
 against 1.0. The 55% target is missed by all three attempts. It stays listed in signoff/pending
 with the best figure, and release 1.1 goes on from the routed database of the third attempt.

@@ -209,7 +209,7 @@ Clocks and resets
 
 Clock gates use the kit's ICG cell behind ``fb_clock_gate``, with the test enable driven by ``scan_en``. A frame gate after the root stops the units, their SRAMs, the stream buffers and most of the sequencer while the sequencer waits between frames, and only the register port, the crossing, the reset synchronizers and the sequencer's registers that start a frame run on the free clock. The tree builder buffers below the frame gate as part of the trunk, so it gets no extra buffer of its own. Each unit has a gate near the root, and each lane stage and register bank has a leaf gate, so that at least 90% of flops sit behind a gate. A gate near the root sees its clock up to about 250 ps before the flops that compute its enable, so every gate enable is a register output one cycle ahead, with no logic after the register. Gate-enable registers reset to 1, and every gate is forced open while its domain is in reset, so the synchronous reset reaches every flop.
 
-From release 1.1 the flow and mosaic packet gates of warp and merge run on that unit's clock rather than on the frame clock (Partial-load power ECO). A gate is armed only while the unit is in its ARM state and the unit waits in DRAIN until both gates are idle, so a gate is busy only while the unit clock runs, and an idle gate that is not armed holds every register. Their 86 flops hang on leaves of the unit gate's branch, and the unit enable is unchanged. The four window memories of warp and merge run on the same unit clock. Their chip enables come from registers on that clock that are cleared in every cycle that loads or reads nothing, and the unit leaves DRAIN for IDLE only when every read has retired, so the chip enables are low whenever the unit clock stops and the memories miss only edges at which they do nothing. Their clock pins hang on leaves of the unit branch at up to 342 ps at SS, which makes them the latest sinks of ``clk``, still inside the 350 ps limit.
+From release 1.1 the flow and mosaic packet gates of warp and merge run on that unit's clock rather than on the frame clock (Partial-load power ECO). A gate is armed only while the unit is in its ARM state and the unit waits in DRAIN until both gates are idle, so a gate is busy only while the unit clock runs, and an idle gate that is not armed holds every register. Their 86 flops hang on leaves of the unit gate's branch, and the unit enable is unchanged. The four window memories of warp and merge run on the same unit clock. Their chip enables come from registers on that clock that are cleared in every cycle that loads or reads nothing, and the unit leaves DRAIN for IDLE only when every read has retired, so the chip enables are low whenever the unit clock stops and the memories miss only edges at which they do nothing. Each memory keeps its own clock buffer, fed from a leaf of the unit branch, and their clock pins see up to 339 ps at SS, which makes them the latest sinks of ``clk``, still inside the 350 ps limit.
 
 Both reset ports are asynchronous and reach the registers through two-flop synchronizers, and each must be held for at least four cycles of its clock. The port clears the first stage at once, so a pulse shorter than a clock period is still caught, and the second stage has no clear, so the synchronized reset is asserted and released on the clock edge. Flops use the synchronized reset synchronously, since the kit's scan flops have no asynchronous reset. A reset of one domain resets only that domain. While the core is in reset, every stream holds ``_tready`` and ``_tvalid`` low, and while the configuration side is in reset ``cfg_ack`` stays low. These outputs are gated by the domain's reset port directly, so no transfer is accepted before the synchronized reset reaches the registers.
 

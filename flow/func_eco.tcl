@@ -143,8 +143,23 @@ foreach entry $eco_connections {
   set iterm [$inst findITerm $pin_name]
   set net [patch_net $label]
   set old [$iterm getNet]
-  # A macro's clock pin is declared as a signal, so a pin counts as a clock pin when the tree drove it.
-  set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || ($old ne "NULL" && [$old getSigType] eq "CLOCK")}]
+  set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+
+  # A macro keeps the clock buffer that drives it alone, and that buffer's input moves instead. A
+  # leaf buffer of the branch cannot drive the macro's pin within the clock slew limit.
+  if {$clock_pin && [[$inst getMaster] getType] eq "BLOCK" && $old ne "NULL" && [llength [$old getITerms]] == 2} {
+    foreach other [$old getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        set inst $driver
+        set inst_name [$driver getName]
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set iterm $input }
+        }
+        set old [$iterm getNet]
+      }
+    }
+  }
   if {$clock_pin && [llength [tree_leaves $net]] > 0} {
     if {![dict exists $branch_leaves [$net getName]]} {
       set leaves [tree_leaves $net]

@@ -16,13 +16,14 @@ gds = "$flow/final.gds"
 
 # FROZEN
 # The layout, pins and clock tree of release 1.0 stay. The ECO moves the clock pins of the flow
-# and mosaic packet gates and of the four window memories from the frame tree to the tree of the
-# warp and merge unit gate, and removes the frame-tree buffers that are left driving nothing.
+# and mosaic packet gates, and the inputs of the four window memories' own clock buffers, from the
+# frame tree to the tree of the warp and merge unit gate, and removes the frame-tree buffers that
+# are left driving nothing.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the change moves 86 register clock sinks and the four window memories' clock pins between two gated branches of the tree, and two leaf buffers and the four memory clock buffers of the frame branch lose every sink"
-except = ["clkbuf_leaf_29__018320_", "clkbuf_leaf_33__018320_", "sram_clkbuf5484", "sram_clkbuf5485", "sram_clkbuf5486", "sram_clkbuf5487", "u_warp_merge.u_flow_gate.*", "u_warp_merge.u_mos_gate.*", "u_sram_w0.u_macro", "u_sram_w1.u_macro", "u_sram_w2.u_macro", "u_sram_w3.u_macro"]
+reason = "the change moves 86 register clock sinks and the inputs of the four window memories' clock buffers between two gated branches of the tree, and two leaf buffers of the frame branch lose every sink"
+except = ["clkbuf_leaf_29__018320_", "clkbuf_leaf_33__018320_", "sram_clkbuf5484", "sram_clkbuf5485", "sram_clkbuf5486", "sram_clkbuf5487", "u_warp_merge.u_flow_gate.*", "u_warp_merge.u_mos_gate.*"]
 
 # ECO SIZE
 # Bounds from the plan of the change (Partial-load power ECO, ECO size): the 90 clock sinks, the
@@ -33,7 +34,7 @@ max = 350
 
 [[goal]]
 figure = "cells_removed"
-max = 8
+max = 4
 
 [[goal]]
 figure = "cells_resized"
