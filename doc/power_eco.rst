@@ -223,6 +223,6 @@ partial load  8.254        8.007        7.927        58.3%
 idle          1.215        1.118        1.119        8.2%
 ============  ===========  ===========  ===========  ===========
 
-The third attempt takes 0.3 points, as estimated, and full and idle power fall by 2.3% and 7.9%
+The third attempt takes 0.3 points, as estimated, and full and idle power fall by 2.3% and 8.0%
 against 1.0. The 55% target is missed by all three attempts. It stays listed in signoff/pending
 with the best figure, and release 1.1 goes on from the routed database of the third attempt.

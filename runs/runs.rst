@@ -86,3 +86,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - 67,214
      - 11,521
+   * - :doc:`07_release_1_1`
+     - f687d1c
+     - release 1.1: the functional ECO on release 1.0's routed database, GDS, views, the whole sign-off of both releases with the record and the release bars
+     - +19.6
+     - 0.0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 67,458
+     - 11,540

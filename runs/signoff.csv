@@ -23,7 +23,7 @@ flameback_hdr-eco,bench_iteration_cycles,524
 flameback_hdr-eco,bench_lanes,4
 flameback_hdr-eco,bench_load_end_ns,24891
 flameback_hdr-eco,bench_load_start_ns,174
-flameback_hdr-eco,cell_area_um2,11528.5
+flameback_hdr-eco,cell_area_um2,11539.5
 flameback_hdr-eco,core_area_um2,48142.9
 flameback_hdr-eco,die_area_um2,50593.2
 flameback_hdr-eco,excepted_endpoints,4428
@@ -32,8 +32,8 @@ flameback_hdr-eco,hold_slack_ns,0.009865
 flameback_hdr-eco,iteration_overhead_cycles,12
 flameback_hdr-eco,max_delays_ns,5.889
 flameback_hdr-eco,period_ns,0.889
-flameback_hdr-eco,power_mw,31.7439
+flameback_hdr-eco,power_mw,31.6779
 flameback_hdr-eco,setup_slack_ns,0.019551
-flameback_hdr-eco,synth_cells,57237
+flameback_hdr-eco,synth_cells,57182
 flameback_hdr-eco,timed_endpoints,71556
-flameback_hdr-eco,wire_length_um,444137
+flameback_hdr-eco,wire_length_um,444541
