@@ -160,13 +160,15 @@ foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] 
         result $clock 0 "no sink with a clock arrival among [llength $sinks] register clock pins"
         continue
     }
-    set text [format "%d sinks, max %.1f ps (%s), min %.1f ps (%s), mean %.1f ps, skew %.1f ps" \
-        $count $highest $worst $lowest $best [expr {$sum / $count}] [expr {$highest - $lowest}]]
+    set bound ""
+    if {$clock eq $limited_clock} { set bound " against at most $limit_ps ps" }
+    set text [format "%d sinks, max %.1f ps%s (%s), min %.1f ps (%s), mean %.1f ps, skew %.1f ps" \
+        $count $highest $bound $worst $lowest $best [expr {$sum / $count}] [expr {$highest - $lowest}]]
     if {[llength $missing]} { append text ", [llength $missing] sinks without an arrival: [lrange $missing 0 2]" }
     if {$clock eq $limited_clock} {
         set over [lsort -real -decreasing -index 1 $over]
         if {[llength $over]} { append text ", [llength $over] over $limit_ps ps, worst [join [lrange $over 0 2] {, }]" }
-        result $clock [expr {![llength $over] && ![llength $missing]}] "$text (at most $limit_ps ps)"
+        result $clock [expr {![llength $over] && ![llength $missing]}] $text
         set sorted [lsort -real -decreasing -index 1 $macro_pins]
         result srams [expr {[llength $macro_pins] == $sram_count}] \
             "[llength $macro_pins] of $sram_count SRAM clock pins on $clock: [join $sorted {, }]"
