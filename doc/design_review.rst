@@ -196,3 +196,54 @@ Two questions stayed open in the review. The review did not see the memory wrapp
 how the router treats the new clock wires to pins that are declared as signals. They are routed
 with the other changed nets of the ECO stage. Whether a clock routing rule applies to them was
 not checked.
+
+Other lane counts
+-----------------
+
+The plan for 3, 5 and 6 lanes (Lane pipeline, Other lane counts in the specification) changes
+the architecture of the relaxation engine, so it was read against the requirements in the same
+way before its RTL was taken in. Concrete cases were worked cycle by cycle at each count: the
+first group of a tile, band and group changes (with the change to the four-wide group and the
+window growth), the tile's last band, the field swap, a stalled flow-out stream, scan shift and a
+core reset in mid-iteration. The bank budget held at every count, with no single-port memory
+asked for two accesses in one cycle, and the window fill, the growth cycle, per-lane edge
+replacement, the right-word queue and the drain held in every case worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 32 27
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With 6 lanes G0 serves bands 0 and 2 at one read a cycle, and a gradient word is held from its request to its last pixel, about 4.3 cycles. A six-word queue then loses a cycle in every five, and an iteration takes 440 cycles against 357.3.
+     - serious
+     - The gradient queue has eight words with 5 and 6 lanes (five with 3). An iteration takes 356 cycles.
+     - testbench run ``throughput`` at 6 lanes (``make lanes``, CI) and ``make relax_lanes``
+   * - With 3 lanes, a four-word main queue holding the kept word and right words that always go first leave the queue full when the next band's row 1 is due, one cycle lost at five band changes (701 cycles against 698.7).
+     - moderate
+     - Main words go first, and a right word goes first only once it has fallen a row behind. An iteration takes 696 cycles with a four-word queue.
+     - testbench run ``throughput`` at 3 lanes and ``make relax_lanes``
+   * - The plan's iteration lengths came from a formula that assumed no wait other than the growth cycle, and the derivation script does not model the reader, so two of the faults above passed it.
+     - moderate
+     - The specification gives the iterations that the RTL takes, which the testbench measures. The script's own schedule is stated to be a lower bound.
+     - testbench run ``throughput`` at each count and ``make relax_lanes``
+   * - The plan did not say when the column buffer is written. Written when the pixel enters the window, entry y would be overwritten one cycle before the next group's first column reads it.
+     - minor
+     - The lane that takes the last column of a row writes the buffer in that cycle, after the first column of that row has read the entry.
+     - ``make relax_lanes``, which compares every word of both fields with the band sweep from random flow that differs across bands, and the testbench at each count
+   * - With 5 lanes and an eight-word main queue the reader runs ahead in the four-wide group, and some updates take 18 cycles from the newest read they use to their write, past the requirement's 16.
+     - minor
+     - The main queue is 7, 6 and 4 words at 6, 5 and 3 lanes, which gives 15, 16 and 14 cycles (12 with the band sweep) at the same iteration lengths.
+     - ``make relax_lanes``, which fails an update above 16 cycles, and its bad case ``make relax_lanes_bad``
+
+The review also noted that the field swap is safe only if the write path adds no register after
+stage 10, since the next iteration's first reads follow the last write by one cycle. The write
+registers are loaded from stage 9 and drive the ports, as in the band sweep.
+
+A fault of the RTL itself was found by ``make relax_lanes`` while the queues were sized. With a
+six-word main queue at 6 lanes, the main reader could stop on a full queue at a group's first
+word, and the right word of that group's row 0 then overwrote the kept word before it was taken,
+so 166 words differed from the band sweep. That right read now waits until the kept word is
+taken (Other lane counts), and the bad case ``relax_kept_bad`` puts the fault back and must fail.

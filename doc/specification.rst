@@ -200,7 +200,48 @@ stage    work
 10       write data registered
 =======  ===================================================
 
-Each stage holds at most one multiply on its path. Operand registers are held still by gating their clock when a stage is empty, so no isolation gates sit on the multiplier inputs. With the 2048-pixel tile and four-pixel words, ``LANES`` of 2 and 4 run at one pixel per lane per cycle. Values of 3, 5 and 6 are legal for the parameter but need a mapping of their own to reach that rate. For every value from 2 to 6 an iteration must take at most ``2048 / LANES + 16`` cycles, which is 1,040 with 2 lanes, 698 with 3, 528 with 4, 425 with 5 and 357 with 6. The present engine meets this at 2 and 4 lanes only. It runs 3 lanes in two phases, like 2, and 5 or 6 as 4 with the extra lanes idle.
+Each stage holds at most one multiply on its path. Operand registers are held still by gating their clock when a stage is empty, so no isolation gates sit on the multiplier inputs. For every value of ``LANES`` from 2 to 6 an iteration must take at most ``2048 / LANES + 16`` cycles, which is 1,040 with 2 lanes, 698 with 3, 528 with 4, 425 with 5 and 357 with 6. The band sweep above serves 2 and 4 lanes. Three, five and six lanes use the stream sweep below.
+
+Other lane counts
+~~~~~~~~~~~~~~~~~
+
+Each single-port memory serves at most one access per cycle. At one pixel per lane per cycle the lanes take ``LANES / 4`` words per cycle, so every word of the old field, every gradient word and every word of the new field passes at that rate. What differs between mappings is how those accesses fall on the two banks of each memory, and how many words are read twice. The band sweep reads each band from one bank and reads every word of the next band a second time for the right neighbour (the kept word saves one of these per band), so that both old-field banks, the gradient memory of the band and the new-field bank of the band each see ``LANES / 4`` accesses per cycle:
+
+=====  ================  ================  ===============  ================  =================================
+LANES  old-field bank    gradient memory   new-field bank   mapping           iteration (cycles, limit)
+=====  ================  ================  ===============  ================  =================================
+2      0.50              0.50              0.50             band sweep        1,036 (1,040)
+3      0.75              0.75              0.75             stream, bands     696 (698.7)
+4      1.00              1.00              1.00             band sweep        524 (528)
+5      1.25              1.25              1.25             band sweep        saturated, 524 at best (425.6)
+6      1.50              1.50              1.50             band sweep        saturated, 524 at best (357.3)
+5      0.83              0.83              0.83             stream, groups    425 (425.6)
+6      1.00              1.00              1.00             stream, groups    356 (357.3)
+=====  ================  ================  ===============  ================  =================================
+
+The figures are accesses per cycle on the busier bank in the steady state of a band or group, from ``scripts/lane_schedule.py --table``. The iterations of the stream sweep are those of the RTL (below). The script's own schedule issues reads in the order of need with no bound on buffering, so its iterations (695, 423 and 355) are a lower bound, not a design figure. At 5 and 6 lanes the band sweep needs more than one access per cycle on every memory, by 25% and 50%, so it cannot exceed four pixels per cycle and its iteration stays at 524 cycles. Sweeping two bands side by side halves the load on the gradient memories and the new field, but the right-neighbour word of a pair always lies in the even bank, which then serves three reads for every eight pixels (1.25 and 1.50 per cycle).
+
+The stream sweep groups adjacent bands and sweeps each group down its rows, each row across the group. For 5 and 6 lanes the groups are three bands wide, with the last four wide (bands 0 to 2, 3 to 5, 6 to 8, 9 to 11 and 12 to 15). A group of three spreads its main words two and one over the banks and its right-neighbour word (the first band of the next group) falls in the lighter bank, so each old-field bank serves two reads per row of twelve pixels. For 3 lanes every group is one band wide, which is the band order with rows that the lanes share. The words of the tile form one stream in this order, and the lanes take ``LANES`` consecutive pixels of it every cycle, across row and group boundaries:
+
+- The reader issues main words in stream order, at most one per bank and cycle, and fills a free bank with the right-neighbour word of a row. A right word that has fallen a row behind the main words goes first. Main words enter a word queue and right words a four-entry queue of their pixel 0. A read holds its queue entry from the request on.
+- The right word of row 0 of a group is also kept, and becomes the first main word of the next group without a second read. The right word of the next group's row 0 replaces it, so that read waits until the group's first main word has taken the kept one.
+- A pixel window shifts ``LANES`` pixels a cycle. Its newest ``LANES`` positions are the head of the word queue, cut at the current pixel offset, and the rest are registers. Lane ``j`` takes its pixel at position ``C + j``, the left and right neighbours at ``C + j - 1`` and ``C + j + 1``, and the upper and lower neighbours one group row away (``4K`` pixels for a group ``K`` bands wide). At a group's first column the left neighbour comes from the 32-entry column buffer, and at its last column the right neighbour comes from the right-word queue. The lane that takes the last column of a row writes the old value of its pixel into the column buffer in that cycle, after the first column of the same row has read the entry. Neighbours outside the tile are replaced by the pixel, as in the band sweep, and band 0 never reads the column buffer.
+- The gradient words follow in their own stream order through a queue and are cut to the lanes' pixels in the same way, with no window.
+- The lanes' results are put back into words in stream order. Each band parity has a write register and one more entry, because two words of one parity can be completed in one cycle with 5 lanes.
+
+=====  ===========  ==============  ================  =============  ======================
+LANES  word queue   gradient queue  window (pixels)   iteration      update latency
+=====  ===========  ==============  ================  =============  ======================
+3      4 words      5 words         9                 696 (698.7)    14 cycles
+5      6 words      8 words         20, then 25       425 (425.6)    16 cycles
+6      7 words      8 words         18, then 24       356 (357.3)    15 cycles
+=====  ===========  ==============  ================  =============  ======================
+
+The window reaches ``C + LANES - 1 + 4K`` before its first processing cycle, which sets the fill at the start of an iteration. With 5 and 6 lanes it grows by ``LANES`` pixels once, in a cycle in which the lanes wait, before the first pixel of the four-wide group reaches them. The first processing cycle comes five cycles after the first read with 3 and 6 lanes and six with 5 (four with the band sweep). An iteration takes that start, ``ceil(2048 / LANES) - 1`` further processing cycles, the growth cycle and the nine cycles from the last processing cycle to the first read of the next iteration. The next iteration's first reads go out in the cycle in which the last word of the one before is written, as with the band sweep, so they reach the banks one cycle later. The queues are sized by two bounds. The gradient queue must cover a word from its request to its last pixel, about 4.3 cycles at 1.5 words a cycle with 6 lanes, so six entries lost a cycle in every five there. The word queue must not let the reader run far ahead, because each update must take at most 16 cycles from the newest read that it uses (its own word, the words above and below it and the neighbouring bands' words) to the write of its word. An eight-word queue gave 18 cycles with 5 lanes. With the depths in the table, ``tests/relax_lanes_tb.sv`` measures 14, 16 and 15 cycles against 12 for the band sweep, and the iteration lengths in the table, which the testbench's ``throughput`` run also prints.
+
+The stream sweep keeps the clocking rules. Its unit gate and the lanes' stage gates are as in the band sweep, except that stage 2 is open for the whole sweep, because whether a cycle processes is known only in that cycle. The queues, the window and the write registers sit behind the unit gate and load on enables.
+
+Every count needs more registers than the band sweep. The window holds 10, 36 and 34 pixels (280, 1,008 and 952 flip-flops with 3, 5 and 6 lanes), the word queue 448, 672 and 784, the kept word 112, the right-word queue 112, the column buffer 896 as before, the gradient queue 1,020 or 1,632, and the write side about 570. With 6 lanes this is about 5,100 flip-flops against about 1,900 in the band sweep's window, column buffer, read and write registers. At 1080p60 a tile slot has room for ``(36,058 - 2,300) / iteration`` iterations: 32 with 2 lanes, 48 with 3, 64 with 4 (63 at the limit of 528), 79 with 5 and 94 with 6.
 
 Clocks and resets
 -----------------
