@@ -250,9 +250,9 @@ mutant_proofs:
 
 # SIGN-OFF
 # The sign-off command on the routed design after the ECO stage, then the own measurements on the
-# final netlist with its extracted parasitics, the power view, and the view check with its bad
-# case. Release 1.1 follows with the same on the functional ECO (eco_signoff). Each runs whatever
-# the others give. A run whose figures are to become the record is started with
+# final netlist with its extracted parasitics, the power view, the view check with its bad case,
+# and the comparison of the four-lane netlist with release 1.0's. Release 1.1 follows with the
+# same on the functional ECO (eco_signoff). Each runs whatever the others give. A run whose figures are to become the record is started with
 # SIGNOFF_ARGS=--record, and ECO_SIGNOFF_ARGS=--record for release 1.1.
 SIGNOFF_ARGS ?=
 FINAL_MEASURES := MEASURE_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v MEASURE_DEF=$(RESULTS_DIR)/final.def \
@@ -267,6 +267,7 @@ signoff: final $(VIEWS) final_picture
 	$(MAKE) --no-print-directory views_power $(FINAL_MEASURES) || status=1; \
 	$(MAKE) --no-print-directory view_check || status=1; \
 	$(MAKE) --no-print-directory views_bad || status=1; \
+	$(MAKE) --no-print-directory release_netlist || status=1; \
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 
@@ -296,7 +297,7 @@ unit:
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_arcs
 CI_LANE_function := function
-CI_LANE_eco := eco_function
+CI_LANE_eco := eco_function relax_lanes relax_lanes_bad
 CI_LANE_checks := unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad window_clock_bad
 CI_LANES := flow function eco checks
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
@@ -349,6 +350,10 @@ ci_seed_slot_proof: seed_slot_proof
 ci_seed_slot_proof_bad: seed_slot_proof_bad
 
 ci_mutant_proofs: mutant_proofs
+
+ci_relax_lanes: relax_lanes
+
+ci_relax_lanes_bad: relax_lanes_bad
 
 ci_place: place
 
@@ -428,3 +433,7 @@ include scripts/eco.mk
 
 # PORT TRACES OF RELEASE 1.1
 include scripts/port_traces.mk
+
+# OTHER LANE COUNTS
+include scripts/release_netlist.mk
+include scripts/relax_lanes.mk

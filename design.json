@@ -10,6 +10,7 @@
     "rtl/fb_packet_gate.sv",
     "rtl/fb_seed.sv",
     "rtl/fb_relax.sv",
+    "rtl/fb_relax_stream.sv",
     "rtl/fb_lane.sv",
     "rtl/fb_flow_out.sv",
     "rtl/fb_warp_merge.sv",

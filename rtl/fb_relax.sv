@@ -24,6 +24,9 @@ module fb_relax #(
   localparam int PHASES = (LANES >= 4) ? 1 : (4 + LANES - 1) / LANES;
   localparam int PHASE_BITS = (PHASES > 1) ? $clog2(PHASES) : 1;
   localparam int GRAD_BITS = 51;          // Ix, Iy, It, M and E of one entry
+  // Three, five and six lanes take the stream sweep, and the band sweep's gated register banks
+  // and lanes are then left out.
+  localparam bit STREAM = (LANES == 3) || (LANES == 5) || (LANES == 6);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -137,7 +140,6 @@ module fb_relax #(
     end
   end
 
-  assign done = done_q;
 
   // READ DECODE
   logic       sweeping;
@@ -224,11 +226,6 @@ module fb_relax #(
     end
   end
 
-  assign f_ce   = f_ce_q;
-  assign f_we   = f_we_q;
-  assign f_addr = f_addr_q;
-  assign g_ce   = g_ce_q;
-  assign g_addr = g_addr_q;
 
   // READ PIPELINE TOKENS
   // t0 matches the request on the port, t1 the cycle the macro drives its
@@ -333,7 +330,7 @@ module fb_relax #(
   logic [1:0]            parity_clk;
   logic [1:0][111:0]     parity_word;
 
-  for (genvar p = 0; p < 2; p++) begin : gen_parity
+  for (genvar p = 0; p < (STREAM ? 0 : 2); p++) begin : gen_parity
     fb_clock_gate u_cg (
       .clk         (unit_clk),
       .enable      (parity_enable[p]),
@@ -394,7 +391,7 @@ module fb_relax #(
   // Entry y holds the last pixel of the previous band at row y.
   logic [31:0] column_clk;
 
-  for (genvar k = 0; k < 32; k++) begin : gen_column
+  for (genvar k = 0; k < (STREAM ? 0 : 32); k++) begin : gen_column
     fb_clock_gate u_cg (
       .clk         (unit_clk),
       .enable      (column_enable[k]),
@@ -441,7 +438,7 @@ module fb_relax #(
   // LANES (STAGES 2 TO 9)
   logic [LANES-1:0][27:0] lane_flow;
 
-  for (genvar j = 0; j < LANES; j++) begin : gen_lane
+  for (genvar j = 0; j < (STREAM ? 0 : LANES); j++) begin : gen_lane
     logic [27:0] left;
     logic [27:0] right;
     logic [27:0] up;
@@ -500,7 +497,7 @@ module fb_relax #(
   logic             partial_clk;
 
   // Pixels of earlier phases wait for the rest of their word.
-  if (PHASES > 1) begin : gen_partial_gate
+  if ((PHASES > 1) && !STREAM) begin : gen_partial_gate
     logic partial_enable;
 
     always_ff @(posedge unit_clk) begin
@@ -550,11 +547,41 @@ module fb_relax #(
       write_count <= write_count + 9'd1;
   end
 
-  // Write data is zero on every bank that is not written, for the OR-combined
-  // request buses of the top.
-  always_comb begin
-    for (int b = 0; b < 4; b++)
-      f_wdata[b] = word & {112{f_we_q[b]}};
+  // OUTPUTS
+  if (STREAM) begin : gen_stream
+    fb_relax_stream #(
+      .LANES (LANES)
+    ) u_stream (
+      .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
+      .start      (start),
+      .iterations (iterations),
+      .field      (field),
+      .done       (done),
+      .g_ce       (g_ce),
+      .g_addr     (g_addr),
+      .g_rdata    (g_rdata),
+      .f_ce       (f_ce),
+      .f_we       (f_we),
+      .f_addr     (f_addr),
+      .f_wdata    (f_wdata),
+      .f_rdata    (f_rdata)
+    );
+  end else begin : gen_band
+    assign done   = done_q;
+    assign f_ce   = f_ce_q;
+    assign f_we   = f_we_q;
+    assign f_addr = f_addr_q;
+    assign g_ce   = g_ce_q;
+    assign g_addr = g_addr_q;
+
+    // Write data is zero on every bank that is not written, for the OR-combined
+    // request buses of the top.
+    always_comb begin
+      for (int b = 0; b < 4; b++)
+        f_wdata[b] = word & {112{f_we_q[b]}};
+    end
   end
 
 endmodule
