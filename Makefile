@@ -293,12 +293,16 @@ unit:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever failed before it. Coverage runs from RTL freeze on. The steps run in
-# four lanes side by side, each with four threads, and each lane writes one verdict a step.
+# four lanes side by side, each with four threads, and each lane writes one verdict a step. The
+# bench at 3, 5 and 6 lanes goes at the end of the two shorter lanes, so that no fifth lane
+# competes for the cores.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_arcs
+CI_LANE_COUNTS := 3 5 6
+CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_arcs lanes_6
 CI_LANE_function := function
 CI_LANE_eco := eco_function relax_lanes relax_lanes_bad
-CI_LANE_checks := unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad window_clock_bad
+CI_LANE_checks := unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad window_clock_bad \
+  lanes_3 lanes_5
 CI_LANES := flow function eco checks
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_THREADS := 4
@@ -354,6 +358,9 @@ ci_mutant_proofs: mutant_proofs
 ci_relax_lanes: relax_lanes
 
 ci_relax_lanes_bad: relax_lanes_bad
+
+$(addprefix ci_lanes_,$(CI_LANE_COUNTS)): ci_lanes_%:
+	$(MAKE) --no-print-directory lanes LANES_LIST=$*
 
 ci_place: place
 
@@ -437,3 +444,5 @@ include scripts/port_traces.mk
 # OTHER LANE COUNTS
 include scripts/release_netlist.mk
 include scripts/relax_lanes.mk
+include scripts/lanes_signoff.mk
+include flow/trial.mk

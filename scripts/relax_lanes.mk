@@ -25,7 +25,7 @@ relax_lanes:
 	  log=$(RELAX_LANES_DIR)/lanes_$$count.log; \
 	  runs=$$(grep -E '^iteration ' $$log); \
 	  latency=$$(grep -E '^lane latency' $$log); \
-	  if [ "$$(cat $(RELAX_LANES_DIR)/lanes_$$count.status)" = 0 ] && [ "$$(grep -v '^poppy: ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	  if [ "$$(cat $(RELAX_LANES_DIR)/lanes_$$count.status)" = 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log; then \
 	    echo "PASS relax lanes $$count: $$runs; $$latency"; \
 	  else \
 	    echo "FAIL relax lanes $$count: $$(grep -m1 'BENCH FAIL' $$log || echo "exit status $$(cat $(RELAX_LANES_DIR)/lanes_$$count.status)")"; \
@@ -40,19 +40,25 @@ relax_lanes_%:
 # BAD CASES
 # Each patch breaks the engine in one way that one of the two checks must catch: a deeper main
 # word queue at 5 lanes lets the reader run ahead past the 16-cycle bound, and a right word of
-# row 0 read before the kept word was taken overwrites it at 6 lanes.
+# row 0 read before the kept word was taken overwrites it at 6 lanes. The two mutants of the
+# stream sweep that survive the sign-off's bench at 5 and 6 lanes must fail here too.
 RELAX_BAD_DIR := $(BUILD_DIR)/relax_lanes_bad
+RELAX_BAD_CASES := latency:5:tests/cases/relax_latency_bad.patch:took \
+  kept:6:tests/cases/relax_kept_bad.patch:differ \
+  m004:6:tests/cases/mutants/lanes_m004_word_bit.patch:differ \
+  m020:6:tests/cases/mutants/lanes_m020_group_step.patch:differ
+
 relax_lanes_bad:
 	@rm -rf $(RELAX_BAD_DIR)
 	@failed=0; \
-	for name in latency kept; do \
-	  case $$name in latency) count=5; words='lane update took' ;; kept) count=6; words='words differ' ;; esac; \
+	for entry in $(RELAX_BAD_CASES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; count=$${rest%%:*}; rest=$${rest#*:}; patch=$${rest%%:*}; word=$${rest#*:}; \
 	  copy=$(RELAX_BAD_DIR)/$$name; \
 	  mkdir -p $$copy/rtl && cp $(RELAX_LANES_RTL) $$copy/rtl/; \
-	  patch -d $$copy -p1 -s --no-backup-if-mismatch < tests/cases/relax_$${name}_bad.patch || { echo "FAIL relax bad $$name: patch"; failed=1; continue; }; \
+	  patch -d $$copy -p1 -s --no-backup-if-mismatch < $$patch || { echo "FAIL relax bad $$name: $$patch does not apply"; failed=1; continue; }; \
 	  $(MAKE) --no-print-directory relax_lanes_bad_run RELAX_BAD_COPY=$$copy RELAX_BAD_LANES=$$count > /dev/null; \
-	  if grep -q "^BENCH FAIL.*$$words" $$copy/lanes_$$count.log; then \
-	    echo "PASS relax bad $$name: the bench fails at $$count lanes ($$(grep -m1 "^BENCH FAIL.*$$words" $$copy/lanes_$$count.log))"; \
+	  if grep -q "^BENCH FAIL.*$$word" $$copy/lanes_$$count.log; then \
+	    echo "PASS relax bad $$name: the bench fails at $$count lanes ($$(grep -m1 "^BENCH FAIL.*$$word" $$copy/lanes_$$count.log))"; \
 	  else \
 	    echo "FAIL relax bad $$name: the bench did not fail at $$count lanes"; failed=1; \
 	  fi; \
