@@ -113,6 +113,23 @@ Scan
 
 In test, ``scan_mode`` passes both resets straight to the flops and ``scan_en`` shifts the 16 chains. Both clocks run at 100 MHz in shift. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 1 and 2 hold 1,065 flops and chains 3 to 15 hold 1,064, all on ``clk``. Chain 0 holds 1,065 elements: 666 flops on ``clk``, a lockup latch, the 398 flops on ``cfg_clk``, a second lockup latch and one more flop on ``clk``. The lockup latches hold the last bit of each stretch for half a cycle, so that the chain crosses between the clock trees safely. The SDFH scan flops have only an inverted output, so the data inverts at each flop, as the chain order file and the scan shift simulation take into account. The chain order file lists each chain with its ports, length and clock stretches, then its elements in shift order from ``scan_in``, lockup latches marked.
 
+Lane count
+----------
+
+The hardened block has 4 lanes. ``LANES`` from 2 to 6 gives the same ports, registers and packet order, and every count meets the iteration limit of ``2048 / LANES + 16`` cycles. Another count is a new block, since its cells, outline and timing change, and only the four-lane block is signed off. Trial layouts at 6 and 3 lanes (run record Trial layouts at 6 and 3 lanes, 7fe1c13) give its size through placement and the clock tree:
+
+=====  ==========  ==========  ===============================  ============================  =========================
+LANES  iteration   iterations  cells placed (after the tree)    outline at 52% (um)           setup after the tree (SS)
+=====  ==========  ==========  ===============================  ============================  =========================
+2      1,036       32          not laid out                     not laid out                  not laid out
+3      696         48          69,306 (73,849)                  282.9 x 188.5                 +16.4 ps
+4      524         64          60,513 (64,969)                  275.6 x 183.6 (fixed, 1.0)    signed off
+5      425         79          not laid out                     not laid out                  not laid out
+6      356         94          94,082 (99,010)                  302.4 x 201.7                 +15.4 ps
+=====  ==========  ==========  ===============================  ============================  =========================
+
+The iterations are those that a tile slot at 1080p60 holds, ``(36,058 - 2,300) / iteration``, so each level gets that many at every tile. Three, five and six lanes use the stream sweep (specification, Other lane counts), which needs more registers and selection logic than the band sweep: 6 lanes cost about 31,700 cells more than 4, and 3 lanes about 8,400 more. Power, routing and the sign-off's layout checks were not run at any count other than 4.
+
 Not checked
 -----------
 

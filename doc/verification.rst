@@ -127,21 +127,45 @@ The power runs scale their iteration count with ``+lanes``, so that the iteratio
 Other lane counts
 ~~~~~~~~~~~~~~~~~
 
-The bench passes no parameter to the block, so ``make lanes`` builds it against a copy of the top whose default ``LANES`` is changed, one build for each count, and runs all twelve runs with ``+lanes``. The copy must differ from the top in that one line. CI runs the two-lane build (``make ci_lanes``), about a minute and a half on 4 threads.
+The bench passes no parameter to the block, so ``make lanes`` builds it against a copy of the top whose default ``LANES`` is changed, one build for each count, and runs all twelve runs with ``+lanes``. The copy must differ from the top in that one line. CI runs the bench at 2, 3, 5 and 6 lanes, one step each, about a minute apiece on 4 threads.
 
-At 2 lanes all twelve runs pass, with an iteration of 1,036 cycles. At 3, 5 and 6 lanes every output beat still matches the model, but ``throughput``, ``workload`` and ``partial`` fail. These three are listed misses of the RTL, not of the bench:
+All twelve runs pass at every count:
 
-=====  ==================  ==============  ============================================================
-LANES  iteration (cycles)  limit (cycles)  result
-=====  ==================  ==============  ============================================================
-4      524                 528             all twelve pass
-2      1,036               1,040           all twelve pass
-3      1,036               698.7           ``throughput`` fails, and a relaxed power slot lasts 18,864 cycles
-5      524                 425.6           ``throughput`` fails, and a relaxed power slot lasts 16,436 cycles
-6      524                 357.3           ``throughput`` fails, and a relaxed power slot lasts 19,056 cycles
-=====  ==================  ==============  ============================================================
+=====  ==================  ==============  ===========================
+LANES  iteration (cycles)  limit (cycles)  mapping
+=====  ==================  ==============  ===========================
+2      1,036               1,040           band sweep
+3      696                 698.7           stream sweep over bands
+4      524                 528             band sweep
+5      425                 425.6           stream sweep over groups
+6      356                 357.3           stream sweep over groups
+=====  ==================  ==============  ===========================
 
-The throughput check was seen to fail with a four-lane block told ``+lanes=2`` and a two-lane block told ``+lanes=4``, and ``+lanes`` of 1 or 7 ends a run. The relaxation engine has no mapping of its own for 3, 5 and 6 lanes. Three lanes sweep each row of a band in two phases, like two, and five or six run the four-lane sweep with the extra lanes idle. The power runs at those counts outlast SLOT_PERIOD and end at the 30,000-cycle watchdog. Figures from ``make lanes LANES_LIST="4 2 3 5 6"`` at 533ef3a with Verilator 5.046; the four-state simulator gave the same cycle counts at 4 and 2 lanes.
+The throughput check was seen to fail with a four-lane block told ``+lanes=2`` and a two-lane block told ``+lanes=4``, and ``+lanes`` of 1 or 7 ends a run. Before the stream sweep, 3, 5 and 6 lanes took 1,036, 524 and 524 cycles and failed ``throughput``, ``workload`` and ``partial``. Figures from ``make lanes LANES_LIST="2 3 5 6"`` at 7fe1c13 with Verilator 5.046.
+
+The sign-off's function checks also run at 3, 5 and 6 lanes, from ``signoff/flameback_hdr_lanes.toml``. It includes the same locked limits and points at a design file that ``make lanes_signoff`` writes for each count, naming the top's copy and adding ``+lanes`` to every run. ``make lanes_signoff`` runs design, bench, coverage and mutants for each count (``--only``, each into its own folder):
+
+=====  ======  ======  =====================  ===================================
+LANES  design  bench   coverage               mutants
+=====  ======  ======  =====================  ===================================
+3      pass    16/16   98.0% lines, 97.0%     28 of 30, 18 of 20 in control
+5      pass    16/16   99.3% lines, 98.7%     26 of 30, 18 of 20 in control
+6      pass    16/16   99.0% lines, 98.3%     27 of 30, 18 of 20 in control
+=====  ======  ======  =====================  ===================================
+
+Coverage gives lines and branches, and the bars are 90% and 26 of 30 and 14 of 20 mutants. Each count takes 7 to 10 minutes, most of it in mutants. The figures are from ``make lanes_signoff`` at 7fe1c13. The runs are not a sign-off at those counts, since the layout checks need a layout of each count (Integration, Other lane counts). No mutant at a new count needed a test beyond the locked bench, so there is no extra bench.
+
+The stream sweep has a bench of its own (``tests/relax_lanes_tb.sv``, ``make relax_lanes``, in CI). It runs the engine at 3, 5 or 6 lanes and the four-lane band sweep side by side from identical memories, six tiles of one to six iterations from random flow and gradients, with both fields alternating as the source. Every word of all four flow banks must match at the end. For every word written, it also takes the newest port read among the words that the word's update uses (the word, those above and below it, and the neighbouring bands' words at its row) and fails a write more than 16 cycles later. It gives 524-cycle iterations and 12 cycles for the band sweep, and at 3, 5 and 6 lanes:
+
+=====  ==================  ====================
+LANES  iteration (cycles)  update latency
+=====  ==================  ====================
+3      696                 14 cycles
+5      425                 16 cycles
+6      356                 15 cycles
+=====  ==================  ====================
+
+``make relax_lanes_bad`` patches a copy of the engine twice and must see the bench fail both times: an eight-word main queue at 5 lanes gives 18 cycles, and a right word of row 0 that may be read before the kept word is taken corrupts 152 words at 6 lanes. While the queues were sized, the bench found both faults in the RTL: the latency bound with eight words at 5 lanes, and the kept word overwritten with a six-word queue at 6 lanes, which stopped the reader at a group's first word.
 
 Seeding line buffer index
 ~~~~~~~~~~~~~~~~~~~~~~~~~

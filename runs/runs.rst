@@ -96,3 +96,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - 67,458
      - 11,540
+   * - :doc:`08_trial_layouts`, 6 lanes
+     - 7fe1c13
+     - trial: detailed placement, then the clock tree with its repair
+     - -11.6 placed, +15.4 after the tree
+     - -27.0 placed, 0.0 after the tree
+     - +10.0 (FF, after the tree)
+     - not run
+     - not run
+     - 94,082 placed, 99,010 after the tree
+     - 15,650 placed
+   * - :doc:`08_trial_layouts`, 3 lanes
+     - 7fe1c13
+     - trial: detailed placement, then the clock tree with its repair
+     - -141.3 placed, +16.4 after the tree
+     - -155.2 placed, 0.0 after the tree
+     - +10.0 (FF, after the tree)
+     - not run
+     - not run
+     - 69,306 placed, 73,849 after the tree
+     - 11,910 placed
