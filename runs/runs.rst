@@ -116,3 +116,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - not run
      - 69,306 placed, 73,849 after the tree
      - 11,910 placed
+   * - :doc:`09_release_1_2`
+     - 7cf60bc
+     - release 1.2: both four-lane releases rebuilt to GDS from a fresh clone, the whole sign-off of both with the record and the release bars, the bench at every lane count
+     - +20.4 (1.0), +19.6 (1.1)
+     - 0.0
+     - +9.8, +9.9 (FF)
+     - 0
+     - 0
+     - 67,214 (1.0), 67,458 (1.1)
+     - 11,521 (1.0), 11,540 (1.1)
