@@ -9,9 +9,10 @@ set -euo pipefail
 findings=$1
 [ -s "$findings" ] || { echo "check_findings: $findings is missing or empty"; exit 1; }
 
+top=${DESIGN_NAME:-flameback_hdr}
 known=(
-  'x Const in flameback_hdr'
-  'x Index in flameback_hdr'
+  "x Const in $top"
+  "x Index in $top"
   'x u_seed.line_read'
 )
 grep_args=()

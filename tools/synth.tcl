@@ -29,11 +29,9 @@ set_design_rules -same_polarity
 set_tie_cells -per_port
 link_design $::env(DESIGN_NAME)
 
-# The clock gates are instantiated behind fb_clock_gate and must survive as placed.
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-if {[llength $clock_gates] > 0} {
-  set_dont_touch $clock_gates
-}
+# The clock gates are instantiated behind fb_clock_gate. gatesyn keeps each one that drives a
+# register, and drops one whose gated clock nothing reads, such as the band sweep's gates where
+# the stream sweep serves the lanes. They are not set dont_touch, which would keep those too.
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
