@@ -1,0 +1,47 @@
+// Stands in for the bench's flameback_hdr and holds the six-lane derivative as dut.
+module flameback_hdr (
+  input logic clk,
+  input logic cfg_clk,
+  input logic rst_n,
+  input logic cfg_rst_n,
+  input logic [127:0] pyr_tdata,
+  input logic pyr_tvalid,
+  output logic pyr_tready,
+  input logic pyr_tlast,
+  input logic [9:0] pyr_tuser,
+  input logic [127:0] mos_tdata,
+  input logic mos_tvalid,
+  output logic mos_tready,
+  input logic mos_tlast,
+  input logic [9:0] mos_tuser,
+  input logic [63:0] flow_in_tdata,
+  input logic flow_in_tvalid,
+  output logic flow_in_tready,
+  input logic flow_in_tlast,
+  input logic [9:0] flow_in_tuser,
+  input logic flow_in_tdest,
+  output logic [63:0] flow_out_tdata,
+  output logic flow_out_tvalid,
+  input logic flow_out_tready,
+  output logic flow_out_tlast,
+  output logic [9:0] flow_out_tuser,
+  output logic [127:0] bayer_tdata,
+  output logic bayer_tvalid,
+  input logic bayer_tready,
+  output logic bayer_tlast,
+  output logic [9:0] bayer_tuser,
+  input logic cfg_req,
+  input logic cfg_write,
+  input logic [7:0] cfg_addr,
+  input logic [31:0] cfg_wdata,
+  output logic cfg_ack,
+  output logic [31:0] cfg_rdata,
+  input logic scan_en,
+  input logic scan_mode,
+  input logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+
+  flameback_hdr_l6 dut (.*);
+
+endmodule
