@@ -1,15 +1,24 @@
 DESIGN_NAME ?= flameback_hdr
-NUM_THREADS ?= 8
 TOOLS_DIR := tools
 SCRIPTS_DIR := flow
+
+# A design other than the four-lane block has a settings file of its own, named after it, which
+# comes ahead of the shared settings: make DESIGN_NAME=flameback_hdr_l6 builds the derivative.
+ifneq ($(DESIGN_NAME),flameback_hdr)
+include $(SCRIPTS_DIR)/$(DESIGN_NAME).mk
+endif
+NUM_THREADS ?= 8
 
 include $(TOOLS_DIR)/tools.mk
 include $(SCRIPTS_DIR)/settings.mk
 
 # INPUTS
-# design.json lists the RTL in compile order for the sign-off too.
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILE ?= constraints/$(DESIGN_NAME)_func.sdc
+# The design file lists the RTL in compile order for the sign-off too. The constraints are named
+# after SDC_NAME, which a derivative with the same ports may share.
+DESIGN_FILE ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+SDC_NAME ?= $(DESIGN_NAME)
+SDC_FILE ?= constraints/$(SDC_NAME)_func.sdc
 BUILD_DIR ?= build/flow
 RESULTS_DIR := $(BUILD_DIR)
 REPORTS_DIR := $(BUILD_DIR)/reports
@@ -446,3 +455,6 @@ include scripts/release_netlist.mk
 include scripts/relax_lanes.mk
 include scripts/lanes_signoff.mk
 include flow/trial.mk
+
+# SIX-LANE DERIVATIVE
+include scripts/derivative.mk

@@ -25,7 +25,7 @@ $(VIEW_NAME).lef: $(VIEW_NAME)_slow.lib scripts/abstract_lef.py
 # on the routed layout at one corner, in a file for each mode and corner.
 # view_sdc MODE CORNER
 define view_sdc
-$(VIEW_NAME)_$(1)_$(2).sdc: constraints/$(DESIGN_NAME)_$(1).sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb scripts/view_sdc.tcl $(CORNER_INPUTS) \
+$(VIEW_NAME)_$(1)_$(2).sdc: constraints/$(SDC_NAME)_$(1).sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb scripts/view_sdc.tcl $(CORNER_INPUTS) \
   | $(VIEWS_DIR) $(LOG_DIR)
 	VIEW_DEF=$(RESULTS_DIR)/final.def VIEW_SPEF=$(RESULTS_DIR)/$(FINAL_STAGE).spef VIEW_SOURCE_SDC=$$< VIEW_SDC=$$@ VIEW_CORNER=$(2) \
 	  $(MEASURE_TCL) scripts/view_sdc.tcl > $(LOG_DIR)/11_views_$(1)_$(2)_sdc.log 2>&1 || { tail -20 $(LOG_DIR)/11_views_$(1)_$(2)_sdc.log; exit 1; }
@@ -59,7 +59,7 @@ define port_slacks
 endef
 
 define slack_rules
-$(VIEW_CHECK_DIR)/project/%_$(1).txt: constraints/$(DESIGN_NAME)_%.sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_NAME).spef scripts/port_slacks.tcl
+$(VIEW_CHECK_DIR)/project/%_$(1).txt: constraints/$(SDC_NAME)_%.sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_NAME).spef scripts/port_slacks.tcl
 	$$(call port_slacks,$(1),$$<)
 
 $(CHECK_OUT)/%_$(1).txt: $(CHECKED_VIEWS)/$(DESIGN_NAME)_%_$(1).sdc $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_NAME).spef scripts/port_slacks.tcl
