@@ -21,7 +21,16 @@ bash "$(dirname "$0")/check_findings.sh" "$work/in/ref.findings"
 
 # NETLIST
 python3 tools/drop_ports.py "$netlist" "$work/in/net.v" --top "$DESIGN_NAME" --port scan_out
+
+# HINTS
+# The first stage, read.v, writes a read past the end of an inner array dimension as a read of the
+# next element, where the reference and the next stage hold x. Lane 5 of the six-lane stream sweep
+# has such a read at offset 3, so the ladder of stages broke at its first rung, eqcheck dropped the
+# hints, and its unguided search ended undecided on the scan netlists. The ladder therefore starts
+# at the second stage. Hints are not believed, so the proof claims the same.
 cp -r "$stages" "$work/in/stages"
+rm -f "$work/in/stages/read.v"
+grep -v $'^stage\tread\t' "$stages/ladder.txt" > "$work/in/stages/ladder.txt"
 
 # JOB
 # Both clocks count, so control_rule is off and glitches on clocks and resets are not looked for.
@@ -29,7 +38,8 @@ cp -r "$stages" "$work/in/stages"
 # is cleared by the reset and wraps after slot 16, so only a power-up state that the reset leaves
 # reaches it; under golden_x: free the proof would have to hold for those states too, and found no
 # relation between the registers. So an x of the reference may be any value (dont_care), and the
-# reference's findings must name no other source of x than that read and a constant.
+# reference's findings must name no other source of x than that read, the stream sweep's reads
+# that check_findings.sh lists, and a constant.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
