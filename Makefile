@@ -260,9 +260,9 @@ mutant_proofs:
 # SIGN-OFF
 # The sign-off command on the routed design after the ECO stage, then the own measurements on the
 # final netlist with its extracted parasitics, the power view, the view check with its bad case,
-# and the comparison of the four-lane netlist with release 1.0's. Release 1.1 follows with the
-# same on the functional ECO (eco_signoff). Each runs whatever the others give. A run whose figures are to become the record is started with
-# SIGNOFF_ARGS=--record, and ECO_SIGNOFF_ARGS=--record for release 1.1.
+# and the steps that follow. Each runs whatever the others give. A run whose figures are to become
+# the record is started with SIGNOFF_ARGS=--record, ECO_SIGNOFF_ARGS=--record for release 1.1 and
+# L6_SIGNOFF_ARGS=--record for the derivative.
 SIGNOFF_ARGS ?=
 FINAL_MEASURES := MEASURE_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v MEASURE_DEF=$(RESULTS_DIR)/final.def \
   INSERTION_DESIGN=$(RESULTS_DIR)/final.def INSERTION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef \
@@ -276,9 +276,13 @@ signoff: final $(VIEWS) final_picture
 	$(MAKE) --no-print-directory views_power $(FINAL_MEASURES) || status=1; \
 	$(MAKE) --no-print-directory view_check || status=1; \
 	$(MAKE) --no-print-directory views_bad || status=1; \
-	$(MAKE) --no-print-directory release_netlist || status=1; \
-	$(MAKE) --no-print-directory eco_signoff || status=1; \
+	$(foreach step,$(SIGNOFF_FOLLOWERS),$(MAKE) --no-print-directory $(step) || status=1;) \
 	exit $$status
+
+# The four-lane block's sign-off is followed by the netlist comparison with release 1.0, release
+# 1.1's sign-off and the whole sign-off of the six-lane derivative. The derivative's settings file
+# clears the list.
+SIGNOFF_FOLLOWERS ?= release_netlist eco_signoff l6_signoff
 
 # UNIT BENCH
 # The handshakes of the configuration crossing cannot be seen at the ports, so they have a bench of
@@ -303,13 +307,15 @@ unit:
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever failed before it. Coverage runs from RTL freeze on. The steps run in
 # four lanes side by side, each with four threads, and each lane writes one verdict a step. The
-# bench at 3, 5 and 6 lanes goes at the end of the two shorter lanes, so that no fifth lane
-# competes for the cores.
+# six-lane derivative's steps follow the four-lane block's flow and function checks, and the
+# bench at 3, 5 and 6 lanes goes to the two shorter lanes, so that no fifth lane competes for the
+# cores.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LANE_COUNTS := 3 5 6
-CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_arcs lanes_6
-CI_LANE_function := function
-CI_LANE_eco := eco_function relax_lanes relax_lanes_bad
+CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_arcs l6_place l6_equiv l6_early l6_floorplan \
+  l6_floorplan_bad
+CI_LANE_function := function l6_rtl l6_function
+CI_LANE_eco := eco_function relax_lanes relax_lanes_bad lanes_6
 CI_LANE_checks := unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad window_clock_bad \
   lanes_3 lanes_5
 CI_LANES := flow function eco checks
@@ -377,15 +383,18 @@ ci_equiv: equiv
 
 ci_early: $(RESULTS_DIR)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --early $(RESULTS_DIR)/6_detail_place.def \
-	  --out build/signoff/ci_early
+	  --out build/signoff/ci_early_$(DESIGN_NAME)
 
+# A design's own settings file comes last, since it overrides the shared settings.
+FLOORPLAN_SETTINGS_FILES := $(SCRIPTS_DIR)/settings.mk $(wildcard $(SCRIPTS_DIR)/$(DESIGN_NAME).mk)
 ci_floorplan: $(RESULTS_DIR)/6_detail_place.odb
-	FLOORPLAN_DEF=$(RESULTS_DIR)/6_detail_place.def FLOW_SETTINGS=$(SCRIPTS_DIR)/settings.mk $(FLOORPLAN_CHECK)
+	FLOORPLAN_DEF=$(RESULTS_DIR)/6_detail_place.def FLOW_SETTINGS="$(FLOORPLAN_SETTINGS_FILES)" $(FLOORPLAN_CHECK)
 
 # The check must fail on the bad case, and on each item that the case lists.
 FLOORPLAN_BAD_CASE ?= tests/cases/floorplan_bad
 ci_floorplan_bad: | $(CI_DIR)
-	@FLOORPLAN_DEF=$(FLOORPLAN_BAD_CASE).def FLOW_SETTINGS=$(FLOORPLAN_BAD_CASE).mk PENDING_FILE=/dev/null \
+	@FLOORPLAN_DEF=$(FLOORPLAN_BAD_CASE).def FLOW_SETTINGS="$(FLOORPLAN_BAD_CASE).mk $(wildcard $(SCRIPTS_DIR)/$(DESIGN_NAME).mk)" \
+	  PENDING_FILE=/dev/null \
 	  $(FLOORPLAN_CHECK) > $(CI_DIR)/floorplan_bad.log 2>&1; status=$$?; \
 	cat $(CI_DIR)/floorplan_bad.log; \
 	test $$status -eq 1 || { echo "the floorplan check exited $$status on the bad case, not 1"; exit 1; }; \
@@ -396,15 +405,24 @@ ci_floorplan_bad: | $(CI_DIR)
 	done; \
 	exit $$missing
 
-# The check of the reference's x sources must fail on the bad case and name each unknown source.
+# The check of the reference's x sources must fail on each bad case and name each unknown source
+# or read.
 FINDINGS_BAD_CASE ?= tests/cases/ref_findings_bad.txt
+FINDINGS_READ_BAD_CASE ?= tests/cases/ref_findings_read_bad.txt
 ci_findings_bad: | $(CI_DIR)
 	@$(CHECK_FINDINGS) $(FINDINGS_BAD_CASE) > $(CI_DIR)/findings_bad.log 2>&1; status=$$?; \
 	cat $(CI_DIR)/findings_bad.log; \
 	test $$status -eq 1 || { echo "the findings check exited $$status on the bad case, not 1"; exit 1; }; \
 	for source in 'undriven u_relax.spare_bit' 'x u_warp_merge.blend_index'; do \
 	  grep -qxF "$$source" $(CI_DIR)/findings_bad.log || { echo "the findings check did not name $$source"; exit 1; }; \
-	done
+	done; \
+	$(CHECK_FINDINGS) $(FINDINGS_READ_BAD_CASE) > $(CI_DIR)/findings_read_bad.log 2>&1; status=$$?; \
+	cat $(CI_DIR)/findings_read_bad.log; \
+	test $$status -eq 1 || { echo "the findings check exited $$status on the bad reads, not 1"; exit 1; }; \
+	for read in 'rtl/fb_relax_stream.sv:640: this read of window' 'rtl/fb_warp_merge.sv:210: this read of line'; do \
+	  grep -qF "$$read" $(CI_DIR)/findings_read_bad.log || { echo "the findings check did not name $$read"; exit 1; }; \
+	done; \
+	! grep -qF 'this read of word_data' $(CI_DIR)/findings_read_bad.log || { echo "the findings check named a known read"; exit 1; }
 
 ci_fakeram_arcs: $(ADDITIONAL_LIBS)
 	@status=0; \

@@ -10,3 +10,7 @@ NUM_THREADS ?= 8
 # FLOORPLAN
 # The outline fixed at the derivative's RTL freeze: 3:2 at 52% utilization of its own cells.
 export DIE_HEIGHT ?= 201.42
+
+# SIGN-OFF
+# The release 1.0 comparison and release 1.1 belong to the four-lane block.
+SIGNOFF_FOLLOWERS :=

@@ -53,9 +53,8 @@ changed for it.
 At 3 lanes a single path of the seeding unit, which the lane count does not touch, misses by
 141.3 ps. A full adder (``FAx1``, RVT) drives the 37.5 um to its load at 173.7 um and 211.2 um,
 which takes 281 ps. Detailed placement repairs only slew and load, so the miss stands there.
-An earlier placement of the same RTL with 82 more cells (the band sweep's unused clock gates,
-since left out at other counts) met timing with +16.3 ps, and after the clock tree the repair
-gives +16.4 ps. The next two seeding paths miss by 7.3 and 6.6 ps, and no path of the relaxation engine misses.
+An earlier placement from a working copy of the RTL with 82 more cells met timing with
++16.3 ps, and after the clock tree the repair gives +16.4 ps. The next two seeding paths miss by 7.3 and 6.6 ps, and no path of the relaxation engine misses.
 
 Pictures: ``runs/pictures/placed_lanes6_7fe1c13.png`` and ``runs/pictures/placed_lanes3_7fe1c13.png``.
 
@@ -66,7 +65,14 @@ Not checked
   counts.
 - The scan-stitched netlist at 6 lanes could not be proved equal to its RTL: the equivalence tool
   found no pairing of its registers within 300 s, nor within 900 s, and ended undecided. The
-  synthesized netlist at the same count is proved equal. The cause was not found.
+  synthesized netlist at the same count is proved equal. The cause was found later, for the
+  six-lane derivative: the first of synthesis's stage netlists, which guide the proof, reads lane
+  5's gradient word past its end as the next queue word, where the RTL and the next stage hold x,
+  so the guide failed at its first step and the unguided search could not settle a netlist with
+  scan flops. The proof now starts the guide at the second stage, and the derivative's netlists
+  prove in about 35 s (tools notes, Equivalence).
 - At 3, 5 and 6 lanes the band sweep's four single clock gates (unit, window, kept word, write
-  word) stay in the netlist although they drive nothing, because synthesis keeps every
-  instantiated clock gate.
+  word) are in these netlists although they drive nothing, because synthesis then kept every
+  instantiated clock gate. Synthesis has since dropped a gate whose gated clock drives nothing
+  (d450715), so the four gates and the logic that only fed them leave the netlist at those
+  counts (712 cells at 6 lanes), and the four-lane netlist is unchanged.

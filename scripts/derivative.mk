@@ -61,3 +61,39 @@ l6_rtl_bad: $(L6_TOP) $(L6_DESIGN)
 	    echo "FAIL l6_rtl_bad: the check passed on the bad $$case"; status=1; \
 	  else echo "PASS l6_rtl_bad: the check failed on the bad $$case: $$(grep -m1 '^FAIL' $(L6_CHECK_DIR)/bad/$$case.log)"; fi; \
 	done; exit $$status
+
+# CONTINUOUS INTEGRATION
+# The derivative's function checks, its flow through detailed placement with the early sign-off
+# on the placed DEF, the proof of the placed netlist, and the floorplan and scan check with the
+# bad case under the derivative's settings.
+# The four-lane settings are exported, and the derivative's settings file gives way to what the
+# environment holds, so its make starts from a clean environment.
+L6_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" \
+  $(MAKE) --no-print-directory DESIGN_NAME=$(L6_NAME) NUM_THREADS=$(NUM_THREADS)
+.PHONY: ci_l6_rtl ci_l6_function ci_l6_place ci_l6_equiv ci_l6_early ci_l6_floorplan ci_l6_floorplan_bad
+
+ci_l6_rtl: l6_rtl_check l6_rtl_bad
+
+ci_l6_function:
+	signoff run signoff/$(L6_NAME).toml -j $(NUM_THREADS) --only $(CI_CHECKS) --out build/signoff/ci_l6_function
+
+ci_l6_place:
+	$(L6_MAKE) place
+
+ci_l6_equiv:
+	$(L6_MAKE) equiv EQUIV_NETLIST='$$(RESULTS_DIR)/6_detail_place.v' EQUIV_DIR='$$(BUILD_DIR)/equiv_placed'
+
+ci_l6_early:
+	$(L6_MAKE) ci_early
+
+ci_l6_floorplan:
+	$(L6_MAKE) ci_floorplan
+
+ci_l6_floorplan_bad:
+	$(L6_MAKE) ci_floorplan_bad CI_DIR='$$(BUILD_DIR)/ci'
+
+# SIGN-OFF
+L6_SIGNOFF_ARGS ?=
+.PHONY: l6_signoff
+l6_signoff:
+	$(L6_MAKE) signoff SIGNOFF_ARGS="$(L6_SIGNOFF_ARGS)"

@@ -41,12 +41,14 @@ relax_lanes_%:
 # Each patch breaks the engine in one way that one of the two checks must catch: a deeper main
 # word queue at 5 lanes lets the reader run ahead past the 16-cycle bound, and a right word of
 # row 0 read before the kept word was taken overwrites it at 6 lanes. The two mutants of the
-# stream sweep that survive the sign-off's bench at 5 and 6 lanes must fail here too.
+# stream sweep that survive the sign-off's bench at 5 and 6 lanes must fail here too, and a step
+# of one pixel at 6 lanes must trip the check of an even stream position.
 RELAX_BAD_DIR := $(BUILD_DIR)/relax_lanes_bad
 RELAX_BAD_CASES := latency:5:tests/cases/relax_latency_bad.patch:took \
   kept:6:tests/cases/relax_kept_bad.patch:differ \
   m004:6:tests/cases/mutants/lanes_m004_word_bit.patch:differ \
-  m020:6:tests/cases/mutants/lanes_m020_group_step.patch:differ
+  m020:6:tests/cases/mutants/lanes_m020_group_step.patch:differ \
+  odd:6:tests/cases/relax_odd_bad.patch:odd
 
 relax_lanes_bad:
 	@rm -rf $(RELAX_BAD_DIR)

@@ -245,4 +245,14 @@ module relax_lanes_tb;
     end
   end
 
+  // With six lanes the word and gradient reads of lane 5 stay inside their queue words only at an
+  // even stream position, which the equivalence proof takes as given.
+  if (LANES == 6) begin : gen_even_position
+    always @(posedge clk) begin
+      if (!rst && (u_engine.gen_stream.u_stream.fed[0] || u_engine.gen_stream.u_stream.done_pixels[0]))
+        $display("BENCH FAIL odd stream position: fed %0d, done %0d",
+                 u_engine.gen_stream.u_stream.fed, u_engine.gen_stream.u_stream.done_pixels);
+    end
+  end
+
 endmodule
