@@ -37,3 +37,22 @@ flameback_hdr-eco,setup_slack_ns,0.019551
 flameback_hdr-eco,synth_cells,57182
 flameback_hdr-eco,timed_endpoints,71556
 flameback_hdr-eco,wire_length_um,444541
+flameback_hdr_l6,bench_cycles,29643
+flameback_hdr_l6,bench_iteration_cycles,356
+flameback_hdr_l6,bench_lanes,6
+flameback_hdr_l6,bench_load_end_ns,24891
+flameback_hdr_l6,bench_load_start_ns,174
+flameback_hdr_l6,cell_area_um2,16287.7
+flameback_hdr_l6,core_area_um2,58165
+flameback_hdr_l6,die_area_um2,60855
+flameback_hdr_l6,excepted_endpoints,4760
+flameback_hdr_l6,exceptions,20
+flameback_hdr_l6,hold_slack_ns,0.009078
+flameback_hdr_l6,iteration_overhead_cycles,14.6667
+flameback_hdr_l6,max_delays_ns,5.889
+flameback_hdr_l6,period_ns,0.889
+flameback_hdr_l6,power_mw,48.8105
+flameback_hdr_l6,setup_slack_ns,0.020122
+flameback_hdr_l6,synth_cells,87992
+flameback_hdr_l6,timed_endpoints,91057
+flameback_hdr_l6,wire_length_um,662809
