@@ -199,7 +199,9 @@ def main():
     parser.add_argument("log", help="the run's log, with FIGURE load_start_ns and load_end_ns")
     parser.add_argument("netlist", help="the simulated netlist")
     parser.add_argument("output")
-    parser.add_argument("--scope", default="fb_tb.dut")
+    parser.add_argument("--scope", default="fb_tb.dut", help="the dumped instance whose nets are read")
+    parser.add_argument("--saif-scope", default="fb_tb.dut", help="the instance under which the SAIF lists them, as the "
+                        "power analysis reads it")
     parser.add_argument("--max-unknown", type=int, help="fail where more nets than this are unknown for more than "
                         "half the window")
     parser.add_argument("--unknown-list", help="write the nets unknown for more than half the window to this file")
@@ -229,7 +231,7 @@ def main():
     if not pins:
         print("activity: no cell pin of the netlist is on a dumped net", file=sys.stderr)
         return 1
-    write_saif(arguments.output, arguments.scope, names, durations, toggles, duration, cells)
+    write_saif(arguments.output, arguments.saif_scope, names, durations, toggles, duration, cells)
     unknown = [name for name, held in zip(names, durations["x"]) if held > duration // 2]
     busy = sum(1 for count in toggles if count)
     print(f"activity: {len(names)} nets and {pins} pins of {len(cells)} cells from {start_ns} to {end_ns} ns, "

@@ -8,6 +8,17 @@ CELL_MODELS := $(MEASURE_DIR)/cell_models.v
 SRAM_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 MEASURES := cells scan_shift four_state insertion power seed_check
 
+# BENCH AND ADAPTER
+# The bench instantiates flameback_hdr, so a design under another name comes with an adapter of
+# that name, which the design file lists ahead of the locked bench files. The own testbenches use
+# the adapter too. Plusargs that every run in the design file carries (+lanes=6) go to every
+# bench run here.
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+BENCH_PLUSARGS := $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]; \
+  print(" ".join(sorted(set.intersection(*(set(run.split()) for run in runs)))))')
+DUT_ADAPTER := $(filter-out $(shell cat tb/bench.f),$(BENCH_FILES))
+with_adapter = $(strip $(DUT_ADAPTER) $(1))
+
 .PHONY: measure measure_bad $(MEASURES) $(addsuffix _bad,$(MEASURES)) four_state_netlist
 
 # Every measurement runs, whatever failed before it.
@@ -53,18 +64,18 @@ SCAN_NETLIST ?= $(MEASURE_NETLIST)
 SCAN_CHAINS_PKG := $(MEASURE_DIR)/scan_chains_pkg.sv
 SCAN_SHIFT_FILES = $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_CHAINS_PKG) scripts/scan_shift_tb.sv
 
-scan_shift: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(CELL_MODELS)
+scan_shift: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(CELL_MODELS) $(DUT_ADAPTER)
 	python3 scripts/scan_shift.py table $(SCAN_CHAIN_FILE) $(SCAN_CHAINS_PKG)
-	@$(call SIMULATE_GATES,scan_shift_tb,$(SCAN_NETLIST) $(SCAN_SHIFT_FILES)) > $(MEASURE_DIR)/scan_shift.log 2>&1; \
+	@$(call SIMULATE_GATES,scan_shift_tb,$(call with_adapter,$(SCAN_NETLIST)) $(SCAN_SHIFT_FILES)) > $(MEASURE_DIR)/scan_shift.log 2>&1; \
 	status=$$?; grep -E "^(chain|scan_shift|ERROR)" $(MEASURE_DIR)/scan_shift.log; \
 	test $$status -eq 0 && grep -q "^scan_shift: PASS" $(MEASURE_DIR)/scan_shift.log
 
 # The bad case swaps the scan inputs of two flops in a copy of the netlist.
-scan_shift_bad: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(CELL_MODELS)
+scan_shift_bad: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(CELL_MODELS) $(DUT_ADAPTER)
 	python3 scripts/scan_shift.py table $(SCAN_CHAIN_FILE) $(SCAN_CHAINS_PKG)
 	python3 scripts/scan_shift.py break $(SCAN_CHAIN_FILE) tests/cases/scan_shift_bad.txt $(SCAN_NETLIST) \
 	  $(MEASURE_DIR)/scan_shift_bad.v
-	@$(call SIMULATE_GATES,scan_shift_tb,$(MEASURE_DIR)/scan_shift_bad.v $(SCAN_SHIFT_FILES)) \
+	@$(call SIMULATE_GATES,scan_shift_tb,$(call with_adapter,$(MEASURE_DIR)/scan_shift_bad.v) $(SCAN_SHIFT_FILES)) \
 	  > $(MEASURE_DIR)/scan_shift_bad.log 2>&1; status=$$?; \
 	grep -E "^(chain|scan_shift)" $(MEASURE_DIR)/scan_shift_bad.log; \
 	test $$status -ne 0 && grep -q "scan_shift: FAIL" $(MEASURE_DIR)/scan_shift_bad.log \
@@ -73,14 +84,14 @@ scan_shift_bad: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(CELL_MODELS)
 # FOUR-STATE SIMULATION
 FOUR_STATE_FILES = $(SRAM_MODELS) $(CELL_MODELS) scripts/four_state_tb.sv
 
-four_state: $(RTL_FILES) $(CELL_MODELS)
-	@$(call SIMULATE,four_state_tb,$(RTL_FILES) $(FOUR_STATE_FILES)) > $(MEASURE_DIR)/four_state.log 2>&1; \
+four_state: $(RTL_FILES) $(CELL_MODELS) $(DUT_ADAPTER)
+	@$(call SIMULATE,four_state_tb,$(call with_adapter,$(RTL_FILES)) $(FOUR_STATE_FILES)) > $(MEASURE_DIR)/four_state.log 2>&1; \
 	status=$$?; grep -E "ns: |^FAIL|^four_state|ERROR" $(MEASURE_DIR)/four_state.log; \
 	test $$status -eq 0 && grep -q "^four_state: PASS" $(MEASURE_DIR)/four_state.log
 
 # The same on the netlist, where the cell models may spread unknowns that the RTL does not.
-four_state_netlist: $(MEASURE_NETLIST) $(CELL_MODELS)
-	@$(call SIMULATE_GATES,four_state_tb,$(MEASURE_NETLIST) $(FOUR_STATE_FILES)) > $(MEASURE_DIR)/four_state_netlist.log 2>&1; \
+four_state_netlist: $(MEASURE_NETLIST) $(CELL_MODELS) $(DUT_ADAPTER)
+	@$(call SIMULATE_GATES,four_state_tb,$(call with_adapter,$(MEASURE_NETLIST)) $(FOUR_STATE_FILES)) > $(MEASURE_DIR)/four_state_netlist.log 2>&1; \
 	status=$$?; grep -E "ns: |^FAIL|^four_state|ERROR" $(MEASURE_DIR)/four_state_netlist.log; \
 	test $$status -eq 0 && grep -q "^four_state: PASS" $(MEASURE_DIR)/four_state_netlist.log
 
@@ -113,7 +124,9 @@ insertion: $(INSERTION_DESIGN) $(ADDITIONAL_LIBS) | $(MEASURE_DIR)
 	$(call run_insertion,$(INSERTION_DESIGN),$(INSERTION_SDC),insertion); \
 	exit $$status
 
-# The bad case is a clock of 28 buffers without SRAMs, which misses at the slow corner.
+# The bad case is a clock of 28 buffers without SRAMs, which misses at the slow corner. Its netlist
+# is linked by the design's name, and its module keeps the four-lane block's name for every design.
+insertion_bad: override DESIGN_NAME := flameback_hdr
 insertion_bad: $(ADDITIONAL_LIBS) | $(MEASURE_DIR)
 	$(call run_insertion,tests/cases/insertion_bad.v,tests/cases/insertion_bad.sdc,insertion_bad); \
 	$(call expect_failure,$(MEASURE_DIR)/insertion_bad_SS.log,tests/cases/insertion_bad.fails)
@@ -136,7 +149,6 @@ POWER_DESIGN ?= $(MEASURE_DEF)
 POWER_SPEF ?=
 POWER_LIMITS ?=
 POWER_REFERENCE ?=
-BENCH_FILES := $(shell cat tb/bench.f)
 power_run = $(word 1,$(subst _s, ,$(1)))
 power_seed = $(word 2,$(subst _s, ,$(1)))
 
@@ -148,11 +160,18 @@ POWER_LAYOUT_INPUTS = $(POWER_DESIGN) $(POWER_SPEF) $(SDC_FILE) $(ADDITIONAL_LIB
 $(eval $(call stage_sum,power_activity,$(POWER_SIM_INPUTS),POWER_NETLIST))
 $(eval $(call stage_sum,power_layout,$(POWER_LAYOUT_INPUTS),POWER_DESIGN POWER_SPEF))
 
+# Behind an adapter the netlist lies one level further down, in fb_tb.dut.dut, and is dumped and
+# read there. The SAIF keeps the name fb_tb.dut, under which the power analysis reads it.
 POWER_SIM_FILES = $(POWER_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) scripts/power_dump.sv
+POWER_DUMP_LEVELS := $(if $(DUT_ADAPTER),+activity_levels=2)
+ACTIVITY_SCOPE := $(if $(DUT_ADAPTER),--scope fb_tb.dut.dut)
+power_plusargs = $(strip +test=$(call power_run,$(1)) $(BENCH_PLUSARGS) +activity=$(2) $(POWER_DUMP_LEVELS))
+activity_options = $(strip $(ACTIVITY_SCOPE) $(if $(filter x,$(call power_seed,$(1))),,--max-unknown 0))
+
 $(POWER_DIR)/%.vcd: $(SUM_DIR)/power_activity.sum | $(POWER_DIR)
 	$(if $(filter x,$(call power_seed,$*)),$(call SIMULATE_GATES,fb_tb,$(POWER_SIM_FILES) \
-	  +test=$(call power_run,$*) +activity=$@),$(call SIMULATE_GATES_RANDOM,fb_tb,$(POWER_SIM_FILES) \
-	  +test=$(call power_run,$*) +activity=$@,$(call power_seed,$*),$(DESIGN_NAME))) > $(POWER_DIR)/$*.log 2>&1 \
+	  $(call power_plusargs,$*,$@)),$(call SIMULATE_GATES_RANDOM,fb_tb,$(POWER_SIM_FILES) \
+	  $(call power_plusargs,$*,$@),$(call power_seed,$*),$(DESIGN_NAME))) > $(POWER_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/$*.log; exit 1; }
 	@grep -E "^(BENCH|FIGURE)" $(POWER_DIR)/$*.log; grep -q "^BENCH PASS" $(POWER_DIR)/$*.log
 
@@ -162,7 +181,7 @@ $(POWER_DIR)/%.vcd: $(SUM_DIR)/power_activity.sum | $(POWER_DIR)
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/%.vcd
 	python3 scripts/activity.py $< $(POWER_DIR)/$*.log $(POWER_NETLIST) $@ \
-	  $(if $(filter x,$(call power_seed,$*)),,--max-unknown 0) --unknown-list $(POWER_DIR)/$*.unknown
+	  $(call activity_options,$*) --unknown-list $(POWER_DIR)/$*.unknown
 	rm -f $<
 
 $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(SUM_DIR)/power_layout.sum
@@ -221,3 +240,15 @@ power_bad: | $(MEASURE_DIR)
 	  || echo "FAIL activity: the dump with an unknown net was refused" >> $(MEASURE_DIR)/power_bad.log; \
 	cat $(MEASURE_DIR)/power_bad.log; \
 	$(call expect_failure,$(MEASURE_DIR)/power_bad.log,tests/cases/power_bad.fails)
+
+# SEEDING LINE BUFFER CHECK
+# The check's own makefile takes its files and runs from design.json. Those of another design file
+# are set here with override, which the plain assignments there leave in place. Behind the adapter
+# the bad case forces the index one level further down.
+ifneq ($(DESIGN_FILE),design.json)
+override SEED_CHECK_SOURCES := $(SRAM_MODELS) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL_FILES) \
+  $(filter-out tb/fb_seed_checks.sv,$(BENCH_FILES)) tb/fb_seed_checks.sv tests/cases/seed_slot_bad_l6.sv
+override SEED_CHECK_TESTS := $(shell python3 -c 'import json; \
+  print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
+override SEED_CHECK_BAD_TEST := +test=partial $(BENCH_PLUSARGS)
+endif
