@@ -307,17 +307,16 @@ unit:
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever failed before it. Coverage runs from RTL freeze on. The steps run in
 # four lanes side by side, each with four threads, and each lane writes one verdict a step. The
-# six-lane derivative's steps follow the four-lane block's flow and function checks, and the
-# bench at 3, 5 and 6 lanes goes to the two shorter lanes, so that no fifth lane competes for the
-# cores.
+# six-lane derivative's flow steps follow the four-lane block's, and its function checks lead the
+# lane of the short checks, so that no fifth lane competes for the cores.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LANE_COUNTS := 3 5 6
 CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_arcs l6_place l6_equiv l6_early l6_floorplan \
   l6_floorplan_bad
-CI_LANE_function := function l6_rtl l6_function
+CI_LANE_function := function l6_rtl lanes_3 lanes_5
 CI_LANE_eco := eco_function relax_lanes relax_lanes_bad lanes_6
-CI_LANE_checks := unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad window_clock_bad \
-  lanes_3 lanes_5
+CI_LANE_checks := l6_function unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad \
+  window_clock_bad
 CI_LANES := flow function eco checks
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_THREADS := 4
