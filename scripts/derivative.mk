@@ -67,8 +67,9 @@ l6_rtl_bad: $(L6_TOP) $(L6_DESIGN)
 # on the placed DEF, the proof of the placed netlist, and the floorplan and scan check with the
 # bad case under the derivative's settings.
 # The four-lane settings are exported, and the derivative's settings file gives way to what the
-# environment holds, so its make starts from a clean environment.
-L6_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" \
+# environment holds, so its make starts from a clean environment. MAKEFLAGS passes on the job
+# server, without which the derivative's power runs would go one at a time.
+L6_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" MAKEFLAGS="$$MAKEFLAGS" \
   $(MAKE) --no-print-directory DESIGN_NAME=$(L6_NAME) NUM_THREADS=$(NUM_THREADS)
 .PHONY: ci_l6_rtl ci_l6_function ci_l6_place ci_l6_equiv ci_l6_early ci_l6_floorplan ci_l6_floorplan_bad
 
