@@ -247,3 +247,66 @@ six-word main queue at 6 lanes, the main reader could stop on a full queue at a 
 word, and the right word of that group's row 0 then overwrote the kept word before it was taken,
 so 166 words differed from the band sweep. That right read now waits until the kept word is
 taken (Other lane counts), and the bad case ``relax_kept_bad`` puts the fault back and must fail.
+
+Six-lane derivative
+-------------------
+
+The plan of the derivative (Six-lane derivative in the specification) was given, with the
+requirements alone, to a reviewer who had no part in it. The reviewer worked the asked cases
+through it with numbers: insertion delay and hold at FF on the longer tree, bumps and drop at
+six-lane power, pin pitch on every edge, chain lengths at 100 MHz, the enable timing of gates
+early in the tree, and the lane multiplies that missed at placement in the trial. The outline
+arithmetic, the macro grid alignment, the pin pitch (0.686 um on the west and east edges against
+two tracks of 0.128 um), the bump counts and currents, chain lengths of 1,369 and 1,370 flops
+(13.7 us a load), the reset through the gate cascade and the iteration of 356 cycles against
+357.3 held. The review's own sheet model of the grid put the worst drop over every placement of
+the bump array at 13.9 mV against 18.9 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 32 27
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The plan gave the insertion delay without saying whether the 5% OCV was in it. Derated once more, the routed 337.7 ps becomes 354.6 ps, over 350 ps. An output register at the latest leaf would also miss the 445 ps output budget.
+     - serious
+     - The figures are derated arrivals: the constraints derate late delays by 1.05, and both the flow's reports and the insertion check read them. Without the derate the latest sink at global route is 328.4 ps against 344.8 ps. The plan now says so and names the latest sinks. Port registers are judged by the port budgets and port skew, which the plan leaves to the sign-off.
+     - insertion check on the routed layout at SS and FF (``make measure``), and the sign-off's port budget and port skew items
+   * - The plan sent the reader to Clocks and resets, which also holds release 1.1's clocking of warp and merge, with the window memories at 339 ps. Built into the larger die, that would put them near 356 ps.
+     - moderate
+     - The derivative keeps release 1.0's clocking of warp and merge, with the packet gates and the window memories on the frame clock, and the plan says so.
+     - insertion check, which lists every SRAM clock pin, and the four-state simulation of the derivative
+   * - The trial's miss of 11.6 ps on the lane multiplies was not accounted for, and the first build still missed by 3.1 ps at placement.
+     - moderate
+     - The plan names the paths. They are the lanes' stage 7 to 8 multiplies, as with four lanes. The repair after the clock tree closes them (+15.1 ps), and the sign-off measures +20.1 ps at SS on the routed layout. The review asked for a met placement with ideal clocks and for a register after the gradient cut. Neither was taken, because the block's rule judges timing after the tree and the added register would take the update latency to its limit of 16 cycles.
+     - the sign-off's setup slack in both modes at SS, FF and TT
+   * - Partial load was estimated at 59.3% of full load, 0.15 mW under the limit, with no fallback named.
+     - moderate
+     - Measured on the first build before the freeze (Six-lane derivative, Expected power). On the routed layout partial load is 61.3% of full load over three seeds, so the limit is missed (``l6_power``). The cause is the locked testbench's full-load tile content, which the stream sweep takes with little toggling. Queues that do not shift would raise the ratio. An ECO of the units that work in every slot and LVT leaf clock buffers are estimated at about 60.3% and 60.7% each, and neither was tried.
+     - ``make measure`` power over three seeds on the routed derivative
+   * - The outline came from the synthesis estimate, not from the placement as the block's rule asks, and placement fills 51.37% of the core.
+     - moderate
+     - A re-derivation from the placement (300.348 x 200.340 um) was laid out. It placed at 51.94% but its clock tree reached 353.4 ps at global route, over the limit, so the estimate's outline stands. The plan states the rule it used and the floorplan check's band of 2 points around 52%.
+     - floorplan check on the placed derivative (CI) and the die-area goal
+   * - The plan gave one hold figure without its mode, and no FF insertion or hold-cell count.
+     - moderate
+     - The plan gives hold at FF in both modes from the sign-off (+9.1 ps in each, the same path) and the hold buffers of the flow.
+     - the sign-off's hold slack in func and shift at SS, TT and FF, and the scan shift simulation
+   * - The worst gate-enable slack (270.3 ps) was not shown to be the worst, and the frame gate sees its clock 277 ps before the latest sinks, beyond the 250 ps of Clocks and resets.
+     - moderate
+     - The plan lists the frame and unit gates with their clock arrival and enable slack. The frame gate has 365.8 ps. The relaxation unit gate's enable is its own register, placed away from the gate near the root and reached through three inverters, with 270.3 ps. Every gate enable stays a register output with no logic.
+     - the sign-off's setup slack, which times every gate enable
+   * - The drop assumes one placement of the bump array against the block.
+     - minor
+     - The integration notes give the bump positions the sign-off used, and the chip must place the array so, or sign off the drop at its own placement.
+     - the sign-off's drop at the stated bumps (1.78% on VDD, 1.67% on VSS)
+   * - The freeze commit was a placeholder, and the figures came from a build before the freeze.
+     - minor
+     - The freeze is recorded with its commit, and the figures of the run record come from the frozen RTL.
+     - the sign-off run and the fresh-clone run of the frozen commit
+   * - The drop from 274 to 253 clock gates with two more lanes was not explained, and the gating and SLVT shares after routing were missing.
+     - minor
+     - The stream sweep replaces the band sweep's 32 column gates, two parity gates and four single gates with one unit gate, and six lanes have 48 stage gates against 32 (274 - 38 - 32 + 1 + 48 = 253). The shares come from the own checks on the routed derivative.
+     - ``make measure`` (cells)

@@ -116,7 +116,7 @@ In test, ``scan_mode`` passes both resets straight to the flops and ``scan_en`` 
 Lane count
 ----------
 
-The hardened block has 4 lanes. ``LANES`` from 2 to 6 gives the same ports, registers and packet order, and every count meets the iteration limit of ``2048 / LANES + 16`` cycles. Another count is a new block, since its cells, outline and timing change, and only the four-lane block is signed off. Trial layouts at 6 and 3 lanes (run record Trial layouts at 6 and 3 lanes, 7fe1c13) give its size through placement and the clock tree:
+The hardened block has 4 lanes. ``LANES`` from 2 to 6 gives the same ports, registers and packet order, and every count meets the iteration limit of ``2048 / LANES + 16`` cycles. Another count is a new block, since its cells, outline and timing change. The four-lane block and the six-lane derivative (below) are signed off. Trial layouts at 6 and 3 lanes (run record Trial layouts at 6 and 3 lanes, 7fe1c13) give its size through placement and the clock tree:
 
 =====  ==========  ==========  ===============================  ============================  =========================
 LANES  iteration   iterations  cells placed (after the tree)    outline at 52% (um)           setup after the tree (SS)
@@ -128,7 +128,89 @@ LANES  iteration   iterations  cells placed (after the tree)    outline at 52% (
 6      356         94          94,082 (99,010)                  302.4 x 201.7                 +15.4 ps
 =====  ==========  ==========  ===============================  ============================  =========================
 
-The iterations are those that a tile slot at 1080p60 holds, ``(36,058 - 2,300) / iteration``, so each level gets that many at every tile. Three, five and six lanes use the stream sweep (specification, Other lane counts), which needs more registers and selection logic than the band sweep: 6 lanes cost about 31,700 cells more than 4, and 3 lanes about 8,400 more. Power, routing and the sign-off's layout checks were not run at any count other than 4.
+The iterations are those that a tile slot at 1080p60 holds, ``(36,058 - 2,300) / iteration``, so each level gets that many at every tile. Three, five and six lanes use the stream sweep (specification, Other lane counts), which needs more registers and selection logic than the band sweep: 6 lanes cost about 31,700 cells more than 4, and 3 lanes about 8,400 more. Power, routing and the sign-off's layout checks were run at 4 and 6 lanes only.
+
+Six-lane derivative
+-------------------
+
+``flameback_hdr_l6`` is the same engine with six relaxation lanes, a block of its own with the same ports, registers, packet order, clocks, modes and constraints as ``flameback_hdr``. Both can stand in one library. A tile slot at 1080p60 holds 94 iterations against 64, so a chip that wants the better flow at the finest level takes the derivative. Everything above holds for it but for what follows. It does not take release 1.1's ECO, so its warp and merge are clocked as in release 1.0.
+
+Clocks
+~~~~~~
+
+The insertion delays of the routed derivative with extracted parasitics (own measurements on the build of 01ca024):
+
+=============================  ==========  ==========  ==========
+clock, corner                  least (ps)  mean (ps)   most (ps)
+=============================  ==========  ==========  ==========
+``clk``, SS                    301.7       315.7       337.7
+``clk``, FF                    184.2       199.3       214.6
+``cfg_clk``, SS                148.1       154.1       159.7
+``cfg_clk``, FF                92.6        96.8        100.5
+=============================  ==========  ==========  ==========
+
+The ten SRAM clock pins lie at 311.1 to 323.1 ps at SS and 193.8 to 206.9 ps at FF. The latest sinks are the core reset synchronizer and the stream sweep's queues.
+
+Pins
+~~~~
+
+The die is 302.130 x 201.420 um, with the pins on the same edges and layers as the four-lane block:
+
+===================================  ======  ==========  ================
+ports                                edge    layers      offset
+===================================  ======  ==========  ================
+``mos_*`` (mosaic in)                west    M4, M6      3.0 to 99.7
+``pyr_*`` (pyramid in)               west    M4, M6      101.7 to 198.4
+``bayer_*`` (Bayer out)              east    M4, M6      32.4 to 99.7
+``flow_in_*``                        north   M5, M7      155.1 to 173.1
+``flow_out_*``                       north   M5, M7      155.9 to 220.4
+``cfg_*`` (register port)            south   M5, M7      3.0 to 148.2
+``clk``, ``rst_n``                   south   M5          148.2 to 148.3
+``scan_*``, ``scan_mode``            south   M5, M7      155.1 to 299.1
+===================================  ======  ==========  ================
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The grid has the four-lane block's straps over the larger die. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i and y = 25 + 50j (i from 0 to 5, j from 0 to 3) and VSS bumps 25 um further in both directions (i from 0 to 4, j from 0 to 2), each feeding the three M9 straps of its net nearest its centre, as ``scripts/bump_map.py`` writes them into the sign-off configuration. That is 24 VDD and 15 VSS bumps, whose 16 um pads lie wholly on the die. With those bumps the static drop was 1.78% on VDD (11.2 mV) and 1.67% on VSS (10.5 mV). A chip that places the bump array otherwise over the block must sign the drop off at its own placement. The bump list of the four-lane block predates the script and takes the next strap east in some columns.
+
+=============  ===============  =============
+run            power (mW)       of full load
+=============  ===============  =============
+full load      30.61            100%
+partial load   18.75            61.3%
+idle           1.90             6.2%
+SRAMs, stated  18
+=============  ===============  =============
+
+These are standard cells at SS from the extracted parasitics, the mean over three seeds, and estimates as for the four-lane block. Partial load misses the specification's 60%. The derivative draws about 2.2 times the four-lane block's full-load power, most of it in the stream sweep's queues and lanes. The locked testbench's full-load run relaxes a tile that is mostly padding, which the stream sweep takes with little toggling, so the ratio is higher than a real frame would give (specification, Six-lane derivative).
+
+Scan
+~~~~
+
+Chains 0 to 8 hold 1,370 flops and chains 9 to 15 hold 1,369. Chain 6 carries the 398 flops on ``cfg_clk`` between two lockup latches: 971 flops on ``clk``, a lockup latch, the 398 flops on ``cfg_clk``, a second lockup latch and one more flop on ``clk``. One load takes 13.7 us at 100 MHz.
+
+Views
+~~~~~
+
+``make DESIGN_NAME=flameback_hdr_l6 views`` builds the same set of views, named after the derivative, into ``build/l6/views`` and checks them against its layout:
+
+======================================  ========
+view                                    size
+======================================  ========
+``flameback_hdr_l6.gds``                199 MB
+``flameback_hdr_l6.lef``                115 KB
+``flameback_hdr_l6_slow.lib``           1.8 MB
+``flameback_hdr_l6_fast.lib``           1.8 MB
+``flameback_hdr_l6_func_slow.sdc``      5 KB
+``flameback_hdr_l6_func_fast.sdc``      5 KB
+``flameback_hdr_l6_shift_slow.sdc``     4 KB
+``flameback_hdr_l6_shift_fast.sdc``     4 KB
+``flameback_hdr_l6.v`` (with scan)      14.2 MB
+``flameback_hdr_l6_scan_chains.txt``    1.2 MB
+``flameback_hdr_l6.spef``               121 MB
+``flameback_hdr_l6_power.rst``          1 KB
+======================================  ========
 
 Not checked
 -----------

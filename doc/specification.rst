@@ -243,6 +243,8 @@ The stream sweep keeps the clocking rules. Its unit gate and the lanes' stage ga
 
 Every count needs more registers than the band sweep. The window holds 10, 36 and 34 pixels (280, 1,008 and 952 flip-flops with 3, 5 and 6 lanes), the word queue 448, 672 and 784, the kept word 112, the right-word queue 112, the column buffer 896 as before, the gradient queue 1,020 or 1,632, and the write side about 570. With 6 lanes this is about 5,100 flip-flops against about 1,900 in the band sweep's window, column buffer, read and write registers. At 1080p60 a tile slot has room for ``(36,058 - 2,300) / iteration`` iterations: 32 with 2 lanes, 48 with 3, 64 with 4 (63 at the limit of 528), 79 with 5 and 94 with 6.
 
+The six-lane block that is hardened from this RTL is planned in Six-lane derivative.
+
 Clocks and resets
 -----------------
 
@@ -304,3 +306,186 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 939e7f3, once the power reports of the routed design and the crossing check of the first sign-off run had been answered. The outline above was derived from the placement of that RTL. A later RTL change needs a reason from a report, a review or a failing test, and the commit message names it.
+
+Six-lane derivative
+-------------------
+
+The six-lane derivative is a second block, ``flameback_hdr_l6``, built from the RTL of this specification with ``LANES`` at 6. Its top is written from ``flameback_hdr`` by ``make l6_rtl`` and differs from it only in the module name and the default of ``LANES``. Every other RTL file, the constraints and the flow scripts are shared with the block, and the derivative's own settings file (``flow/flameback_hdr_l6.mk``) sets little more than its design file, its build folder and its outline. The four-lane block stays as released. Synthesis drops a clock gate whose gated clock drives nothing, which removes the band sweep's four gates (unit, window, kept word and write word) at 3, 5 and 6 lanes and changes nothing at four, so the four-lane netlist is still byte for byte that of release 1.0.
+
+The relaxation engine of the derivative uses the stream sweep (Other lane counts). An iteration takes 356 cycles against the limit of 357.3, and a tile slot at 1080p60 holds 94 iterations, 15.7 for each lane.
+
+The derivative does not take the two RTL patches of release 1.1 (Partial-load power ECO). It is the RTL of this specification at six lanes, so that one RTL serves both blocks, and the patches cannot enter that RTL without changing the four-lane netlist, which must stay equal to release 1.0's. Their gain was also small, with full load 2.3% and idle 8.0% lower and partial load at 58.3% of full load instead of 59.3%. The derivative's targets are those of this specification, partial load at most 60% of full load, and not the 55% that release 1.1 set itself.
+
+The first build of the derivative ran the block's stages on its RTL before the freeze. Timing is at SS with 5% OCV, hold at FF, and the cells exclude taps.
+
+=====================  =======  =========  ========  ========================
+stage                  cells    setup WNS  hold WNS  ``clk`` insertion at SS
+=====================  =======  =========  ========  ========================
+synthesis              87,992
+detailed placement     93,839   -3.1 ps
+clock tree and repair  98,186   +15.1 ps   +10.0 ps  265.6 to 334.3 ps
+global route           99,784   +9.8 ps    +9.5 ps   269.8 to 344.8 ps
+detailed route         99,784   +14.2 ps   +9.9 ps   259.0 to 337.7 ps
+=====================  =======  =========  ========  ========================
+
+Synthesis gives 21,915 registers and 253 clock gates, with 8.5% of the cells SLVT (6.5% after placement, against the limit of 35%). Global routing left no overflow, and detailed routing no violation.
+
+Outline
+~~~~~~~
+
+The outline follows the block's rule (Floorplan), a 3:2 die at 52% utilization, and the core sits 2.7 um inside the die on every side. It is taken from the synthesized netlist of the derivative as the floorplan stage estimates it. Every flip-flop counts at the area of its scan twin, placement adds 5% to the cells for its buffers, and the taps take 0.45% of the core:
+
+=====================================  ==============
+item                                   area (um²)
+=====================================  ==============
+standard cells after synthesis         13,584.6
+growth to scan flip-flops              1,597.5
+placement buffers (5%)                 759.1
+taps (0.45% of the core)               261.5
+macros                                 14,012.9
+placed area                            30,215.6
+core at 52%                            58,106.9
+=====================================  ==============
+
+``(1.5 h - 5.4) (h - 5.4) = 58,106.9`` gives a die height ``h`` of 201.32 um. The core is rounded to whole rows (726 rows of 0.27 um, 196.020 um), which makes the die 201.420 um high, and the flow takes that height as its setting. The core is then ``1.5 x 201.42 - 5.4 = 296.730`` um wide, which is a whole number of sites (5,495 of 0.054 um), so the die is exactly 3:2 at 302.130 x 201.420 um (60,855.0 um²).
+
+The outline is below the derivative's limit of 61,020 um² and below the trial layout at six lanes, whose die was 302.400 x 201.690 um (run record Trial layouts at 6 and 3 lanes). The trial's netlist still held the band sweep's four clock gates, which drive nothing at six lanes, and the logic that only fed them. Without them synthesis gives 712 cells fewer (79 of them registers) and 73.6 um² less cell area.
+
+Placement took less than the estimate. After detailed placement the cells with scan and buffers cover 15,637.4 um², 3.0% more than the cells with scan, and the measured taps 228.7 um², so the design fills 51.37% of the core, within the floorplan check's 2 points of 52%. The block's own rule takes the outline from the placement instead, which gives 300.348 x 200.340 um. That outline was laid out too: it placed at 51.94%, but its clock tree reached 353.4 ps at global routing, over the limit, against 344.8 ps on the estimate's outline, so the estimate's outline stands.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+Macros and pins follow the data flow as in the four-lane block, and the same floorplan script places them by query. Pyramid and mosaic in are on the west edge, Bayer out on the east edge, flow in and out on the north edge, and the register port, clocks, resets and scan on the south edge. The window block stands against the south edge behind the 14 um mosaic strip, and the relaxation row stands against the north edge directly east of it:
+
+============  ==================  ===========  =====================  ======================
+macro         kit cell            orientation  lower left (um)        upper right (um)
+============  ==================  ===========  =====================  ======================
+W2            fakeram_256x64      MY           16.740, 4.320          33.460, 46.320
+W3            fakeram_256x64      R0           47.466, 4.320          64.186, 46.320
+W0            fakeram_256x64      MY           16.740, 47.520         33.460, 89.520
+W1            fakeram_256x64      R0           47.466, 47.520         64.186, 89.520
+G0            fakeram7_256x256    MY           64.314, 114.480        97.564, 198.480
+G1            fakeram7_256x256    R0           111.564, 114.480       144.814, 198.480
+F0            fakeram_256x128     MY           144.936, 114.480       161.656, 198.480
+F1            fakeram_256x128     R0           175.662, 114.480       192.382, 198.480
+F2            fakeram_256x128     MY           192.510, 114.480       209.230, 198.480
+F3            fakeram_256x128     R0           223.236, 114.480       239.956, 198.480
+============  ==================  ===========  =====================  ======================
+
+Every x position is that of the four-lane block, and every pin channel is 14.0 um wide. The relaxation row is 19.44 um higher, on the M4 track grid 0.24 um below the core's top edge. The band between the window block and the row grows from 5.52 to 24.96 um, and the strip east of F3 for seeding and flow out from 32.9 to 59.5 um.
+
+The ports of the top give 691 signal pins. Each group has its own region of its edge, kept 3.0 um from the corners, and the placer sets pins at least two tracks apart on each layer, which is 0.096 um on M4 and M5 and 0.128 um on M6 and M7:
+
+==============================================  =====  ====  =========================  ==========  ========================
+ports                                           edge   pins  region (um)                mean pitch  placed, first build (um)
+==============================================  =====  ====  =========================  ==========  ========================
+``pyr_*``                                       west   141   101.71 to 198.42 (96.71)   0.686 um    101.71 to 198.40
+``mos_*``                                       west   141   3.00 to 99.71 (96.71)      0.686 um    3.02 to 99.66
+``bayer_*``                                     east   141   3.00 to 99.71 (96.71)      0.686 um    32.41 to 99.71
+``flow_in_*``, ``flow_out_*``                   north  155   155.07 to 299.13 (144.07)  0.929 um    155.09 to 220.37
+``cfg_*``                                       south  75    3.00 to 147.07 (144.07)    1.921 um    3.02 to 147.04
+``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``  south  4     148.07 to 154.07 (6.00)    1.500 um    148.09 to 148.28
+``scan_*``                                      south  34    155.07 to 299.13 (144.07)  4.237 um    155.09 to 299.10
+==============================================  =====  ====  =========================  ==========  ========================
+
+The densest edges, west and east, need a mean pitch of 0.686 um, 5.4 times the spacing of the wider layer, and a region of 96.71 um holds about 1,760 pins on its two layers. The placer may still crowd a group near its logic (the flow-in pins took 18 um), and in the first build no two pins of one layer stood closer than the two tracks.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of the block (Power grid), with the same straps and pitches and the same macro grid, over the larger die. It has 54 VDD and 55 VSS straps on M9 and 18 straps of each net on M8.
+
+The chip's bumps are 50 um apart for each rail. VDD bumps lie at x = 23.6 + 50i, snapped to the nearest VDD strap, and y = 25 + 50j, and VSS bumps 25 um further in both directions. A bump counts only where its 16 um pad lies inside the die:
+
+====  =================================================  ====================  =====
+rail  columns, snapped (um)                              rows (um)             bumps
+====  =================================================  ====================  =====
+VDD   23.6, 72.2, 126.2, 174.8, 223.4, 272.0             25, 75, 125, 175      24
+VSS   47.9, 96.5, 150.5, 199.1, 247.7                    50, 100, 150          15
+====  =================================================  ====================  =====
+
+VDD gains a sixth column (x = 273.6, snapped to 272.0, with its pad ending at 281.6 um before snapping) against the four-lane block's 20 bumps. VSS keeps its 15, because its next column (x = 298.6) would end at 306.6 um, past the 302.13 um edge, and its next row (y = 200) at 208 um, past 201.42 um.
+
+The budget is a static drop of 3% per rail, 18.9 mV at 0.63 V. We estimate the standard-cell power at full load from release 1.0's 13.914 mW, scaled by the cells after detailed placement (93,839 against 60,513), which gives 21.6 mW. With the 18 mW of the macros the block then draws 39.6 mW, or 62.8 mA at 0.63 V:
+
+====================  ============  ==============  ==============
+block                 current (mA)  per VDD bump    per VSS bump
+====================  ============  ==============  ==============
+four lanes            50.7          2.53 mA         3.38 mA
+six lanes (estimate)  62.8          2.62 mA         4.19 mA
+====================  ============  ==============  ==============
+
+VSS was already the worse rail in release 1.0 (1.52%, 9.6 mV, against 0.87% on VDD), and its current per bump grows by 24%. If its drop grows in proportion, it reaches about 1.9% (11.9 mV), and VDD about 0.9% (5.7 mV), both within the budget. These are estimates, and the derivative's sign-off measures the drop with these bumps.
+
+Clock tree
+~~~~~~~~~~
+
+The clocking of release 1.0 applies (Clocks and resets), with the packet gates and the window memories of warp and merge on the frame clock, since the derivative does not take release 1.1's patches. ``clk`` enters at the middle of the south edge, the tree is built from the die centre with its trunk on M6 and M7, and the insertion delay must be at most 350 ps to every sink, the ten SRAM clock pins included. The derivative has about 29% more sinks than the four-lane block on a tree about 10% longer:
+
+====================================  =========================  ====================
+item                                  four lanes (release 1.0)   six lanes
+====================================  =========================  ====================
+scan flip-flops on ``clk``            16,629                     21,515
+scan flip-flops on ``cfg_clk``        398                        398
+unscanned synchronizer stages         2                          2
+SRAM clock pins                       10                         10
+clock gates                           274                        253
+die diagonal                          331.1 um                   363.1 um
+``clk`` pin to farthest core corner   318.8 um                   350.0 um
+====================================  =========================  ====================
+
+The distance runs along x and then y from the ``clk`` pin to the far corner of the core. The pin lies at x = 134.9 um in the four-lane block and at 148.2 um in the derivative.
+
+The tree settings are those of the block. The tree builder sizes each buffer from BUFx4, BUFx6f, BUFx8 and BUFx12 (SLVT) under a BUFx24 root, aims at 30 ps of skew, and draws the trunk near the root 0.16 um wide at double spacing. Each gate that drives registers but no other gate, and each SRAM clock pin, gets a BUFx12 of its own. The four-lane tree gave 289.7 to 320.9 ps at SS in release 1.0, with the SRAM clock pins at 296.6 to 310.4 ps (integration notes, Clocks and resets), and its flow stages gave 315.3 ps after the tree, 335.3 ps after global routing and 320.9 ps after detailed routing.
+
+If all of that delay grew with the 9.8% longer path, the derivative would reach 352 ps after routing, but most of each stage is buffer delay, which does not grow, and 29% more sinks add less than one buffer level. The routed tree should therefore land between 321 and 352 ps, and the first build gave 334.3 ps after the tree, 344.8 ps after global routing and 337.7 ps after detailed routing, with the SRAM clock pins at most 322.4 ps and the first branch 26.8 um from the die centre. The tree stays within the limit, with 12.3 ps to spare after routing and 5.2 ps at global routing, so a change that lengthens the tree must be checked against 350 ps. Every insertion figure here is a derated arrival, since the constraints derate late delays by 1.05 and the flow's reports and the insertion check read them; without the derate the latest sink at global routing sees 328.4 ps. The latest sinks are the core reset synchronizer and the stream sweep's queues, and the SRAM clock pins are at most 322.4 ps. The routed skew is 36.2 ps, against 28.3 ps in the four-lane block.
+
+The gates sit as in the block. Of the 253 gates, 243 are on ``clk`` and 10 on ``cfg_clk``. In the routed database of the first build the frame gate after the root sees its clock at 60.2 ps, the unit gates at 143.8 ps (relaxation) to 214.4 ps (flow out), and the leaf gates up to 279.2 ps. Every gate enable is a register output one cycle ahead, with no logic after the register, and the sign-off times every enable:
+
+=====================================  ===============  ============
+gate                                   clock at SS      enable slack
+=====================================  ===============  ============
+frame                                  60.2 ps          365.8 ps
+relaxation unit (stream sweep)         143.8 ps         270.3 ps
+infill unit                            171.5 ps         516.0 ps
+normalize and gradient unit            178.4 ps         506.0 ps
+seeding unit                           183.3 ps         497.6 ps
+warp and merge unit                    190.7 ps         531.9 ps
+flow out unit                          214.4 ps         470.4 ps
+=====================================  ===============  ============
+
+The worst is the relaxation unit gate. Its enable register sees the clock at 307.1 ps, 163 ps after the gate, and the placer left it far enough from the gate near the root that three inverters carry the enable. In the four-lane block the worst is 387.1 ps. The frame gate sees its clock about 277 ps before the latest sinks, more than the 250 ps of Clocks and resets, and keeps 365.8 ps.
+
+The lanes' multiplies, which missed by 11.6 ps at placement in the trial, miss by 3.1 ps at placement in the first build (stage 7 to stage 8 of lane 1). The repair after the clock tree closes them, and the sign-off measures +20.1 ps at SS on the routed layout, on a lane path from stage 4 to stage 5. Hold is +9.1 ps at FF in both modes, on the same lane path.
+
+Scan
+~~~~
+
+The 21,913 scan flip-flops of the derivative form 16 chains, stitched by placement after the first global placement. Chains 0 to 8 hold 1,370 flops and chains 9 to 15 hold 1,369. Chain 6 carries the 398 flops on ``cfg_clk`` between two lockup latches: 971 flops on ``clk``, a lockup latch, the 398 flops on ``cfg_clk``, a second lockup latch and one more flop on ``clk``. The first stages of the two reset synchronizers are the only unscanned flops.
+
+At 100 MHz one load of the longest chain takes 1,370 cycles, 13.7 us, against 10.65 us for the 1,065 flops of the four-lane block. The unload of one pattern overlaps the load of the next.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The plan estimated the derivative's power from release 1.0 (Power targets), scaled by the cells after detailed placement, 93,839 against 60,513 (a factor of 1.551). The SRAMs add their stated 18 mW in both blocks.
+
+============  ====================  =======  ========================  =======
+run           four lanes, 1.0 (mW)  of full  six lanes, estimate (mW)  of full
+============  ====================  =======  ========================  =======
+full load     13.914                100%     21.6                      100%
+partial load  8.254                 59.3%    12.8                      59.3%
+idle          1.215                 8.7%     1.88                      8.7%
+============  ====================  =======  ========================  =======
+
+Power per cell should stay about the same. The power runs scale their iteration count with the lanes, 32 iterations of 356 cycles with six lanes against 22 of 524 with four, so the engine is busy for about the same part of each slot (11,392 against 11,528 cycles) and makes 45% more updates.
+
+The ratios move little either way. The cells that the derivative adds are in the relaxation engine, and in the four-lane block the engine draws 54.6% of its full-load power in partial load and 3.0% when idle (run record Release bars and power margin). If the whole 7.7 mW of added full-load power behaved like the engine, partial load would be 12.4 mW (57.7%) and idle 1.44 mW (6.7%). We therefore expect partial load at 57.7% to 59.3% of full load and idle at 6.7% to 8.7%, against 60% and 15%. Partial load keeps 0.7 to 2.3 points of margin, at worst the same as release 1.0, and the derivative's own power runs decide it. All of these figures are estimates and rest on the abstract SRAM models.
+
+The routed derivative measures more, and misses partial load. Over three seeds full load is 30.61 mW, partial load 18.75 mW (61.3%) and idle 1.90 mW (6.2%). The scaling missed the stream sweep's queues, which load a word in most cycles of a sweep, so full load is 2.2 times the four-lane block's rather than 1.55. The partial-load ratio depends on what the power runs relax. The full-load run relaxes two tiles, and the second lies mostly past the level's right edge, where the testbench repeats the last pixel in 52 of its 64 columns. The stream sweep feeds the lanes along rows, so in those columns a lane sees the same values for a whole row and its registers hardly toggle, while the band sweep walks down columns, which still vary. The engine's data toggles in that tile are 0.40 of those in the first tile with six lanes and 0.83 with four, and the partial-load run relaxes only a tile of the first kind. The same layout measured 54.1% with a textured second tile, a run outside the locked testbench. The miss is listed (``l6_power``). Queues that do not shift would lower both figures but raise the ratio, since the queues' power is mostly clock and already falls below 60% in partial load. An ECO of the units that work in every slot and LVT leaf clock buffers are estimated at about 60.3% and 60.7% each and were not tried.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL was frozen at commit 7ca9b52, and its outline (302.130 x 201.420 um) was fixed then from the synthesized netlist of that RTL as derived in Outline above. The flow takes the die height of 201.42 um as a setting from then on. A later RTL change needs a reason from a report, a review or a failing test, as for the block, and a change to the shared RTL must leave the four-lane netlist equal to release 1.0's.

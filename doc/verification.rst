@@ -165,7 +165,27 @@ LANES  iteration (cycles)  update latency
 6      356                 15 cycles
 =====  ==================  ====================
 
-``make relax_lanes_bad`` patches a copy of the engine twice and must see the bench fail both times: an eight-word main queue at 5 lanes gives 18 cycles, and a right word of row 0 that may be read before the kept word is taken corrupts 152 words at 6 lanes. While the queues were sized, the bench found both faults in the RTL: the latency bound with eight words at 5 lanes, and the kept word overwritten with a six-word queue at 6 lanes, which stopped the reader at a group's first word.
+``make relax_lanes_bad`` patches a copy of the engine five times and must see the bench fail every time: an eight-word main queue at 5 lanes gives 18 cycles, a right word of row 0 that may be read before the kept word is taken corrupts 152 words at 6 lanes, the two stream-sweep mutants that survive the locked bench corrupt 1,250 and 2,148 words, and a step of one pixel at 6 lanes makes the stream position odd. While the queues were sized, the bench found both faults in the RTL: the latency bound with eight words at 5 lanes, and the kept word overwritten with a six-word queue at 6 lanes, which stopped the reader at a group's first word.
+
+Six-lane derivative
+~~~~~~~~~~~~~~~~~~~
+
+The derivative ``flameback_hdr_l6`` is judged by the same locked bench as the block. Its top is written from the four-lane top by ``make l6_rtl``, and ``make l6_rtl_check`` (in CI, with its two bad cases) fails where the committed top or ``design_l6.json`` no longer follows the four-lane files. The bench instantiates ``flameback_hdr``, so ``tests/flameback_hdr_l6_dut.sv`` stands in for it and holds the derivative as ``dut``, and every run carries ``+lanes=6``. The own simulations that hold the block as the bench's dut (power, seeding line index) take the same adapter.
+
+The derivative's sign-off run at 97e887b (run record Six-lane derivative) passed all its function checks:
+
+==========  ===============================================================
+check       result
+==========  ===============================================================
+design      14 of 14 items
+bench       16 of 16 items, iteration 356 cycles (limit 357.3)
+coverage    98.97% of lines, 98.34% of branches
+mutants     27 of 30, and 18 of 20 in control logic
+gatesim     all twelve runs on the synthesized and the final netlist, from three random starts and all ones
+equiv       the final netlist against the synthesized one, every output, register, clock, reset and macro input
+==========  ===============================================================
+
+Our own proof of the derivative's netlists against its RTL (``make DESIGN_NAME=flameback_hdr_l6 equiv``, and the placed netlist in CI) settles the synthesized, scan-stitched and placed netlists in about 35 s each. It lets an x of the RTL reference take any value. At six lanes that covers, besides the seeding line index, seven reads of the stream sweep past the end of an array. Five are behind a guard that keeps the index in range. The word and gradient reads of lane 5 pass the end only at an odd stream position, and ``make relax_lanes`` fails any cycle in which the stream position or the lanes' position is odd at six lanes (bad case ``relax_odd_bad``, in CI).
 
 Seeding line buffer index
 ~~~~~~~~~~~~~~~~~~~~~~~~~

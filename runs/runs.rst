@@ -126,3 +126,23 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - 67,214 (1.0), 67,458 (1.1)
      - 11,521 (1.0), 11,540 (1.1)
+   * - :doc:`10_six_lane_derivative`, first build
+     - 4b8af8e
+     - six-lane derivative to GDS, the whole sign-off with the record (run at 97e887b), the own measurements and views
+     - +20.1
+     - 0.0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 93,839 placed, 99,784 routed
+     - 16,288 routed
+   * - :doc:`10_six_lane_derivative`, outline from the placement
+     - 4b8af8e with ``DIE_HEIGHT=200.22``
+     - global route, rejected: clock insertion 353.4 ps
+     - +9.7
+     - 0.0
+     - +10.4 (FF)
+     - 0
+     - not run
+     - 93,793 placed, 99,499 after global route
+     - 16,283 after global route
