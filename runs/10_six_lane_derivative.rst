@@ -163,8 +163,45 @@ both runs.
 Fresh clone
 -----------
 
-A fresh clone of 01ca024 beside the project's lock, with an empty build folder, was started with
-``make -j3 signoff NUM_THREADS=8`` at 05:16. Its results are not recorded here yet.
+A fresh clone of 01ca024 beside the project's lock, with an empty build folder, ran ``make -j3
+signoff NUM_THREADS=8`` (05:18 to 07:29) through the four-lane block, the release 1.0 netlist
+comparison and release 1.1:
+
+- Release 1.0: SIGNOFF PASS, 29 checks, the record among them. Own measurements 6 of 6, view
+  check 4 of 4, and its bad case fails 4 of 4.
+- ``release_netlist``: the four-lane netlist equals that of 19d0340 (401,519 lines, sha256
+  3d31fbf0bc00).
+- Release 1.1: SIGNOFF PASS, 30 checks. Own measurements 5 of 6, with the listed partial-load miss
+  of 58.3% against its own 55%. View check 4 of 4, bad case 4 of 4, port traces 0 of 12 runs
+  differ from 1.0.
+
+Its make then started the derivative's part, which passed make's job server on only from
+29c0d0b, so its power runs would have gone one at a time. That part was stopped, and the
+derivative's part of ``make signoff`` ran in a second fresh clone, of 29c0d0b, which differs
+from 01ca024 in that job server, the pending rows and documents: ``make -j3 DESIGN_NAME=flameback_hdr_l6
+final views final_picture`` and then ``make -j3 l6_signoff NUM_THREADS=8`` once the first clone's
+sign-off runs had ended:
+
+- The derivative: SIGNOFF PASS, 29 checks, the record 21 of 21 among them, so the figures of the
+  working checkout's run were rebuilt exactly. View check 4 of 4.
+- Own measurements: cells, scan shift, four-state and insertion passed as in the working
+  checkout (337.7 ps at SS, SRAMs at most 323.1 ps). The power runs had not ended when this
+  record was written.
+
+``make lanes LANES_LIST="2 3 5 6"`` in the first clone passed all 48 runs.
+
+``signoff run signoff/flameback_hdr.toml --release -j 8`` on the first clone's build: SIGNOFF
+PASS, 29 checks, the record 21 of 21 and nothing open. The ``--release`` runs of release 1.1 and of the derivative had not ended when this record was
+written.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 01ca024 with an empty HOME passed all 29 of its steps in 25.8
+minutes, beside the fresh clones' sign-off runs and power simulations (load average up to 20 on
+15 cores). Its function lane, the block's and the derivative's function checks one after the
+other, took 25.6 minutes of it (664 s and 867 s), so bd55598 moves the derivative's function
+checks to the lane of short checks. A run on an idle machine was not made.
 
 Not checked
 -----------
