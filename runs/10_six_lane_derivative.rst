@@ -184,15 +184,19 @@ sign-off runs had ended:
 
 - The derivative: SIGNOFF PASS, 29 checks, the record 21 of 21 among them, so the figures of the
   working checkout's run were rebuilt exactly. View check 4 of 4.
-- Own measurements: cells, scan shift, four-state and insertion passed as in the working
-  checkout (337.7 ps at SS, SRAMs at most 323.1 ps). The power runs had not ended when this
-  record was written.
+- Own measurements 5 of 6: cells, scan shift, four-state, insertion (337.7 ps at SS, SRAMs at
+  most 323.1 ps) and the seeding check pass, and power gives the working checkout's figures to
+  the microwatt (full 30.608 mW, partial 18.752 mW or 61.3%, idle 1.897 mW or 6.2%), so partial
+  load misses as listed. The view check passes 4 of 4 and its bad case fails 4 of 4. The make
+  exits non-zero on the listed miss alone.
 
 ``make lanes LANES_LIST="2 3 5 6"`` in the first clone passed all 48 runs.
 
 ``signoff run signoff/flameback_hdr.toml --release -j 8`` on the first clone's build: SIGNOFF
-PASS, 29 checks, the record 21 of 21 and nothing open. The ``--release`` runs of release 1.1 and of the derivative had not ended when this record was
-written.
+PASS, 29 checks, the record 21 of 21 and nothing open. ``signoff run signoff/flameback_hdr_eco.toml --release -j 8``: SIGNOFF PASS, 30 checks, the
+record 21 of 21. ``signoff run signoff/flameback_hdr_l6.toml --release -j 8`` on the second
+clone's build: SIGNOFF PASS, 29 checks, the record 21 of 21 and nothing open. Each ``--release``
+run had the machine's sign-off to itself.
 
 CI
 --
