@@ -205,7 +205,8 @@ CI
 minutes, beside the fresh clones' sign-off runs and power simulations (load average up to 20 on
 15 cores). Its function lane, the block's and the derivative's function checks one after the
 other, took 25.6 minutes of it (664 s and 867 s), so bd55598 moves the derivative's function
-checks to the lane of short checks. A run on an idle machine was not made.
+checks to the lane of short checks. Then ``.ci/run`` in a fresh clone of 4e6bd07 with an empty HOME, with nothing else running,
+passed all 29 steps in 12.5 minutes.
 
 Not checked
 -----------
