@@ -34,12 +34,13 @@ seed_check: $(SEED_CHECK_BINARY)
 	done; \
 	exit $$status
 
-# The forced run must stop on the assertion and must not pass.
+# The forced run must stop on the assertion and must not pass. The seeding unit lies under the
+# bench's dut, or one level further down where a bench adapter holds the design as its dut.
 seed_check_bad: $(SEED_CHECK_BINARY)
 	@log=$(SEED_CHECK_DIR)/seed_slot_bad.log; \
 	timeout 120 $(SEED_CHECK_BINARY) $(SEED_CHECK_BAD_TEST) +seed_slot_bad +period_ns=0.889 > $$log 2>&1; status=$$?; \
 	grep -m1 "Assertion failed" $$log; \
-	if grep -q "Assertion failed in fb_tb.dut.u_seed.u_seed_checks: $(SEED_CHECK_MESSAGE)" $$log \
+	if grep -Eq "Assertion failed in fb_tb\.dut(\.dut)?\.u_seed\.u_seed_checks: $(SEED_CHECK_MESSAGE)" $$log \
 	  && ! grep -qx "BENCH PASS" $$log && test $$status -ne 0; then \
 	  echo "PASS seed_check_bad: the forced run failed on the assertion (exit $$status)"; \
 	else \
