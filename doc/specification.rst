@@ -300,7 +300,34 @@ The kit's fakeram Liberty charges 1.345 pJ on every clock edge and 128.9 uW of l
 Power targets
 ~~~~~~~~~~~~~
 
-All power targets are at the slow corner and exclude the macros. Three testbench runs, each under 30,000 cycles and with the same slot period and iteration count, give the activity, each simulated on the netlist from register and SRAM contents drawn from three seeds so that no net is unknown: full load (relaxation in every slot, merge active), partial load (relaxation in every other slot, merge off) at most 60% of full load, and idle (clocks on, no traffic) at most 15% of full load. Leakage at the slow corner weighs on the idle ratio, so SLVT cells go only where timing needs them (at most 35% of cells) and wide always-on registers are avoided.
+All power targets are at the slow corner and exclude the macros. Three testbench runs, each under 30,000 cycles and with the same slot period and iteration count, give the activity, each simulated on the netlist from register and SRAM contents drawn from three seeds so that no net is unknown: full load (relaxation in every slot, merge active), partial load (relaxation in every other slot, merge off) at most 60% of full load, and idle (clocks on, no traffic) at most 15% of full load. Leakage at the slow corner weighs on the idle ratio, so SLVT cells go only where timing needs them (at most 35% of cells) and wide always-on registers are avoided. From release 1.4 on the three runs are those of the power frames below. Releases 1.0 to 1.3 were measured on earlier frames, whose full-load run relaxed a tile that lay mostly past the level's right edge (run record Six-lane derivative, Partial-load power).
+
+Power frames
+~~~~~~~~~~~~
+
+The power frames stand for the sustained work of level 0 at 1080p60, where every slot holds the setup of its tile, the flow out and merge of the tile before it, and the relaxation of its own tile, on pixels of the scene. Each frame has two slots of ``SLOT_PERIOD`` 10,000, and the power window covers both: it starts when the first pyramid beat moves and ends when the first flow-out beat of the second tile moves, which is where the frame end begins (20,003 cycles). All three runs program the same period and iteration count, every slot lasts exactly the period, relaxed or not, and the idle window is 20,000 cycles from the core's release from reset, so the three runs share a time base.
+
+===============  ====================================================  ==========================================================
+run              frame                                                 work in the window
+===============  ====================================================  ==========================================================
+full load        one level: level 0 of 120x32, two tiles (columns 0     slot 0: setup and relaxation of tile 0. Slot 1: setup of
+                 to 63 and 56 to 119), ``N`` iterations, merge on       tile 1, flow out and merge of tile 0 (a 60x32 core), and
+                                                                        relaxation of tile 1
+partial load     two levels: level 1 of 64x32 with no iteration, then   slot 0: setup of the level-1 tile, not relaxed. Slot 1:
+                 level 0 of 64x32 with ``N`` iterations, merge off      setup of the level-0 tile, flow out of the level-1 tile,
+                                                                        relaxation of the level-0 tile
+idle             the full-load settings with ``RUN`` clear              nothing: clocks on, no traffic
+===============  ====================================================  ==========================================================
+
+Both loaded frames seed every level by copy from the previous frame's flow, which is zero, and use the scene of the testbench with its seed (verification notes, Power runs). The level-0 tile of partial load covers the same pixels as tile 0 of full load, with the same seed and iteration count, so the relaxation of partial load repeats that of full load's first slot. Only the right column of its halo differs, which lies past the edge at 64 pixels and inside the level at 120.
+
+``N`` is as many iterations as fit the period after 2,400 cycles of setup when each iteration takes its limit of ``2048 / LANES + 16`` cycles (Lane pipeline): ``N = (10,000 - 2,400) / (ceil(2048 / LANES) + 16)``, which is 7, 10, 14, 17 and 21 with 2 to 6 lanes. The relaxed slot's work then ends at least 230 cycles before the period with every count (9,626 cycles with four lanes, about 2,290 of setup and 14 x 524 of iterations), so the period binds in every slot.
+
+The frames are not one frame programmed twice, because no frame can hold both loads. ``ITERATIONS`` gives one count for each level, and a frame visits the tiles of a level one after another, so two slots of one level are either both relaxed or neither: relaxation in every other slot needs a level boundary between the slots. The merge of tile ``k - 1`` runs in slot ``k`` only when tile ``k - 1`` is of level 0, so a slot with a merge and the slot before it are both of level 0 and relaxed alike. The one frame that could serve both, level 1 and then level 0, merges only in its frame end, after the last slot: its full-load window would then have to include 8,700 cycles of merge with no relaxation beside it, and its partial-load window the same time with the frame over and the frame clock stopped, which the sustained work never has. The two frames above keep the schedule of 1080p60 instead, and hold the relaxed content equal.
+
+Every relaxed tile is textured. At 960x540, level 0 has 17 x 23 = 391 tiles of 2,048 pixels, 800,768 in all. The last tile column covers columns 896 to 959 and ends on the edge, and the last tile row covers rows 528 to 559, of which 20 lie past the edge in each of its 17 tiles: 17 x 20 x 64 = 21,760 pixels, 2.72% of the tile pixels. A relaxed tile of a power frame may have no larger share past the edge, and has none: all 2,048 pixels of each relaxed tile lie inside its level. The one-pixel halo that normalize and gradient reads is 66x34 pixels, and of it 26,204 of 877,404 pixels (2.99%) lie past the edge at 960x540, against 164 of 2,244 (7.3%) for each full-load tile and 196 (8.7%) for the partial-load tile, since these tiles touch their level's edges. The halo feeds only the gradients of the tile's outer pixels.
+
+The frames differ from 1080p60 in proportion, because a run must end within 30,000 cycles and the full-load frame end, the flow out and merge of tile 1, takes about 8,800 of them. Setup takes about 2,290 of the 10,000 cycles of a slot (23%), against about 2,300 of 36,058 (6.4%) in the schedule above, relaxation 73% of a relaxed slot against 92%, and the merge of tile 0, about 8,200 cycles for its 7,680 Bayer pixels and the warp window, 41% of the full-load window against 17% of a slot (about 6,000 cycles for a 56x24 core). Setup runs in every slot of both loads, so its larger share raises the partial-load ratio. The merge runs only in full load, so its larger share lowers it. The run record of release 1.4 gives the measured power by unit, and with it an estimate of the ratio at the proportions of 1080p60.
 
 RTL freeze
 ----------

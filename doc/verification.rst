@@ -40,7 +40,7 @@ On every input they check that ``_tready`` is low while ``rst_n`` is low. The re
 
 STATUS is read during frames. FRAMES must never count a frame before its last flow-out and Bayer beats have moved, and must have counted every frame that finished more than the status lag before the read. BUSY must not read 0 while a frame that began more than the lag before still has beats to deliver. We take the lag as 240 core cycles (43 ``cfg_clk`` cycles), twice the figure of the interface (Registers). A frame counts as begun once 16 beats of its first pyramid packet have moved, because an input can take the first beats of a packet early into its skid buffer.
 
-A run passes only if every expected beat arrived and matched, every offered packet was consumed, and no check failed. Its last line is then ``BENCH PASS``. The first failure prints ``BENCH FAIL`` with what was expected and what arrived, and ends the run. A watchdog ends every run at 45,000 core cycles (the three power runs at 30,000), and every wait has its own limit. Every run prints ``FIGURE cycles N``.
+A run passes only if every expected beat arrived and matched, every offered packet was consumed, and no check failed. Its last line is then ``BENCH PASS``. The first failure prints ``BENCH FAIL`` with what was expected and what arrived, and ends the run. A watchdog ends every run at 45,000 core cycles (the six runs of power frames, old and new, at 30,000), and every wait has its own limit. Every run prints ``FIGURE cycles N``.
 
 Runs
 ----
@@ -94,21 +94,26 @@ Frames are a few tiles, with one to three iterations, except in the power runs. 
 Power runs
 ~~~~~~~~~~
 
-``workload``, ``partial`` and ``idle`` give the activity for the power analysis. They share SLOT_PERIOD 13,900 and 22 iterations, and each slot of their frames lasts exactly the period, relaxed or not, so the three runs share a time base. A relaxed slot whose period does not bind lasts 13,816 cycles, about 2,290 of setup and 22 x 524 = 11,528 of iterations, so the period binds with 84 cycles to spare. In the schedule of the specification, setup takes about 2,300 of the 36,058 cycles of a slot (6%), against 16% here. The slot is shorter because a power run must end within 30,000 cycles, and the partial load needs two slots.
+``power_full``, ``power_partial`` and ``power_idle`` give the activity for the power analysis. Their frames are those of the specification (Power frames): full load relaxes both tiles of a 120x32 level 0 and merges tile 0 beside the relaxation of tile 1, partial load runs a 64x32 level 1 without iterations and then a 64x32 level 0 whose tile holds the pixels and seed of full load's tile 0, with the merge off, and idle writes the full-load settings with RUN clear. All three program SLOT_PERIOD 10,000 and ``N = (10,000 - 2,400) / (ceil(2048 / lanes) + 16)`` iterations (7, 10, 14, 17 and 21 with 2 to 6 lanes), and the power window covers the two slots of the frame, from the first pyramid beat to the first flow-out beat of the last tile, or 20,000 cycles from the core's release when idle. The sign-off's bench holds at most twelve runs, which the design file lists, so these three are run by the power measurement, by ``make lanes`` at every lane count and by ``make power_frames_bad``, not by the sign-off.
 
-The power window covers both slots of the frame. It starts when the first pyramid beat moves and ends when the first flow-out beat of the last tile moves, which is where the frame end begins. ``idle`` has no slots, and its window is 27,800 cycles long, starting as the core leaves reset.
+Each loaded run checks its whole frame like the other runs:
 
-The frame end of ``workload`` and ``partial`` fits within the 30,000 cycles, so both check their whole frame like the other runs:
-
+- before the frame, that no tile of a relaxed level has more of its 2,048 pixels past the level's edge than the 960x540 level 0 has in all (21,760 of 800,768), printing each relaxed tile's count;
 - every flow-out and Bayer beat against the model, the last tile included;
-- that each slot lasts between SLOT_PERIOD - 16 and SLOT_PERIOD + 16 cycles, measured from the first pyramid beat and between the starts of the flow-out packets;
+- that each slot lasts between SLOT_PERIOD - 16 and SLOT_PERIOD + 16 cycles, measured from the first pyramid beat and between the starts of the flow-out packets, and that the last tile's flow out begins within two periods and 2,000 cycles;
 - that STATUS reads one frame and not busy once the frame has finished, and that ERROR reads 0;
 - that every offered packet was consumed and nothing more comes out;
-- that the run ends within 30,000 cycles.
+- that the run ends within 30,000 cycles (watchdog).
 
-``workload`` needs 29,643 cycles, so the frame end leaves little room. A change that lengthens the frame end by more than about 350 cycles fails the run at its watchdog.
+``power_idle`` checks that STATUS reads 0 every 1,000 cycles and ERROR reads 0, and ends within 30,000 cycles.
 
-The power measurement simulates the netlist of each run from register and SRAM contents drawn from three seeds, so that no net is unknown in its window. In the four-state runs of release 1.0, 9,575 of the 72,494 nets were unknown for more than half of the full-load window, 11,487 in partial load and 40,978 idle, mostly the outputs and fan-out of datapath registers without reset that the run never loads (warp, merge and infill in full load, relaxation when idle) and SRAM read data, which the macro models make unknown after a cycle without chip enable (``scripts/unknown_nets.py``). The seeds move the three figures by 0.2% at most.
+With four lanes ``power_full`` takes 29,165 cycles, ``power_partial`` 21,780 and ``power_idle`` 20,700, the same with two and six lanes, since only the iterations change with the count and they end before the period. The full-load frame end, the flow out and merge of tile 1 with its 60x32 core, takes about 8,800 cycles, so a change that lengthens it by more than about 800 cycles fails ``power_full`` at its watchdog.
+
+``+power_fault=NAME`` gives these runs a bad input, and ``make power_frames_bad`` must see each fail with its own message: ``overrun`` programs three iterations more than fit, so that the relaxed slot outlasts the period (``power_full`` and ``power_partial``); ``padding`` makes level 0 100 pixels wide for full load and 24 rows high for partial load, so that a relaxed tile holds 640 or 512 pixels past the edge; ``long`` programs a period 5,000 cycles longer than the run checks against, so that the loaded runs find the last tile's flow out not begun in time and ``power_idle`` runs past 30,000 cycles.
+
+The earlier runs ``workload``, ``partial`` and ``idle`` stay in the sign-off's list as function runs, unchanged: their frames cover the right edge of a level, where the testbench repeats the last pixel, and the figures that the sign-off reads (``FIGURE lanes``, ``load_start_ns``, ``load_end_ns``, ``cycles``) come from ``workload``. The sign-off's own power figure and its IR drop still rest on ``workload``'s window. They share SLOT_PERIOD 13,900 and 22 iterations (scaled with ``+lanes``: 11, 16, 27 and 32 with two, three, five and six), and each slot of their frames lasts exactly the period. ``workload`` relaxes tiles 0 and 1 of a 68x16 level 0, and tile 1 covers columns 56 to 119, of which 52 lie past the edge, so it is not a full load of the block. Releases 1.0 to 1.3 were measured on these three runs, and their run records keep those figures.
+
+The power measurement simulates the netlist of each run from register and SRAM contents drawn from three seeds, the same three for every run, so that no net is unknown in its window. In the four-state runs of release 1.0, 9,575 of the 72,494 nets were unknown for more than half of the full-load window, 11,487 in partial load and 40,978 idle, mostly the outputs and fan-out of datapath registers without reset that the run never loads (warp, merge and infill in full load, relaxation when idle) and SRAM read data, which the macro models make unknown after a cycle without chip enable (``scripts/unknown_nets.py``). The seeds moved the three figures of the earlier runs by 0.2% at most.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -121,8 +126,6 @@ Throughput figures
 ~~~~~~~~~~~~~~~~~~
 
 Tile time can only be seen at the ports where the period does not bind, so the slope is measured in a run of its own. Together with the power frame it would not fit in 30,000 cycles. The frame of ``throughput`` has a SLOT_PERIOD short enough never to bind. The setup of each slot takes longer than the flow out of the tile before it, so each slot lasts the setup plus its iterations. Flow out of tile ``k`` starts as slot ``k + 1`` starts, so the spacing of flow-out packets gives the length of each slot. ``iteration_cycles`` is the difference between the slot of three iterations and the slot of one, divided by two. ``lanes`` is not visible at the ports, because the result does not depend on it. The bench takes it from ``+lanes`` (4, the block's default, when absent) and prints it as ``lanes``. It fails if the measured iteration is shorter than ``2048 / lanes`` cycles, which would mean that the block has other lanes than the bench was told, or longer than ``2048 / lanes + 16``, the limit of the specification (Lane pipeline).
-
-The power runs scale their iteration count with ``+lanes``, so that the iterations at the limit take no longer than 22 of them with four lanes: 11 with two lanes, and 16, 27 and 32 with three, five and six. With four lanes the runs are unchanged.
 
 Other lane counts
 ~~~~~~~~~~~~~~~~~
@@ -193,7 +196,7 @@ Seeding line buffer index
 The seeding unit reads its 17-slot line buffer with a 5-bit index, so an index above 16 would read past the buffer. The equivalence proof lets such a read take any value (Tools, Equivalence), which is sound only if no read past the buffer reaches a used value. Two checks back this:
 
 - A proof by k-induction (``make seed_slot_proof``) on the seeding unit alone, with every input free, ``scan_en`` included, that once a line clock edge has been taken in reset the index stays below 17. It closes at depth 8 in about 2 s. ``make seed_slot_proof_bad`` asks for an index below 16, and must get a counterexample; it does, at step 33. CI runs both.
-- An assertion bound into the seeding unit from a checker file (``tb/fb_seed_checks.sv``), that at every line clock edge outside reset, after a reset edge, the index is below 17. That edge is where ``above`` takes the read. The sign-off refuses a bench that reaches inside the block, so the checker is not in the sign-off's bench. ``make seed_check`` builds the bench with it and runs all twelve runs, which pass. Seven of them upsample and take 290 to 1,157 line clock edges with the index up to 16, and the other five check only the edge after reset. ``make seed_check_bad`` forces the index to 17 in ``partial`` (``tests/cases/seed_slot_bad.sv``) and passes only when the run stops on the assertion. Both run with the own measurements of ``make signoff``.
+- An assertion bound into the seeding unit from a checker file (``tb/fb_seed_checks.sv``), that at every line clock edge outside reset, after a reset edge, the index is below 17. That edge is where ``above`` takes the read. The sign-off refuses a bench that reaches inside the block, so the checker is not in the sign-off's bench. ``make seed_check`` builds the bench with it and runs all twelve runs, which pass. Seven of them upsample and take 290 to 1,157 line clock edges with the index up to 16, and the other five check only the edge after reset. ``make seed_check_bad`` forces the index to 17 in ``partial`` (``tests/cases/seed_slot_bad.sv``, and ``tests/cases/seed_slot_bad_l6.sv`` behind the derivative's bench adapter) and passes only when the run stops on the assertion, which it finds under the bench's dut or one level further down. It fails on both blocks. Both run with the own measurements of ``make signoff``.
 
 Reading of the specification
 ----------------------------
