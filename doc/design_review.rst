@@ -310,3 +310,48 @@ the bump array at 13.9 mV against 18.9 mV.
      - minor
      - The stream sweep replaces the band sweep's 32 column gates, two parity gates and four single gates with one unit gate, and six lanes have 48 stage gates against 32 (274 - 38 - 32 + 1 + 48 = 253). The shares come from the own checks on the routed derivative.
      - ``make measure`` (cells)
+
+Power frames
+------------
+
+The plan of the power frames of release 1.4 (Power frames in the specification, Power runs in
+the verification notes) was given, with the requirements and the specification's schedule and
+power sections alone, to a reviewer who had no part in it. The reviewer worked the asked cases
+through it with numbers and ran the power runs at 2, 4 and 6 lanes and two of their bad inputs.
+The padding share (21,760 of 800,768 tile pixels, 2.72%, and 26,204 of 877,404 halo pixels), the
+iteration counts, the windows, the 30,000-cycle bound, the units that work in each slot and the
+idle merge and infill of partial load held. The first plan used two frames of two slots of
+10,000 cycles each; the rows below led to the single frame of three slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 32 27
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The plan said that setup, which runs in every slot, raises the partial-load ratio. A tile without iterations leaves the gradient pass still, so gradients run in both full-load slots and in one partial-load slot. With every unit costing 1 per active cycle, the proportions of 1080p60 give a ratio of 0.693 and those of the frames 0.625, so the frames flatter partial load.
+     - serious
+     - The plan gives the direction of each difference (gradient pass and merge lower the ratio, relaxation, intake, seeding and flow out raise it). The ratio on the frame is held to the targets, and the run record also gives the ratio re-weighted to 1080p60 from the measured power of each unit, as an estimate.
+     - ``make power_breakdown`` on each routed layout and the run record of release 1.4
+   * - The plan held that no frame can serve both loads. A 64x32 level 1 without iterations followed by a 120x32 level 0 does: slots 0 and 1 are a partial-load window and slots 1 and 2 a full-load window.
+     - moderate
+     - The power frame is that frame, with SLOT_PERIOD 9,600. Its runs end as the frame end begins, since three slots and the frame end would need a period of about 6,900, below the 8,200 cycles of the merge in slot 2.
+     - ``power_full``, ``power_partial`` and ``make lanes`` at 2 to 6 lanes
+   * - The two-frame plan said the partial-load relaxation repeats full load's first slot. Column 64 of the halo lies past the edge in one and inside the level in the other, which reaches 14 of 64 columns after 14 iterations, and the level-0 tile was seeded into the other flow field.
+     - moderate
+     - With one frame the relaxation of slot 1 is the same stimulus in both windows.
+     - ``power_full`` and ``power_partial`` (same frame, same seeds)
+   * - The plan cited SRAM read data that the models make unknown after a cycle without chip enable, and a draw of contents at the start cannot remove those unknowns.
+     - moderate
+     - The verification notes say how the two-state start resolves them (one known value, no toggle while the chip enable stays low), and the activity script refuses any window with an unknown net.
+     - ``make measure`` power (``--max-unknown 0``)
+   * - The margin of "at least 230 cycles" held only at the present iteration lengths. At the limit of 2048 / LANES + 16 six lanes leave less.
+     - minor
+     - The plan gives the measured margins (1,101, 505 and 197 cycles with 2, 4 and 6 lanes) and the margin at the limit (at least 170 cycles).
+     - ``make power_frames_bad`` (one iteration more fails the period)
+   * - 520 slots of 36,058 cycles make 18,750,160 cycles, more than the 18,750,000 of a frame at 60 frames per second, before the frame end.
+     - minor
+     - The schedule allows at most 36,053 cycles a slot, leaving about 2,500 for the frame end. The iteration count stays 63.
+     - the Schedule of the specification

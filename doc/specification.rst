@@ -23,7 +23,7 @@ A frame visits the levels coarsest first and the tiles of a level in raster orde
 Schedule
 --------
 
-At 60 frames per second and 1.125 GHz a frame lasts 18.75 M cycles, which is 36,058 cycles for each of the 520 slots. The slot period is a register (``SLOT_PERIOD``), and it is a minimum: a slot lasts at least that many cycles and longer if its work is not done.
+At 60 frames per second and 1.125 GHz a frame lasts 18,750,000 cycles. The frame end after the last slot takes about 2,500 of them (the flow out and merge of a 60x8 core), which leaves at most 36,053 cycles for each of the 520 slots. The slot period is a register (``SLOT_PERIOD``), and it is a minimum: a slot lasts at least that many cycles and longer if its work is not done.
 
 Slot ``k`` contains the following work:
 
@@ -38,7 +38,7 @@ Slot ``k`` ends when ``SLOT_PERIOD`` cycles have passed since it began and all f
 
 The setup takes about 2,300 cycles, because normalize and gradient takes one pixel per cycle of the 66x34 halo tile (2,244 pixels). One iteration with ``LANES`` lanes takes ``2048 / LANES`` pixel cycles, one prefill cycle and the lane latency, which must not exceed 16 cycles in all. With four lanes and an 11-cycle path from read to write, an iteration takes 524 cycles (512, the prefill cycle and the drain), within the 528 that the limit allows, and
 
-    (36,058 - 2,300) / 528 = 63.9
+    (36,053 - 2,300) / 528 = 63.9
 
 gives 63 iterations for each tile, about 16 per lane. The merge of a 56x24 core takes about 6,000 cycles (512 cycles to load the warp window and one Bayer pixel per cycle for 5,376 pixels) and runs beside the iterations.
 
@@ -241,7 +241,7 @@ The window reaches ``C + LANES - 1 + 4K`` before its first processing cycle, whi
 
 The stream sweep keeps the clocking rules. Its unit gate and the lanes' stage gates are as in the band sweep, except that stage 2 is open for the whole sweep, because whether a cycle processes is known only in that cycle. The queues, the window and the write registers sit behind the unit gate and load on enables.
 
-Every count needs more registers than the band sweep. The window holds 10, 36 and 34 pixels (280, 1,008 and 952 flip-flops with 3, 5 and 6 lanes), the word queue 448, 672 and 784, the kept word 112, the right-word queue 112, the column buffer 896 as before, the gradient queue 1,020 or 1,632, and the write side about 570. With 6 lanes this is about 5,100 flip-flops against about 1,900 in the band sweep's window, column buffer, read and write registers. At 1080p60 a tile slot has room for ``(36,058 - 2,300) / iteration`` iterations: 32 with 2 lanes, 48 with 3, 64 with 4 (63 at the limit of 528), 79 with 5 and 94 with 6.
+Every count needs more registers than the band sweep. The window holds 10, 36 and 34 pixels (280, 1,008 and 952 flip-flops with 3, 5 and 6 lanes), the word queue 448, 672 and 784, the kept word 112, the right-word queue 112, the column buffer 896 as before, the gradient queue 1,020 or 1,632, and the write side about 570. With 6 lanes this is about 5,100 flip-flops against about 1,900 in the band sweep's window, column buffer, read and write registers. At 1080p60 a tile slot has room for ``(36,053 - 2,300) / iteration`` iterations: 32 with 2 lanes, 48 with 3, 64 with 4 (63 at the limit of 528), 79 with 5 and 94 with 6.
 
 The six-lane block that is hardened from this RTL is planned in Six-lane derivative.
 
@@ -305,30 +305,33 @@ All power targets are at the slow corner and exclude the macros. Three testbench
 Power frames
 ~~~~~~~~~~~~
 
-The power frames stand for the sustained work of level 0 at 1080p60, where every slot holds the setup of its tile, the flow out and merge of the tile before it, and the relaxation of its own tile, on pixels of the scene. Each frame has two slots of ``SLOT_PERIOD`` 10,000, and the power window covers both: it starts when the first pyramid beat moves and ends when the first flow-out beat of the second tile moves, which is where the frame end begins (20,003 cycles). All three runs program the same period and iteration count, every slot lasts exactly the period, relaxed or not, and the idle window is 20,000 cycles from the core's release from reset, so the three runs share a time base.
+The power frames stand for the sustained work of level 0 at 1080p60, where every slot holds the setup of its tile, the flow out and merge of the tile before it, and the relaxation of its own tile, on pixels of the scene. One frame serves full and partial load. Its first level is a 64x32 level 1 with no iteration, and its second a 120x32 level 0 of two tiles (columns 0 to 63 and 56 to 119) with ``N`` iterations, merge on, and every level seeded by copy from the previous frame's flow, which is zero. ``SLOT_PERIOD`` is 9,600. The frame then has three slots:
 
-===============  ====================================================  ==========================================================
-run              frame                                                 work in the window
-===============  ====================================================  ==========================================================
-full load        one level: level 0 of 120x32, two tiles (columns 0     slot 0: setup and relaxation of tile 0. Slot 1: setup of
-                 to 63 and 56 to 119), ``N`` iterations, merge on       tile 1, flow out and merge of tile 0 (a 60x32 core), and
-                                                                        relaxation of tile 1
-partial load     two levels: level 1 of 64x32 with no iteration, then   slot 0: setup of the level-1 tile, not relaxed. Slot 1:
-                 level 0 of 64x32 with ``N`` iterations, merge off      setup of the level-0 tile, flow out of the level-1 tile,
-                                                                        relaxation of the level-0 tile
-idle             the full-load settings with ``RUN`` clear              nothing: clocks on, no traffic
-===============  ====================================================  ==========================================================
+======  =====================  ==================================================================  ================
+slot    tile                   work                                                                window
+======  =====================  ==================================================================  ================
+0       level 1, not relaxed   pyramid packet taken and checked, seed written, no gradient          partial load
+1       level 0, tile 0        setup and relaxation of tile 0, flow out of the level-1 tile         both
+2       level 0, tile 1        setup and relaxation of tile 1, flow out and merge of tile 0         full load
+======  =====================  ==================================================================  ================
 
-Both loaded frames seed every level by copy from the previous frame's flow, which is zero, and use the scene of the testbench with its seed (verification notes, Power runs). The level-0 tile of partial load covers the same pixels as tile 0 of full load, with the same seed and iteration count, so the relaxation of partial load repeats that of full load's first slot. Only the right column of its halo differs, which lies past the edge at 64 pixels and inside the level at 120.
+The partial-load window is slots 0 and 1: relaxation in one slot of two and no merge, since the tile before slot 1 is of level 1. The full-load window is slots 1 and 2: relaxation in both, and the merge of tile 0 (a 60x32 core) beside the relaxation of tile 1. Each window starts at the start of its first slot and ends at the start of the slot after its last, where a slot starts as the flow out of the tile before it begins and slot 0 as the first pyramid beat moves. The full-load window is 19,200 cycles and the partial-load window 19,203, because slot 0 is counted from the first pyramid beat. The relaxation in slot 1 is the same in both windows, since the two loads are windows of one frame. Idle programs the same settings with ``RUN`` clear, and its window is 19,200 cycles from the core's release from reset. Every slot lasts the period, relaxed or not, so the three runs share a time base.
 
-``N`` is as many iterations as fit the period after 2,400 cycles of setup when each iteration takes its limit of ``2048 / LANES + 16`` cycles (Lane pipeline): ``N = (10,000 - 2,400) / (ceil(2048 / LANES) + 16)``, which is 7, 10, 14, 17 and 21 with 2 to 6 lanes. The relaxed slot's work then ends at least 230 cycles before the period with every count (9,626 cycles with four lanes, about 2,290 of setup and 14 x 524 of iterations), so the period binds in every slot.
+The two loads use one frame because no frame can hold both in one window pair of the same slots. ``ITERATIONS`` gives one count for each level, and a frame visits the tiles of a level one after another, so two slots of one level are either both relaxed or neither: relaxation in every other slot needs a level boundary between the slots. The merge of tile ``k - 1`` runs in slot ``k`` only when tile ``k - 1`` is of level 0, so a slot with a merge and the slot before it are both of level 0. A level-1 tile without iterations followed by two level-0 tiles gives both patterns in three slots.
 
-The frames are not one frame programmed twice, because no frame can hold both loads. ``ITERATIONS`` gives one count for each level, and a frame visits the tiles of a level one after another, so two slots of one level are either both relaxed or neither: relaxation in every other slot needs a level boundary between the slots. The merge of tile ``k - 1`` runs in slot ``k`` only when tile ``k - 1`` is of level 0, so a slot with a merge and the slot before it are both of level 0 and relaxed alike. The one frame that could serve both, level 1 and then level 0, merges only in its frame end, after the last slot: its full-load window would then have to include 8,700 cycles of merge with no relaxation beside it, and its partial-load window the same time with the frame over and the frame clock stopped, which the sustained work never has. The two frames above keep the schedule of 1080p60 instead, and hold the relaxed content equal.
+``N`` is as many iterations as fit the period after 2,400 cycles of setup when each iteration takes its limit of ``2048 / LANES + 16`` cycles (Lane pipeline): ``N = (9,600 - 2,400) / (ceil(2048 / LANES) + 16)``, which is 6, 10, 13, 16 and 20 with 2 to 6 lanes. Setup takes 2,283 cycles, so with the present iterations (1,036 cycles with two lanes, 524 with four, 356 with six) a relaxed slot's work ends 1,101, 505 and 197 cycles before the period, and at the limit of every count it would end at least 170 cycles before it (with six lanes, 20 x 357.3 cycles). The period therefore binds in every slot. The merge of tile 0 takes about 8,200 cycles (7,680 Bayer pixels and 512 cycles to load the warp window) and ends within slot 2.
 
-Every relaxed tile is textured. At 960x540, level 0 has 17 x 23 = 391 tiles of 2,048 pixels, 800,768 in all. The last tile column covers columns 896 to 959 and ends on the edge, and the last tile row covers rows 528 to 559, of which 20 lie past the edge in each of its 17 tiles: 17 x 20 x 64 = 21,760 pixels, 2.72% of the tile pixels. A relaxed tile of a power frame may have no larger share past the edge, and has none: all 2,048 pixels of each relaxed tile lie inside its level. The one-pixel halo that normalize and gradient reads is 66x34 pixels, and of it 26,204 of 877,404 pixels (2.99%) lie past the edge at 960x540, against 164 of 2,244 (7.3%) for each full-load tile and 196 (8.7%) for the partial-load tile, since these tiles touch their level's edges. The halo feeds only the gradients of the tile's outer pixels.
+A run must end within 30,000 cycles. Three slots take 28,803 cycles from the first pyramid beat, and the frame end after them, the flow out and merge of tile 1, takes about 8,800 more, so the power runs end as the frame end begins, once every flow-out and Bayer beat of the first two tiles has been checked (29,006 cycles). With a longer frame end in the runs, the period could be at most about 6,900, below the merge's 8,200.
 
-The frames differ from 1080p60 in proportion, because a run must end within 30,000 cycles and the full-load frame end, the flow out and merge of tile 1, takes about 8,800 of them. Setup takes about 2,290 of the 10,000 cycles of a slot (23%), against about 2,300 of 36,058 (6.4%) in the schedule above, relaxation 73% of a relaxed slot against 92%, and the merge of tile 0, about 8,200 cycles for its 7,680 Bayer pixels and the warp window, 41% of the full-load window against 17% of a slot (about 6,000 cycles for a 56x24 core). Setup runs in every slot of both loads, so its larger share raises the partial-load ratio. The merge runs only in full load, so its larger share lowers it. The run record of release 1.4 gives the measured power by unit, and with it an estimate of the ratio at the proportions of 1080p60.
+Every relaxed tile is textured. At 960x540, level 0 has 17 x 23 = 391 tiles of 2,048 pixels, 800,768 in all. The last tile column covers columns 896 to 959 and ends on the edge, and the last tile row covers rows 528 to 559, of which 20 lie past the edge in each of its 17 tiles: 17 x 20 x 64 = 21,760 pixels, 2.72% of the tile pixels. A relaxed tile of the power frame may have no larger share past the edge, and has none: all 2,048 pixels of both level-0 tiles lie inside the level. The one-pixel halo that normalize and gradient reads is 66x34 pixels, and of it 26,204 of 877,404 pixels (2.99%) lie past the edge at 960x540, against 164 of 2,244 (7.3%) for each level-0 tile of the frame, since both touch the level's edges. The halo feeds only the gradients of the tile's outer pixels. The level-1 tile is not relaxed, and its pixels all lie inside its level too.
 
+The frame differs from 1080p60 in proportion, because of the 30,000-cycle bound. In the slot of 1080p60, about 36,053 cycles (Schedule), setup takes 6.3%, the 63 iterations 91.6% and the merge of a 56x24 core (about 6,000 cycles) 16.6%. In the frame, setup takes 2,283 of 9,600 cycles (23.8%), the iterations 71% of a relaxed slot with four lanes, and the merge 43% of the full-load window. The differences move the partial-load ratio both ways:
+
+- the gradient pass of setup runs in both slots of full load and in one of partial load, since the tile without iterations leaves it still, and the merge runs only in full load. Their larger shares lower the ratio;
+- relaxation halves in partial load, and its smaller share raises the ratio;
+- pyramid intake, seeding and flow out run in every slot of both loads, and their larger shares raise the ratio.
+
+The ratio measured on the frame is the figure held to the targets. The run record of release 1.4 also gives the ratio re-weighted to the proportions of 1080p60 from the measured power of each unit, as an estimate.
 RTL freeze
 ----------
 

@@ -94,22 +94,34 @@ Frames are a few tiles, with one to three iterations, except in the power runs. 
 Power runs
 ~~~~~~~~~~
 
-``power_full``, ``power_partial`` and ``power_idle`` give the activity for the power analysis. Their frames are those of the specification (Power frames): full load relaxes both tiles of a 120x32 level 0 and merges tile 0 beside the relaxation of tile 1, partial load runs a 64x32 level 1 without iterations and then a 64x32 level 0 whose tile holds the pixels and seed of full load's tile 0, with the merge off, and idle writes the full-load settings with RUN clear. All three program SLOT_PERIOD 10,000 and ``N = (10,000 - 2,400) / (ceil(2048 / lanes) + 16)`` iterations (7, 10, 14, 17 and 21 with 2 to 6 lanes), and the power window covers the two slots of the frame, from the first pyramid beat to the first flow-out beat of the last tile, or 20,000 cycles from the core's release when idle. The sign-off's bench holds at most twelve runs, which the design file lists, so these three are run by the power measurement, by ``make lanes`` at every lane count and by ``make power_frames_bad``, not by the sign-off.
+``power_full``, ``power_partial`` and ``power_idle`` give the activity for the power analysis, on the power frame of the specification (Power frames): a 64x32 level 1 with no iteration and a 120x32 level 0 of two tiles with ``N = (9,600 - 2,400) / (ceil(2048 / lanes) + 16)`` iterations (6, 10, 13, 16 and 20 with 2 to 6 lanes), SLOT_PERIOD 9,600, merge on, seeds copied from a zero flow. ``power_full`` and ``power_partial`` run the same stimulus and differ only in their window, slots 1 and 2 for full load and slots 0 and 1 for partial load. ``power_idle`` writes the same settings with RUN clear and its window is two periods from the core's release. The sign-off's bench holds at most twelve runs, which the design file lists, so these three are run by the power measurement, by ``make lanes`` at every lane count and by ``make power_frames_bad``, not by the sign-off.
 
-Each loaded run checks its whole frame like the other runs:
+Each loaded run checks:
 
 - before the frame, that no tile of a relaxed level has more of its 2,048 pixels past the level's edge than the 960x540 level 0 has in all (21,760 of 800,768), printing each relaxed tile's count;
-- every flow-out and Bayer beat against the model, the last tile included;
-- that each slot lasts between SLOT_PERIOD - 16 and SLOT_PERIOD + 16 cycles, measured from the first pyramid beat and between the starts of the flow-out packets, and that the last tile's flow out begins within two periods and 2,000 cycles;
-- that STATUS reads one frame and not busy once the frame has finished, and that ERROR reads 0;
-- that every offered packet was consumed and nothing more comes out;
+- every flow-out and Bayer beat that arrives against the model;
+- that each of the three slots lasts between SLOT_PERIOD - 16 and SLOT_PERIOD + 16 cycles, measured from the first pyramid beat and between the starts of the flow-out packets, and that the last tile's flow out begins within three periods and 2,000 cycles;
+- as the frame end begins, that every flow-out beat of the first two tiles and every Bayer beat of level-0 tile 0 has arrived, and that ERROR reads 0;
 - that the run ends within 30,000 cycles (watchdog).
 
-``power_idle`` checks that STATUS reads 0 every 1,000 cycles and ERROR reads 0, and ends within 30,000 cycles.
+The run then ends with ``BENCH PASS``, before the frame end, which holds the flow out and merge of the last tile and would take about 8,800 cycles more. The frame end of a merged level-0 tile is checked by ``workload``, ``two_frame`` and other runs. ``power_idle`` checks that STATUS reads 0 every 1,000 cycles and ERROR reads 0, and ends within 30,000 cycles.
 
-With four lanes ``power_full`` takes 29,165 cycles, ``power_partial`` 21,780 and ``power_idle`` 20,700, the same with two and six lanes, since only the iterations change with the count and they end before the period. The full-load frame end, the flow out and merge of tile 1 with its 60x32 core, takes about 8,800 cycles, so a change that lengthens it by more than about 800 cycles fails ``power_full`` at its watchdog.
+The loaded runs take 29,006 cycles and ``power_idle`` 19,901 with every lane count, since only the iterations change with the count and they end before the period. Each slot lasted 9,600 cycles, 9,603 for slot 0 counted from the first pyramid beat, so the full-load window is 19,200 cycles, the partial-load window 19,203 and the idle window 19,200.
 
-``+power_fault=NAME`` gives these runs a bad input, and ``make power_frames_bad`` must see each fail with its own message: ``overrun`` programs three iterations more than fit, so that the relaxed slot outlasts the period (``power_full`` and ``power_partial``); ``padding`` makes level 0 100 pixels wide for full load and 24 rows high for partial load, so that a relaxed tile holds 640 or 512 pixels past the edge; ``long`` programs a period 5,000 cycles longer than the run checks against, so that the loaded runs find the last tile's flow out not begun in time and ``power_idle`` runs past 30,000 cycles.
+Under the two-state start of the power measurement an unknown value that the SRAM models assign after a cycle without chip enable becomes a known one. In a short test of that start, a register assigned an unknown value in every cycle held one value throughout, so read data changes only on an enabled read and on the first cycle without chip enable after one, and never toggles in idle. The activity script refuses a window in which any net is unknown.
+
+``+power_fault=NAME`` gives these runs a bad input, and ``make power_frames_bad`` (in CI) must see each fail with its own message:
+
+======================  ==========  ==================================================================
+runs                    fault       bad input and the failure
+======================  ==========  ==================================================================
+full, partial           overrun     one iteration more than fits, so slot 1 lasts 9,619 cycles
+full, partial           short       SLOT_PERIOD programmed 1,500 below the period checked, so slot 0
+                                    lasts 8,103 cycles
+full, partial           padding     level 0 100 pixels wide, so tile 1 holds 640 pixels past the edge
+full, partial, idle     long        SLOT_PERIOD programmed 6,000 above, so the run passes 30,000 cycles
+full                    early       the run ends as slot 2 begins, with the flow out of slot 1 to come
+======================  ==========  ==================================================================
 
 The earlier runs ``workload``, ``partial`` and ``idle`` stay in the sign-off's list as function runs, unchanged: their frames cover the right edge of a level, where the testbench repeats the last pixel, and the figures that the sign-off reads (``FIGURE lanes``, ``load_start_ns``, ``load_end_ns``, ``cycles``) come from ``workload``. The sign-off's own power figure and its IR drop still rest on ``workload``'s window. They share SLOT_PERIOD 13,900 and 22 iterations (scaled with ``+lanes``: 11, 16, 27 and 32 with two, three, five and six), and each slot of their frames lasts exactly the period. ``workload`` relaxes tiles 0 and 1 of a 68x16 level 0, and tile 1 covers columns 56 to 119, of which 52 lie past the edge, so it is not a full load of the block. Releases 1.0 to 1.3 were measured on these three runs, and their run records keep those figures.
 
