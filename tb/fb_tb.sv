@@ -735,6 +735,176 @@ module fb_tb;
     finish_power_frame(only);
   endtask
 
+  // POWER FRAMES
+  // One frame serves full and partial load (verification notes, Power runs): a 64x32 level 1 that
+  // is not relaxed, then a 120x32 level 0 of two tiles that are, with the merge on. Slots 0 and 1
+  // are the partial-load window and slots 1 and 2 the full-load window. Idle programs the same
+  // settings with RUN clear. A run ends as the frame end begins, once every beat of the first two
+  // tiles has been checked, so that it stays within 30,000 cycles.
+  localparam int LOAD_PERIOD = 9600;
+  localparam int LOAD_SETUP = 2400;    // cycles of a slot left to setup: about 2,300 and a margin
+  localparam int LOAD_SLOTS = 3;
+  localparam int WINDOW_SLOTS = 2;
+
+  // Padding that a relaxed tile may hold, as a share of its 2,048 pixels: that of the
+  // specification's level 0 of 960x540, whose last tile row holds 20 rows past the edge in each of
+  // its 17 tiles: 17 x 20 x 64 pixels of 17 x 23 x 2,048.
+  localparam longint PAD_LIMIT_PIXELS = 17 * 20 * 64;
+  localparam longint PAD_LIMIT_TOTAL = 17 * 23 * 2048;
+
+  string power_fault;
+
+  // As many iterations as fit the period after setup at this lane count, at the limit of
+  // 2048 / LANES + 16 cycles each: 6, 10, 13, 16 and 20 with two to six lanes.
+  function automatic int load_iterations();
+    int count;
+
+    count = (LOAD_PERIOD - LOAD_SETUP) / (pixel_cycles() + LANE_OVERHEAD);
+    if (power_fault == "overrun")
+      count += 1;
+    return count;
+  endfunction
+
+  function automatic fb_settings_t load_settings();
+    int width;
+    int period;
+
+    width = (power_fault == "padding") ? 100 : 120;
+    period = (power_fault == "long") ? LOAD_PERIOD + 6000 : (power_fault == "short") ? LOAD_PERIOD - 1500 : LOAD_PERIOD;
+    return make_settings(2, 1'b1, 0, period, load_iterations(), 0, 0, width, 32, 64, 32, 16, 16);
+  endfunction
+
+  // Pixels of tile (tx, ty) of a level of width x height that lie past its edge
+  function automatic int padding_pixels(input int width, input int height, input int tx, input int ty);
+    int inside_x;
+    int inside_y;
+
+    inside_x = clamp_int(width - 56 * tx, 0, 64);
+    inside_y = clamp_int(height - 24 * ty, 0, 32);
+    return 2048 - inside_x * inside_y;
+  endfunction
+
+  // Every tile of every relaxed level is textured
+  function automatic void expect_textured(input fb_settings_t s);
+    int levels;
+    int width;
+    int height;
+    int pad;
+
+    levels = s.ctrl[2:1];
+    for (int level = 0; level < levels; level++) begin
+      if (s.iterations[8 * level +: 8] == 0)
+        continue;
+      width = s.size[level][10:0];
+      height = s.size[level][26:16];
+      for (int ty = 0; ty < tile_rows(height); ty++)
+        for (int tx = 0; tx < tile_columns(width); tx++) begin
+          pad = padding_pixels(width, height, tx, ty);
+          $display("level %0d tile (%0d, %0d): %0d of 2048 pixels past the edge", level, tx, ty, pad);
+          if (longint'(pad) * PAD_LIMIT_TOTAL > PAD_LIMIT_PIXELS * 2048)
+            bench_fail($sformatf("level %0d tile (%0d, %0d) is relaxed with %0d of 2048 pixels past the edge, more than the %0d of %0d of the 960x540 level 0",
+                                 level, tx, ty, pad, PAD_LIMIT_PIXELS, PAD_LIMIT_TOTAL));
+        end
+    end
+  endfunction
+
+  // Start of each slot of the frame, and of the frame end after it. Flow out of tile k begins as
+  // slot k + 1 begins, and that of the last tile as the frame end begins.
+  task automatic wait_load_slots(input fb_frame f, output longint starts [LOAD_SLOTS + 1]);
+    int last_key;
+    longint deadline;
+
+    if (f.tiles.size() != LOAD_SLOTS)
+      bench_fail($sformatf("bench: power frame of %0d slots", f.tiles.size()));
+    last_key = f.number * 1024 + LOAD_SLOTS - 1;
+    deadline = cycle + LOAD_SLOTS * LOAD_PERIOD + 2000;
+    while (!u_flow_out.packet_start.exists(last_key)) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        bench_fail($sformatf("frame %0d: flow out of the last tile not begun by cycle %0d: %s", f.number, cycle, port_state()));
+    end
+    starts[0] = u_pyr.first_accepted[f.first_pyr_offer];
+    for (int slot = 1; slot <= LOAD_SLOTS; slot++)
+      starts[slot] = u_flow_out.packet_start[f.number * 1024 + slot - 1];
+  endtask
+
+  // Every slot lasts exactly the period that the bench means to program
+  function automatic void expect_load_binding(input longint starts [LOAD_SLOTS + 1]);
+    longint measured;
+
+    for (int slot = 0; slot < LOAD_SLOTS; slot++) begin
+      measured = starts[slot + 1] - starts[slot];
+      $display("slot %0d lasted %0d cycles against SLOT_PERIOD %0d", slot, measured, LOAD_PERIOD);
+      if (measured < LOAD_PERIOD - 16 || measured > LOAD_PERIOD + 16)
+        bench_fail($sformatf("slot %0d lasted %0d cycles, SLOT_PERIOD is %0d", slot, measured, LOAD_PERIOD));
+    end
+  endfunction
+
+  // Every flow-out and Bayer beat of the tiles before the last has arrived, and nothing was wrong
+  task automatic finish_load_frame(input fb_frame f);
+    foreach (u_flow_out.expected[n])
+      if (u_flow_out.expected[n].user != LOAD_SLOTS - 1)
+        bench_fail($sformatf("flow out of slot %0d not complete as the frame end begins", u_flow_out.expected[n].user));
+    foreach (u_bayer.expected[n])
+      if (u_bayer.expected[n].user != LOAD_SLOTS - 1)
+        bench_fail($sformatf("Bayer out of slot %0d not complete as the frame end begins", u_bayer.expected[n].user));
+    check_errors(1'b0);
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Window of WINDOW_SLOTS slots from slot first_slot
+  task automatic run_load_frame(input int first_slot);
+    fb_settings_t load;
+    fb_frame only;
+    longint starts [LOAD_SLOTS + 1];
+
+    load = load_settings();
+    expect_textured(load);
+    power_up(1'b1);
+    write_settings(load, 1'b1);
+    only = plan(1, load, STYLE_SCENE, SEED_DERIVED, no_images);
+    launch(only);
+    release_core();
+    wait_started(only, 2000);
+    stop_after_frame(load);
+
+    // Ends the run as slot 2 begins, with flow out of slot 1 still to come
+    if (power_fault == "early") begin
+      while (!u_flow_out.packet_start.exists(only.number * 1024 + 1))
+        @(posedge clk);
+      finish_load_frame(only);
+    end
+    wait_load_slots(only, starts);
+    expect_load_binding(starts);
+    window_start = starts[first_slot];
+    window_end = starts[first_slot + WINDOW_SLOTS];
+    window_figures();
+    finish_load_frame(only);
+  endtask
+
+  task automatic run_power_idle();
+    fb_settings_t load;
+
+    load = load_settings();
+    power_up(1'b1);
+    write_settings(load, 1'b0);
+    release_core();
+    window_start = cycle;
+    window_end = window_start + WINDOW_SLOTS * load.slot_period;
+    while (cycle + 1000 < window_end) begin
+      repeat (1000) @(posedge clk);
+      cfg_expect(ADDR_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS with RUN clear");
+    end
+    while (cycle < window_end)
+      @(posedge clk);
+    window_figures();
+    check_errors();
+    finish_run();
+  endtask
+
   // Slots of one and of three iterations, with a period short enough never to bind
   task automatic run_throughput();
     fb_settings_t slope;
@@ -1354,13 +1524,19 @@ module fb_tb;
     mos_offers_pushed = 0;
     foreach (no_images[n])
       no_images[n] = null;
-    if (test == "workload" || test == "partial" || test == "idle")
+    if (!$value$plusargs("power_fault=%s", power_fault))
+      power_fault = "";
+    if (test == "workload" || test == "partial" || test == "idle" || test == "power_full" || test == "power_partial"
+        || test == "power_idle")
       cycle_limit = POWER_RUN_CYCLES;
     $display("test %s, seed %0d, lanes %0d", test, run_seed, lanes);
     case (test)
       "workload": run_workload();
       "idle": run_idle();
       "partial": run_partial();
+      "power_full": run_load_frame(1);
+      "power_partial": run_load_frame(0);
+      "power_idle": run_power_idle();
       "two_frame": run_two_frame();
       "malformed": run_malformed();
       "reset_core": run_reset_core();

@@ -17,7 +17,10 @@ LANES_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/mo
 LANES_RUNS ?= $(shell python3 -c 'import json, re; entries = json.load(open("design.json"))["bench"]["plusargs"]; \
   names = [re.fullmatch(r"\+test=(\w+)", entry) for entry in entries]; print(" ".join(name.group(1) for name in names) if all(names) else "")')
 
-.PHONY: lanes ci_lanes
+# The runs of the power frames lie outside the sign-off's list of twelve, and run at every count too.
+LANES_POWER_RUNS := power_full power_partial power_idle
+
+.PHONY: lanes ci_lanes power_frames_bad
 .PRECIOUS: $(LANES_DIR)/%/flameback_hdr.sv
 
 # TOP WITH ANOTHER DEFAULT
@@ -49,11 +52,11 @@ $(LANES_DIR)/%/obj/bench: $(LANES_DIR)/%/flameback_hdr.sv $(LANES_RTL) $(LANES_B
 lanes_run_%: $(LANES_DIR)/%/obj/bench
 	@test -n "$(LANES_RUNS)" || { echo "no runs: design.json has a plusargs entry other than +test=NAME"; exit 1; }
 	@rm -f $(LANES_DIR)/$*/run_*.log $(LANES_DIR)/$*/run_*.status
-	@printf '%s\n' $(LANES_RUNS) | xargs -P $(LANES_THREADS) -I RUN sh -c \
+	@printf '%s\n' $(LANES_RUNS) $(LANES_POWER_RUNS) | xargs -P $(LANES_THREADS) -I RUN sh -c \
 	  'timeout $(LANES_RUN_TIMEOUT_S) $< +test=RUN +lanes=$* +period_ns=$(LANES_PERIOD_NS) > $(LANES_DIR)/$*/run_RUN.log 2>&1; \
 	   echo $$? > $(LANES_DIR)/$*/run_RUN.status'
 	@failed=0; \
-	for run in $(LANES_RUNS); do \
+	for run in $(LANES_RUNS) $(LANES_POWER_RUNS); do \
 	  log=$(LANES_DIR)/$*/run_$$run.log; \
 	  figures="$$(grep -E '^FIGURE (cycles|iteration_cycles) ' $$log | sed 's/^FIGURE //' | paste -sd, - | sed 's/,/, /g')"; \
 	  if [ "$$(cat $(LANES_DIR)/$*/run_$$run.status)" = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] \
@@ -83,3 +86,35 @@ lanes:
 
 ci_lanes:
 	$(MAKE) --no-print-directory lanes LANES_LIST=2
+
+# BAD INPUTS OF THE POWER FRAMES
+# Each run of the power frames with each bad input that applies to it, on the four-lane build. A
+# case passes only when the run prints BENCH FAIL with the message that its fault must raise and
+# never BENCH PASS. The bench ends a failed run by $finish, so its exit status is not read.
+POWER_FAULT_CASES := \
+  power_full:overrun:slot.1.lasted.*SLOT_PERIOD.is.9600 \
+  power_partial:overrun:slot.1.lasted.*SLOT_PERIOD.is.9600 \
+  power_full:short:slot.0.lasted.*SLOT_PERIOD.is.9600 \
+  power_partial:short:slot.0.lasted.*SLOT_PERIOD.is.9600 \
+  power_full:padding:tile.*is.relaxed.with.640.of.2048.pixels \
+  power_partial:padding:tile.*is.relaxed.with.640.of.2048.pixels \
+  power_full:long:watchdog:.power_full.ran.past.30000.cycles \
+  power_partial:long:watchdog:.power_partial.ran.past.30000.cycles \
+  power_idle:long:watchdog:.power_idle.ran.past.30000.cycles \
+  power_full:early:flow.out.of.slot.1.not.complete
+
+power_frames_bad: $(LANES_DIR)/4/obj/bench
+	@failed=0; \
+	for case in $(POWER_FAULT_CASES); do \
+	  run=$${case%%:*}; rest=$${case#*:}; fault=$${rest%%:*}; message=$${rest#*:}; \
+	  log=$(LANES_DIR)/4/fault_$${run}_$$fault.log; \
+	  timeout $(LANES_RUN_TIMEOUT_S) $< +test=$$run +lanes=4 +power_fault=$$fault +period_ns=$(LANES_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if grep -q "^BENCH FAIL.*$$message" $$log && ! grep -qx "BENCH PASS" $$log; then \
+	    echo "PASS $$run with $$fault: $$(grep -m1 '^BENCH FAIL' $$log | cut -c1-120)"; \
+	  else \
+	    echo "FAIL $$run with $$fault: exit $$status, no BENCH FAIL matching '$$message'"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "power_frames_bad: $$failed of $(words $(POWER_FAULT_CASES)) bad inputs went unreported"; \
+	test $$failed -eq 0
