@@ -279,6 +279,12 @@ signoff: final $(VIEWS) final_picture
 	$(foreach step,$(SIGNOFF_FOLLOWERS),$(MAKE) --no-print-directory $(step) || status=1;) \
 	exit $$status
 
+# POWER ON THE ROUTED LAYOUT
+# The power measurement and its breakdown by unit alone, on the files that make signoff reads.
+.PHONY: power_final power_breakdown_final
+power_final power_breakdown_final: final $(VIEWS)
+	$(MAKE) --no-print-directory $(patsubst %_final,%,$@) $(FINAL_MEASURES)
+
 # The four-lane block's sign-off is followed by the netlist comparison with release 1.0, release
 # 1.1's sign-off and the whole sign-off of the six-lane derivative. The derivative's settings file
 # clears the list.
@@ -316,7 +322,7 @@ CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_a
 CI_LANE_function := function l6_rtl lanes_3 lanes_5
 CI_LANE_eco := eco_function relax_lanes relax_lanes_bad lanes_6
 CI_LANE_checks := l6_function unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad \
-  window_clock_bad
+  window_clock_bad power_frames_bad
 CI_LANES := flow function eco checks
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_THREADS := 4
@@ -368,6 +374,8 @@ ci_seed_slot_proof: seed_slot_proof
 ci_seed_slot_proof_bad: seed_slot_proof_bad
 
 ci_mutant_proofs: mutant_proofs
+
+ci_power_frames_bad: power_frames_bad
 
 ci_relax_lanes: relax_lanes
 

@@ -7,17 +7,24 @@ import sys
 from collections import defaultdict
 
 RUNS = ("workload", "partial", "idle")
+# The runs of each set of power frames, by role: full load, partial load and idle. The present
+# frames are those of releases 1.0 to 1.3, and the load frames those of the verification notes'
+# Power runs since release 1.4. One check reads one set.
+FRAME_SETS = {"present": ("workload", "partial", "idle"), "load": ("power_full", "power_partial", "power_idle")}
+ROLES = {name: (frames, role) for frames, names in FRAME_SETS.items() for role, name in zip(RUNS, names)}
 LIMITS = {"partial": 0.60, "idle": 0.15}
 FIELDS = ("cell_total_mw", "cell_internal_mw", "cell_switching_mw", "cell_leakage_mw", "clock_total_mw")
 MAX_RISE = 0.01
 
 
-# A result's run is RUN, or RUN_sSEED for a run from drawn register and memory contents.
+# A result's run is RUN, or RUN_sSEED for a run from drawn register and memory contents. It gives
+# the run's role and its set of frames.
 def split_case(name):
-    match = re.fullmatch(r"(workload|partial|idle)(?:_s(\w+))?", name or "")
-    if not match:
-        raise ValueError(f"run {name} is not one of {', '.join(RUNS)}, with or without _sSEED")
-    return match.group(1), match.group(2) or "-"
+    match = re.fullmatch(r"(\w+?)(?:_s(\w+))?", name or "")
+    if not match or match.group(1) not in ROLES:
+        raise ValueError(f"run {name} is not one of {', '.join(ROLES)}, with or without _sSEED")
+    frames, role = ROLES[match.group(1)]
+    return role, match.group(2) or "-", frames
 
 
 def read_result(path, run=None):
@@ -30,11 +37,12 @@ def read_result(path, run=None):
         words = line.split(maxsplit=1)
         if len(words) == 2:
             values[words[0]] = words[1]
-    case_run, seed = split_case(values.get("run"))
+    case_run, seed, frames = split_case(values.get("run"))
     if run is not None and case_run != run:
         raise ValueError(f"{path} is the result of run {values.get('run')}, not {run}")
     values["case_run"] = case_run
     values["seed"] = seed
+    values["frames"] = frames
     for field in FIELDS:
         if field not in values:
             raise ValueError(f"{path} has no {field}")
@@ -44,11 +52,15 @@ def read_result(path, run=None):
     return values
 
 
-# {seed: {run: values}}, with all three runs for every seed.
+# {seed: {role: values}}, with all three runs for every seed, all of one set of frames.
 def read_cases(paths):
     seeds = defaultdict(dict)
+    sets = set()
     for path in paths:
         values = read_result(path)
+        sets.add(values["frames"])
+        if len(sets) > 1:
+            raise ValueError(f"{path} is a run of the {values['frames']} frames, and the others are not")
         if values["case_run"] in seeds[values["seed"]]:
             raise ValueError(f"{path} repeats run {values['run']}")
         seeds[values["seed"]][values["case_run"]] = values
@@ -57,6 +69,10 @@ def read_cases(paths):
         if missing:
             raise ValueError(f"seed {seed} has no result of {', '.join(missing)}")
     return dict(seeds)
+
+
+def frame_set(seeds):
+    return next(iter(next(iter(seeds.values())).values()))["frames"]
 
 
 def spread(values):
@@ -90,13 +106,15 @@ def main():
         seeds = read_cases(arguments.results)
         reference = None
         if arguments.reference:
-            reference = read_cases([os.path.join(arguments.reference, f"{run}{'' if seed == '-' else '_s' + seed}.power")
-                                    for seed in seeds for run in RUNS])
+            names = FRAME_SETS[frame_set(seeds)]
+            reference = read_cases([os.path.join(arguments.reference, f"{name}{'' if seed == '-' else '_s' + seed}.power")
+                                    for seed in seeds for name in names])
     except ValueError as error:
         print(f"FAIL setup: {error}")
         print("check_power: 0 passed, 1 failed")
         return 1
 
+    print(f"Power frames: {frame_set(seeds)} ({', '.join(FRAME_SETS[frame_set(seeds)])})")
     print("run        seed  total_mw  internal_mw  switching_mw  leakage_mw  clock_mw  parasitics")
     for seed, runs in seeds.items():
         for run in RUNS:

@@ -98,3 +98,7 @@ L6_SIGNOFF_ARGS ?=
 .PHONY: l6_signoff
 l6_signoff:
 	$(L6_MAKE) signoff SIGNOFF_ARGS="$(L6_SIGNOFF_ARGS)"
+
+.PHONY: l6_power_final l6_power_breakdown_final
+l6_power_final l6_power_breakdown_final:
+	$(L6_MAKE) $(patsubst l6_%,%,$@)

@@ -98,6 +98,10 @@ ECO_SIGNOFF_ARGS ?=
 eco_measure: eco_views
 	$(ECO_MAKE) measure $(ECO_MEASURES)
 
+.PHONY: eco_power_final eco_power_breakdown_final
+eco_power_final eco_power_breakdown_final: eco_views
+	$(ECO_MAKE) $(patsubst eco_%_final,%,$@) $(ECO_MEASURES)
+
 eco_signoff: eco_views $(ECO_DIR)/design.json
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/$(DESIGN_NAME)_eco $(ECO_SIGNOFF_ARGS) || status=1; \

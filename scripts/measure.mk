@@ -140,7 +140,10 @@ insertion_bad: $(ADDITIONAL_LIBS) | $(MEASURE_DIR)
 # contents drawn from each seed of POWER_SEEDS, every run with every seed, and every seed must meet
 # the limits; the check gives the mean and the spread. A seed of x runs the netlist in four states
 # from unknowns, as the release 1.0 figures were first taken.
-POWER_RUNS := workload partial idle
+# The runs are those of the power frames (verification notes, Power runs): full load, partial load
+# and idle, in that order. The frames of releases 1.0 to 1.3 are measured with
+# POWER_RUNS="workload partial idle".
+POWER_RUNS ?= power_full power_partial power_idle
 POWER_SEEDS ?= 1 2 3
 POWER_CASES = $(foreach seed,$(POWER_SEEDS),$(foreach run,$(POWER_RUNS),$(run)_s$(seed)))
 POWER_DIR := $(MEASURE_DIR)/power
@@ -232,7 +235,7 @@ $(POWER_DIR)/pins_x%/check.log: $(foreach case,$(BREAKDOWN_CASES),$(POWER_DIR)/$
 # The bad cases are results that miss both limits, and an activity dump with a net left unknown,
 # which a run from drawn contents may not have.
 power_bad: | $(MEASURE_DIR)
-	@python3 scripts/check_power.py $(foreach run,$(POWER_RUNS),tests/cases/power_bad_$(run).power) \
+	@python3 scripts/check_power.py $(foreach run,power_full power_partial power_idle,tests/cases/power_bad_$(run).power) \
 	  > $(MEASURE_DIR)/power_bad.log 2>&1; status=$$?; \
 	python3 scripts/activity.py tests/cases/activity_bad.vcd tests/cases/activity_bad.log tests/cases/activity_bad.v \
 	  $(MEASURE_DIR)/activity_bad.saif --max-unknown 0 >> $(MEASURE_DIR)/power_bad.log 2>&1 \
