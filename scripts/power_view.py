@@ -3,9 +3,16 @@
 import argparse
 import sys
 
-from check_power import LIMITS, RUNS, read_cases, spread
+from check_power import FRAME_SETS, LIMITS, RUNS, frame_set, read_cases, spread
 
 NAMES = {"workload": "Full load", "partial": "Partial load", "idle": "Idle"}
+FRAME_LINES = {
+    "load": ["The runs are those of the power frame (Flameback-HDR specification, Power frames): full load relaxes",
+             "two level-0 tiles with the merge of the first beside the relaxation of the second, partial load",
+             "relaxes one slot of two with the merge idle, and idle runs the clocks with no traffic."],
+    "present": ["The runs are the power frames of releases 1.0 to 1.3, whose full-load run relaxes a tile that lies",
+                "mostly past the level's right edge."],
+}
 SRAM_STATED_MW = 18.0
 
 
@@ -56,6 +63,8 @@ def main():
         "Standard-cell power at the slow corner (SS, 0.63 V, 100 C), from simulation of the routed netlist",
         "with its extracted parasitics. Each run is under 30,000 cycles, and all three use the same slot",
         "period and iteration count. The clock column is the clock network's share of the cell power.",
+        *FRAME_LINES[frame_set(seeds)],
+        f"Testbench runs: {', '.join(FRAME_SETS[frame_set(seeds)])}.",
         *seed_lines,
         "",
         *table,
