@@ -59,7 +59,7 @@ Equivalence
 
 The trial's proof of the scan-stitched netlist at six lanes had ended undecided, and so did the
 first build's (816 s). The cause was the guide of synthesis stage netlists: its first link was
-refuted on lane 5's gradient read past the end of its queue word, eqcheck dropped the guide, and
+refuted on lane 5's gradient read past the end of its queue word, the equivalence tool dropped the guide, and
 the unguided search could settle the synthesized netlist (538 s) but no netlist with scan flops.
 Leaving the first stage out of the guide proves the synthesized, scan-stitched and placed
 netlists in about 35 s each (tools notes, Equivalence). The read is reached only at an odd
