@@ -284,7 +284,7 @@ the bump array at 13.9 mV against 18.9 mV.
      - the sign-off's setup slack in both modes at SS, FF and TT
    * - Partial load was estimated at 59.3% of full load, 0.15 mW under the limit, with no fallback named.
      - moderate
-     - Measured on the first build before the freeze (Six-lane derivative, Expected power). On the routed layout partial load is 61.3% of full load over three seeds, so the limit is missed (``l6_power``). The cause is the locked testbench's full-load tile content, which the stream sweep takes with little toggling. Queues that do not shift would raise the ratio. An ECO of the units that work in every slot and LVT leaf clock buffers are estimated at about 60.3% and 60.7% each, and neither was tried.
+     - Measured on the first build before the freeze (Six-lane derivative, Expected power). On the routed layout partial load is 61.3% of full load over three seeds, so the limit is missed (``l6_power``). The cause is the locked testbench's full-load tile content, which the stream sweep takes with little toggling. Queues that do not shift would raise the ratio. An ECO of the units that work in every slot and LVT leaf clock buffers are estimated at about 60.3% and 60.7% each, and neither was tried. On the power frame of release 1.4 the same layout measures 54.0% with every seed, and the row is gone.
      - ``make measure`` power over three seeds on the routed derivative
    * - The outline came from the synthesis estimate, not from the placement as the block's rule asks, and placement fills 51.37% of the core.
      - moderate

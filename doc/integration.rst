@@ -58,16 +58,18 @@ Power
 
 The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. With those bumps the static drop was 0.87% on VDD and 1.52% on VSS.
 
-Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and bench activity, each the mean over three seeds of drawn register and SRAM contents. Release 1.1 is the functional ECO of release 1.0 that recovers partial-load power, and its figures are the ones to plan with. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios.
+Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and the activity of the testbench's power frame (specification, Power frames), each the mean over three seeds of drawn register and SRAM contents. Release 1.1 is the functional ECO of release 1.0 that recovers partial-load power, and its figures are the ones to plan with. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios. The figures come from the routed layouts of 4089ec5 (run record Release 1.4).
 
 =============  ===============  =============  ===============  =============
 run            1.1 power (mW)   of full load   1.0 power (mW)   of full load
 =============  ===============  =============  ===============  =============
-full load      13.60            100%           13.91            100%
-partial load   7.93             58.3%          8.25             59.3%
-idle           1.12             8.2%           1.22             8.7%
+full load      16.87            100%           17.17            100%
+partial load   9.16             54.3%          9.50             55.3%
+idle           1.12             6.6%           1.22             7.1%
 SRAMs, stated  18                              18
 =============  ===============  =============  ===============  =============
+
+Releases 1.0 to 1.3 gave lower full-load figures (13.91 mW for 1.0, 13.60 mW for 1.1), because their full-load run relaxed a tile that lay mostly past the level's edge.
 
 Views
 -----
@@ -177,13 +179,13 @@ The grid has the four-lane block's straps over the larger die. The sign-off's dr
 =============  ===============  =============
 run            power (mW)       of full load
 =============  ===============  =============
-full load      30.61            100%
-partial load   18.75            61.3%
-idle           1.90             6.2%
+full load      35.24            100%
+partial load   19.02            54.0%
+idle           1.90             5.4%
 SRAMs, stated  18
 =============  ===============  =============
 
-These are standard cells at SS from the extracted parasitics, the mean over three seeds, and estimates as for the four-lane block. Partial load misses the specification's 60%. The derivative draws about 2.2 times the four-lane block's full-load power, most of it in the stream sweep's queues and lanes. The locked testbench's full-load run relaxes a tile that is mostly padding, which the stream sweep takes with little toggling, so the ratio is higher than a real frame would give (specification, Six-lane derivative).
+These are standard cells at SS from the extracted parasitics and the power frame, the mean over three seeds, and estimates as for the four-lane block. The derivative draws about 2.05 times the four-lane block's full-load power, most of it in the stream sweep's queues and lanes. Release 1.3 measured 30.61 mW, 18.75 mW (61.3%) and 1.90 mW on the earlier power frames, whose full-load run relaxed a tile that was mostly padding.
 
 Scan
 ~~~~
