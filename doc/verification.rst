@@ -55,10 +55,10 @@ Frames are a few tiles, with one to three iterations, except in the power runs. 
      - stimulus
      - checks, and the rule covered
    * - ``workload``
-     - Power frame: one level of 68x16 (two tiles), 22 iterations, SLOT_PERIOD 13,900, merge on. The merge of tile 0 runs beside the relaxation of tile 1. No gaps, outputs always ready.
+     - Earlier power frame (releases 1.0 to 1.3): one level of 68x16 (two tiles), 22 iterations, SLOT_PERIOD 13,900, merge on. The merge of tile 0 runs beside the relaxation of tile 1. No gaps, outputs always ready.
      - Every beat, the frame end included. Each slot lasts SLOT_PERIOD (specification, Schedule). Prints ``FIGURE lanes``, and ``FIGURE load_start_ns`` and ``load_end_ns``.
    * - ``idle``
-     - Settings of the power frame with RUN clear, clocks running for 27,800 cycles after reset.
+     - Settings of the earlier power frame with RUN clear, clocks running for 27,800 cycles after reset.
      - No output beat. STATUS reads 0 every 1,000 cycles, and ERROR reads 0. Prints the window figures.
    * - ``partial``
      - Level 1 of 64x16 with 22 iterations and level 0 of 64x16 with none, so a relaxed and an idle slot follow each other. SLOT_PERIOD 13,900, merge off.
@@ -242,7 +242,7 @@ registers         6,842        0.31       pass
 reciprocal        8,833        0.43       pass
 ================  ===========  =========  =============================================
 
-Every slot of the power frames lasted 13,900 cycles, 13,903 for slot 0 counted from the first pyramid beat. The windows are 27,803 cycles for ``workload`` and ``partial`` and 27,800 for ``idle``. ``throughput`` gave slots of 2,807 cycles with one iteration and 3,855 with three.
+On the power frame of release 1.4 every slot lasted 9,600 cycles at every lane count from 2 to 6, and ``make power_frames_bad`` saw its ten bad inputs fail (Power runs). In the earlier power frames every slot lasted 13,900 cycles, 13,903 for slot 0 counted from the first pyramid beat. The windows are 27,803 cycles for ``workload`` and ``partial`` and 27,800 for ``idle``. ``throughput`` gave slots of 2,807 cycles with one iteration and 3,855 with three.
 
 The bench was seen to fail on bad input. An earlier version of the RTL counted frame 1 and cleared BUSY while the bench held back its last Bayer beat, and ``two_frame`` failed on it. The bench also failed on a flipped bit in an expected flow-out or Bayer beat, an expected ERROR bit moved, and a behavioural stand-in of the block with each of these faults: FRAMES counted before the frame-end merge, ``cfg_ack`` high for two cycles, ``mos_tready`` high in reset, SLOT_PERIOD ignored, a missing packet reported as short, and a register reset that leaves CTRL unchanged. The power runs failed with 24 iterations a slot, where the slot outlasts the period, with the power frame programmed 3,000 cycles below the period it is checked against, and with SLOT_PERIOD 14,200, where ``workload`` runs past 30,000 cycles.
 
