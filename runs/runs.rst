@@ -146,3 +146,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - not run
      - 93,793 placed, 99,499 after global route
      - 16,283 after global route
+   * - :doc:`11_release_1_4`
+     - 4089ec5
+     - release 1.4: all three configurations rebuilt to GDS from a fresh clone and signed off, power measured on the power frame
+     - +20.4 (1.0), +19.6 (1.1), +20.1 (derivative)
+     - 0.0
+     - +9.8, +9.9, +9.1 (FF)
+     - 0
+     - 0
+     - 67,214, 67,458, 99,784 routed
+     - 11,521, 11,540, 16,288
