@@ -168,6 +168,15 @@ are unchanged and the new runs lie outside its list.
 11.3 minutes on a fresh clone of 1443a99 (``.ci/run`` with an empty HOME): 30 of 30 steps
 passed, the bad inputs of the power frames among them.
 
+The CI run on the landed commit f46c1a8 then failed: 23 of 30 steps stopped within seconds, with
+the simulator's compiles ending in errors and make unable to write its output, because the disk
+that held build/ was nearly full (1.5 GB free, taken by build folders of earlier fresh clones).
+Nothing in the design or the bench had changed. Those folders were deleted, and ``.ci/run`` now
+states the free space for build/ before and after the steps and stops at once below 8 GB; with
+``CI_FREE_GB_MIN=100000`` it stopped with "too little free space for the build". On a fresh clone
+of 25d20da with an empty HOME, CI passed 30 of 30 steps in 11.6 minutes, and its build/ took
+3.4 GB.
+
 Not checked
 -----------
 
