@@ -50,7 +50,7 @@ There are two flow fields, A (F0 and F1) and B (F2 and F3). The seed of tile ``k
 Arithmetic
 ----------
 
-Every figure below is exact. ``>>>`` is an arithmetic shift of a two's complement value (a floor division), ``>>`` a shift of an unsigned value, and ``sat14(x)`` clamps ``x`` to -8192..8191. Flow components are 14-bit two's complement with 10 fraction bits (4.10), in pixels of the level.
+Every figure below is exact. ``>>>`` is an arithmetic shift of a two's complement value (a floor division), ``>>`` a shift of an unsigned value, and ``sat14(x)`` clamps ``x`` to -8192..8191. Flow components are 14-bit two's complement with 10 fraction bits (4.10), in pixels of the level. The flow ``(u, v)`` of a pixel ``(i, j)`` points from the pixel to where its content lies in the long exposure, so the short W at ``(i, j)`` matches the long W at ``(i + u, j + v)``, which is where the warp samples it.
 
 Normalize and gradient
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -63,7 +63,7 @@ For each tile pixel ``(i, j)``, with ``Ln`` and ``S`` taken at halo coordinates:
 
     Ix = (Ln[i+2, j+1] - Ln[i, j+1] + S[i+2, j+1] - S[i, j+1]) >>> 2
     Iy = (Ln[i+1, j+2] - Ln[i+1, j] + S[i+1, j+2] - S[i+1, j]) >>> 2
-    It = S[i+1, j+1] - Ln[i+1, j+1], clamped to -512..511
+    It = Ln[i+1, j+1] - S[i+1, j+1], clamped to -512..511
     D  = ALPHA + Ix^2 + Iy^2, taken as 1 when it is 0
 
 ``Ix`` and ``Iy`` lie in -512..511 and need no clamp. ``D`` is below 2^20. The reciprocal of ``D`` is kept with 16 significant bits as the bit length ``E`` of ``D`` (1 to 20) and the mantissa

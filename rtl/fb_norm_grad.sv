@@ -384,7 +384,7 @@ module fb_norm_grad (
   assign above_short       = line_read[19:10];
   assign below_sum         = {1'b0, scaled_long} + {1'b0, scaled_short};
   assign column_difference = {1'b0, below_sum} - {1'b0, line_read[30:20]};
-  assign mid_difference    = {1'b0, above_short} - {1'b0, above_long};
+  assign mid_difference    = {1'b0, above_long} - {1'b0, above_short};
 
   always_comb begin
     if ($signed(mid_difference) > 11'sd511) begin

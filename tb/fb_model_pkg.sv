@@ -252,7 +252,7 @@ package fb_model_pkg;
 
     g.ix = (ln_right - ln_left + s_right - s_left) >>> 2;
     g.iy = (ln_down - ln_up + s_down - s_up) >>> 2;
-    g.it = clamp(s_centre - ln_centre, -512, 511);
+    g.it = clamp(ln_centre - s_centre, -512, 511);
     d = alpha + g.ix * g.ix + g.iy * g.iy;
     if (d == 0)
       d = 1;
