@@ -162,7 +162,7 @@ Every input packet carries the slot index of its tile in ``_tuser``. Each input 
 - if it is the packet that follows the expected one, the expected packet is taken as missing and as all zero, and the packet that arrived waits for its own turn;
 - otherwise it is stale and is dropped up to ``tlast``.
 
-Each case sets an error bit (``ERROR``). Every tile therefore still produces its flow and Bayer output in order, one bad packet costs at most one tile, and the streams realign after a reset of the core alone. The last packet of a frame is followed by the first packet of the next frame, taken under the current configuration (slot index 0, or the first level-0 tile on mosaic in). A stale packet on flow in sets the error bit of the kind that was awaited.
+Each case sets an error bit (``ERROR``). Every tile therefore still produces its flow and Bayer output in order, one bad packet costs at most one tile, and the streams realign after a reset of the core alone. The last packet of a frame is followed by the first packet of the next frame. On the pyramid input and flow in that is slot 0 whatever the configuration. On mosaic in it is the next frame's first level-0 tile, whose slot depends on that frame's levels and coarser sizes. So when another packet arrives while a frame's last mosaic packet is expected, it waits while the core loads the configuration that the registers hold and sizes its levels, and it is then judged against the first level-0 slot of that configuration. A missing last mosaic packet therefore costs one tile, whatever changes between the frames. When that configuration has ``MERGE`` 0, no mosaic packet follows, so every other packet is stale and a missing last mosaic packet is waited for until it arrives or the core is reset. A write to ``CTRL`` or a level size after this early load does not change the judgment. A stale packet on flow in sets the error bit of the kind that was awaited.
 
 Memories
 --------

@@ -12,8 +12,10 @@ module fb_packet_gate #(
   input  logic              exp_kind,
   input  logic [9:0]        next_index,
   input  logic              next_kind,
+  input  logic              next_known,       // next_index and next_kind are settled
   input  logic [LEN_W-1:0]  length,
   output logic              busy,
+  output logic              undecided,        // a packet waits on an unsettled next
 
   // STREAM IN
   input  logic [DATA_W-1:0] s_tdata,
@@ -51,6 +53,7 @@ module fb_packet_gate #(
   logic              expected_kind;
   logic [9:0]        following_index;
   logic              following_kind;
+  logic              following_known;
   logic [LEN_W-1:0]  remaining;        // output beats still owed
   logic              taking;           // state is TAKE
   logic              filling;          // state is FILL
@@ -77,6 +80,7 @@ module fb_packet_gate #(
   assign in_beat   = s_tvalid && s_tready;
   assign out_beat  = m_tvalid && m_tready;
   assign busy      = (state != IDLE);
+  assign undecided = (state == WAIT) && s_tvalid && !is_expected && !following_known;
 
   // STATE
   always_comb begin
@@ -90,6 +94,8 @@ module fb_packet_gate #(
         if (s_tvalid) begin
           if (is_expected) begin
             state_next = TAKE;
+          end else if (!following_known) begin
+            state_next = WAIT;
           end else if (is_following) begin
             state_next = FILL;
           end else begin
@@ -134,6 +140,7 @@ module fb_packet_gate #(
       expected_kind   <= 1'b0;
       following_index <= '0;
       following_kind  <= 1'b0;
+      following_known <= 1'b0;
       remaining       <= '0;
       err_stale       <= 1'b0;
       err_short       <= 1'b0;
@@ -152,11 +159,15 @@ module fb_packet_gate #(
       if (state == IDLE && arm) begin
         expected_index  <= exp_index;
         expected_kind   <= exp_kind;
-        following_index <= next_index;
-        following_kind  <= next_kind;
         remaining       <= length;
       end else if (out_beat) begin
         remaining <= remaining - LEN_W'(1);
+      end
+
+      if ((state == IDLE && arm) || (!following_known && next_known)) begin
+        following_index <= next_index;
+        following_kind  <= next_kind;
+        following_known <= next_known;
       end
     end
   end

@@ -231,6 +231,9 @@ module flameback_hdr #(
   logic [9:0]  merge_next_index;
   logic        merge_next_kind;
   logic [9:0]  mosaic_next_index;
+  logic        mosaic_next_kind;
+  logic        mosaic_next_known;
+  logic        mosaic_undecided;
   logic        flow_out_start;
   logic        flow_out_done;
   logic        merge_start;
@@ -296,6 +299,9 @@ module flameback_hdr #(
     .merge_next_index  (merge_next_index),
     .merge_next_kind   (merge_next_kind),
     .mosaic_next_index (mosaic_next_index),
+    .mosaic_next_kind  (mosaic_next_kind),
+    .mosaic_next_known (mosaic_next_known),
+    .mosaic_undecided  (mosaic_undecided),
     .flow_out_start    (flow_out_start),
     .flow_out_done     (flow_out_done),
     .merge_start       (merge_start),
@@ -706,6 +712,9 @@ module flameback_hdr #(
     .next_flow_index (merge_next_index),
     .next_flow_kind  (merge_next_kind),
     .next_mos_index  (mosaic_next_index),
+    .next_mos_kind   (mosaic_next_kind),
+    .next_mos_known  (mosaic_next_known),
+    .mos_undecided   (mosaic_undecided),
     .done            (warp_merge_done),
     .err_flow        (merge_flow_err),
     .err_mos         (merge_mos_err),
