@@ -53,7 +53,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - bench runs ``workload``, ``partial`` and ``idle``, and the power script
    * - Tile counts gave 552 slots, and the iteration count did not follow from them.
      - minor
-     - 520 slots of 36,058 cycles and 63 iterations with four lanes, derived in the specification.
+     - 520 slots and 63 iterations with four lanes, derived in the specification.
      - specification (Schedule) and the workload figures
    * - A rule for row gaps under 14 um came from another kit and would have blocked the mosaic input strip.
      - minor
@@ -353,5 +353,5 @@ idle merge and infill of partial load held. The first plan used two frames of tw
      - ``make power_frames_bad`` (one iteration more fails the period)
    * - 520 slots of 36,058 cycles make 18,750,160 cycles, more than the 18,750,000 of a frame at 60 frames per second, before the frame end.
      - minor
-     - The schedule allows at most 36,053 cycles a slot, leaving about 2,500 for the frame end. The iteration count stays 63.
+     - The schedule allows at most 36,052 cycles a slot, leaving about 2,700 for the frame end with its configuration load, and ``SLOT_PERIOD`` resets to 36,052. The iteration count stays 63.
      - the Schedule of the specification

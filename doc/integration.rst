@@ -130,7 +130,7 @@ LANES  iteration   iterations  cells placed (after the tree)    outline at 52% (
 6      356         94          94,082 (99,010)                  302.4 x 201.7                 +15.4 ps
 =====  ==========  ==========  ===============================  ============================  =========================
 
-The iterations are those that a tile slot at 1080p60 holds, ``(36,053 - 2,300) / iteration``, so each level gets that many at every tile. Three, five and six lanes use the stream sweep (specification, Other lane counts), which needs more registers and selection logic than the band sweep: 6 lanes cost about 31,700 cells more than 4, and 3 lanes about 8,400 more. Power, routing and the sign-off's layout checks were run at 4 and 6 lanes only.
+The iterations are those that a tile slot at 1080p60 holds, ``(36,052 - 2,300) / iteration``, so each level gets that many at every tile. Three, five and six lanes use the stream sweep (specification, Other lane counts), which needs more registers and selection logic than the band sweep: 6 lanes cost about 31,700 cells more than 4, and 3 lanes about 8,400 more. Power, routing and the sign-off's layout checks were run at 4 and 6 lanes only.
 
 Six-lane derivative
 -------------------

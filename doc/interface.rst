@@ -135,7 +135,7 @@ The register port runs on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_
 address  name          access  reset        fields
 =======  ============  ======  ===========  =============================================================
 0x00     CTRL          RW      0x0000003E   0 RUN, 2:1 LEVELS, 3 MERGE, 6:4 SEED_MODE
-0x04     SLOT_PERIOD   RW      36058        19:0 minimum slot length in cycles
+0x04     SLOT_PERIOD   RW      36052        19:0 minimum slot length in cycles
 0x08     ITERATIONS    RW      0x003F3F3F   7:0 level 0, 15:8 level 1, 23:16 level 2
 0x0C     RATIO         RW      256          11:0 exposure ratio times 4096
 0x10     ALPHA         RW      256          15:0 smoothness weight

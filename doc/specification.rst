@@ -23,7 +23,7 @@ A frame visits the levels coarsest first and the tiles of a level in raster orde
 Schedule
 --------
 
-At 60 frames per second and 1.125 GHz a frame lasts 18,750,000 cycles. The frame end after the last slot takes about 2,500 of them (the flow out and merge of a 60x8 core), which leaves at most 36,053 cycles for each of the 520 slots. The slot period is a register (``SLOT_PERIOD``), and it is a minimum: a slot lasts at least that many cycles and longer if its work is not done.
+At 60 frames per second and 1.125 GHz a frame lasts 18,750,000 cycles. The frame end after the last slot takes about 2,700 of them (the flow out and merge of a 60x8 core and the configuration load), which leaves at most 36,052 cycles for each of the 520 slots. ``SLOT_PERIOD`` resets to that figure. The slot period is a register (``SLOT_PERIOD``), and it is a minimum: a slot lasts at least that many cycles and longer if its work is not done.
 
 Slot ``k`` contains the following work:
 
@@ -38,7 +38,7 @@ Slot ``k`` ends when ``SLOT_PERIOD`` cycles have passed since it began and all f
 
 The setup takes about 2,300 cycles, because normalize and gradient takes one pixel per cycle of the 66x34 halo tile (2,244 pixels). One iteration with ``LANES`` lanes takes ``2048 / LANES`` pixel cycles, one prefill cycle and the lane latency, which must not exceed 16 cycles in all. With four lanes and an 11-cycle path from read to write, an iteration takes 524 cycles (512, the prefill cycle and the drain), within the 528 that the limit allows, and
 
-    (36,053 - 2,300) / 528 = 63.9
+    (36,052 - 2,300) / 528 = 63.9
 
 gives 63 iterations for each tile, about 16 per lane. The merge of a 56x24 core takes about 6,000 cycles (512 cycles to load the warp window and one Bayer pixel per cycle for 5,376 pixels) and runs beside the iterations.
 
@@ -241,7 +241,7 @@ The window reaches ``C + LANES - 1 + 4K`` before its first processing cycle, whi
 
 The stream sweep keeps the clocking rules. Its unit gate and the lanes' stage gates are as in the band sweep, except that stage 2 is open for the whole sweep, because whether a cycle processes is known only in that cycle. The queues, the window and the write registers sit behind the unit gate and load on enables.
 
-Every count needs more registers than the band sweep. The window holds 10, 36 and 34 pixels (280, 1,008 and 952 flip-flops with 3, 5 and 6 lanes), the word queue 448, 672 and 784, the kept word 112, the right-word queue 112, the column buffer 896 as before, the gradient queue 1,020 or 1,632, and the write side about 570. With 6 lanes this is about 5,100 flip-flops against about 1,900 in the band sweep's window, column buffer, read and write registers. At 1080p60 a tile slot has room for ``(36,053 - 2,300) / iteration`` iterations: 32 with 2 lanes, 48 with 3, 64 with 4 (63 at the limit of 528), 79 with 5 and 94 with 6.
+Every count needs more registers than the band sweep. The window holds 10, 36 and 34 pixels (280, 1,008 and 952 flip-flops with 3, 5 and 6 lanes), the word queue 448, 672 and 784, the kept word 112, the right-word queue 112, the column buffer 896 as before, the gradient queue 1,020 or 1,632, and the write side about 570. With 6 lanes this is about 5,100 flip-flops against about 1,900 in the band sweep's window, column buffer, read and write registers. At 1080p60 a tile slot has room for ``(36,052 - 2,300) / iteration`` iterations: 32 with 2 lanes, 48 with 3, 64 with 4 (63 at the limit of 528), 79 with 5 and 94 with 6.
 
 The six-lane block that is hardened from this RTL is planned in Six-lane derivative.
 
@@ -325,7 +325,7 @@ A run must end within 30,000 cycles. Three slots take 28,803 cycles from the fir
 
 Every relaxed tile is textured. At 960x540, level 0 has 17 x 23 = 391 tiles of 2,048 pixels, 800,768 in all. The last tile column covers columns 896 to 959 and ends on the edge, and the last tile row covers rows 528 to 559, of which 20 lie past the edge in each of its 17 tiles: 17 x 20 x 64 = 21,760 pixels, 2.72% of the tile pixels. A relaxed tile of the power frame may have no larger share past the edge, and has none: all 2,048 pixels of both level-0 tiles lie inside the level. The one-pixel halo that normalize and gradient reads is 66x34 pixels, and of it 26,204 of 877,404 pixels (2.99%) lie past the edge at 960x540, against 164 of 2,244 (7.3%) for each level-0 tile of the frame, since both touch the level's edges. The halo feeds only the gradients of the tile's outer pixels. The level-1 tile is not relaxed, and its pixels all lie inside its level too.
 
-The frame differs from 1080p60 in proportion, because of the 30,000-cycle bound. In the slot of 1080p60, about 36,053 cycles (Schedule), setup takes 6.3%, the 63 iterations 91.6% and the merge of a 56x24 core (about 6,000 cycles) 16.6%. In the frame, setup takes 2,283 of 9,600 cycles (23.8%), the iterations 71% of a relaxed slot with four lanes, and the merge 43% of the full-load window. The differences move the partial-load ratio both ways:
+The frame differs from 1080p60 in proportion, because of the 30,000-cycle bound. In the slot of 1080p60, about 36,052 cycles (Schedule), setup takes 6.3%, the 63 iterations 91.6% and the merge of a 56x24 core (about 6,000 cycles) 16.6%. In the frame, setup takes 2,283 of 9,600 cycles (23.8%), the iterations 71% of a relaxed slot with four lanes, and the merge 43% of the full-load window. The differences move the partial-load ratio both ways:
 
 - the gradient pass of setup runs in both slots of full load and in one of partial load, since the tile without iterations leaves it still, and the merge runs only in full load. Their larger shares lower the ratio;
 - relaxation halves in partial load, and its smaller share raises the ratio;

@@ -145,7 +145,7 @@ module fb_regs (
 
   always_ff @(posedge word_clk[ADDR_SLOT_PERIOD[3:0]]) begin
     if (cfg_rst) begin
-      slot_period <= 20'd36058;
+      slot_period <= 20'd36052;
     end else if (write_landing) begin
       slot_period <= write_data[19:0];
     end

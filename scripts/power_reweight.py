@@ -9,7 +9,7 @@ import sys
 # 1080p60 (specification, Schedule and Power frames), from the breakdown by unit of the power frame.
 # Each unit's power above idle is taken to follow the share of cycles in which its work runs, which
 # holds for units behind their own clock gate and overstates the change for the rest.
-SLOT_1080 = 36053
+SLOT_1080 = 36052
 SETUP = 2300
 MERGE_1080 = 6000
 ITERATIONS_1080 = {2: 32, 3: 48, 4: 63, 5: 79, 6: 94}

@@ -323,11 +323,11 @@ module fb_model_check;
     fb_tile_t tiles [$];
     int covered [3];
 
-    cfg = config_from_registers(32'h3E, 36058, 32'h003F3F3F, 256, 256, 3, 32'h021C03C0, 32'h010E01E0, 32'h008700F0);
+    cfg = config_from_registers(32'h3E, 36052, 32'h003F3F3F, 256, 256, 3, 32'h021C03C0, 32'h010E01E0, 32'h008700F0);
     expect_int("config levels", cfg.levels, 3);
     expect_int("config merge", int'(cfg.merge), 1);
     expect_int("config seed mode", int'(cfg.seed_mode), 3);
-    expect_int("config slot period", cfg.slot_period, 36058);
+    expect_int("config slot period", cfg.slot_period, 36052);
     expect_int("config iterations 2", cfg.iterations[2], 63);
     expect_int("config width 0", cfg.width[0], 960);
     expect_int("config height 2", cfg.height[2], 135);
@@ -390,7 +390,7 @@ module fb_model_check;
     logic [63:0] flow_out [$];
     logic [63:0] beat;
 
-    cfg = config_from_registers(32'h3E, 36058, 32'h003F073F, 2048, 256, 3, 32'h021C03C0, 32'h010E01E0, 32'h008700F0);
+    cfg = config_from_registers(32'h3E, 36052, 32'h003F073F, 2048, 256, 3, 32'h021C03C0, 32'h010E01E0, 32'h008700F0);
     cfg.seed_mode = 3'b010;
     frame_tiles(cfg, tiles);
 
@@ -445,7 +445,7 @@ module fb_model_check;
     logic [127:0] bayer [$];
     string name;
 
-    cfg = config_from_registers(32'h3E, 36058, 32'h003F3F3F, ratio, 256, merge_shift, 32'h021C03C0, 32'h010E01E0, 32'h008700F0);
+    cfg = config_from_registers(32'h3E, 36052, 32'h003F3F3F, ratio, 256, merge_shift, 32'h021C03C0, 32'h010E01E0, 32'h008700F0);
     frame_tiles(cfg, tiles);
     t = find_tile(tiles, 0, tx, ty);
     name = $sformatf("bayer %0d %0d", tx, ty);
@@ -488,7 +488,7 @@ module fb_model_check;
     logic [63:0] flow_out [$];
     logic [63:0] merge [$];
 
-    cfg = config_from_registers(32'h3E, 36058, 32'h003F3F3F, 256, 256, 3, 32'h021C03C0, 32'h010E01E0, 32'h008700F0);
+    cfg = config_from_registers(32'h3E, 36052, 32'h003F3F3F, 256, 256, 3, 32'h021C03C0, 32'h010E01E0, 32'h008700F0);
     expected_packets(cfg, INPUT_PYRAMID, expected);
     expect_int("pyramid packets", expected.size(), 520);
     expect_int("pyramid last index", expected[519].index, 519);

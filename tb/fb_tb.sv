@@ -1413,7 +1413,7 @@ module fb_tb;
 
     address = '{ADDR_CTRL, ADDR_SLOT_PERIOD, ADDR_ITERATIONS, ADDR_RATIO, ADDR_ALPHA, ADDR_MERGE_SHIFT,
                 ADDR_LEVEL0_SIZE, ADDR_LEVEL1_SIZE, ADDR_LEVEL2_SIZE};
-    reset_value = '{32'h0000_003E, 32'd36058, 32'h003F_3F3F, 32'd256, 32'd256, 32'd3,
+    reset_value = '{32'h0000_003E, 32'd36052, 32'h003F_3F3F, 32'd256, 32'd256, 32'd3,
                     32'h021C_03C0, 32'h010E_01E0, 32'h0087_00F0};
     // Width bits 1:0 are taken as 0 by the core, and their read value is left open
     mask = '{32'h0000_007F, 32'h000F_FFFF, 32'h00FF_FFFF, 32'h0000_0FFF, 32'h0000_FFFF, 32'h0000_000F,
