@@ -312,7 +312,7 @@ module fb_seq (
   end
 
   assign ahead_load = ahead_next == AHEAD_LOAD;
-  assign ahead_busy = ahead != AHEAD_IDLE && ahead != AHEAD_DONE;
+  assign ahead_busy = ahead_next != AHEAD_IDLE && ahead_next != AHEAD_DONE;
 
   // With MERGE 0 in the next frame no mosaic packet follows, so the kind is set
   // to one that no mosaic packet carries.
