@@ -261,8 +261,8 @@ mutant_proofs:
 # The sign-off command on the routed design after the ECO stage, then the own measurements on the
 # final netlist with its extracted parasitics, the power view, the view check with its bad case,
 # and the steps that follow. Each runs whatever the others give. A run whose figures are to become
-# the record is started with SIGNOFF_ARGS=--record, ECO_SIGNOFF_ARGS=--record for release 1.1 and
-# L6_SIGNOFF_ARGS=--record for the derivative.
+# the record is started with SIGNOFF_ARGS=--record, and L6_SIGNOFF_ARGS=--record for the
+# derivative.
 SIGNOFF_ARGS ?=
 FINAL_MEASURES := MEASURE_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v MEASURE_DEF=$(RESULTS_DIR)/final.def \
   INSERTION_DESIGN=$(RESULTS_DIR)/final.def INSERTION_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef \
@@ -288,7 +288,7 @@ power_final power_breakdown_final: final $(VIEWS)
 # The four-lane block's sign-off is followed by the netlist comparison with release 1.0, release
 # 1.1's sign-off and the whole sign-off of the six-lane derivative. The derivative's settings file
 # clears the list.
-SIGNOFF_FOLLOWERS ?= release_netlist eco_signoff l6_signoff
+SIGNOFF_FOLLOWERS ?= release_netlist l6_signoff
 
 # UNIT BENCH
 # The handshakes of the configuration crossing cannot be seen at the ports, so they have a bench of
@@ -320,10 +320,9 @@ CI_LANE_COUNTS := 3 5 6
 CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_arcs l6_place l6_equiv l6_early l6_floorplan \
   l6_floorplan_bad
 CI_LANE_function := function l6_rtl lanes_3 lanes_5
-CI_LANE_eco := eco_function relax_lanes relax_lanes_bad lanes_6
-CI_LANE_checks := l6_function unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs port_traces port_traces_bad \
-  window_clock_bad power_frames_bad
-CI_LANES := flow function eco checks
+CI_LANE_counts := relax_lanes relax_lanes_bad lanes_6
+CI_LANE_checks := l6_function unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs power_frames_bad
+CI_LANES := flow function counts checks
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_THREADS := 4
 .PHONY: ci $(addprefix ci_,$(CI_STEPS)) $(addprefix ci_lane_,$(CI_LANES))
@@ -331,10 +330,8 @@ CI_DIR := $(BUILD_DIR)/ci
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 
-# The patched copy of the RTL is written first, since two lanes read it.
 ci:
 	@rm -rf $(CI_DIR)/verdicts && mkdir -p $(CI_DIR)/verdicts
-	@$(MAKE) --no-print-directory eco_rtl > $(CI_DIR)/eco_rtl.log 2>&1 || { cat $(CI_DIR)/eco_rtl.log; echo "ci: 0 passed, 1 failed"; exit 1; }
 	-@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=target $(addprefix ci_lane_,$(CI_LANES))
 	@cat $(CI_DIR)/verdicts/*.txt; \
 	passed=$$(cat $(CI_DIR)/verdicts/*.txt | grep -c '^PASS '); \
@@ -357,15 +354,6 @@ $(foreach lane,$(CI_LANES),$(eval $(call ci_lane,$(lane))))
 
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) -D flow=$(BUILD_DIR) --only $(CI_CHECKS) --out build/signoff/ci_function
-
-ci_eco_function: eco_rtl
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) --only $(CI_CHECKS) --out build/signoff/ci_eco_function
-
-ci_port_traces: port_traces
-
-ci_port_traces_bad: port_traces_bad
-
-ci_window_clock_bad: window_clock_bad
 
 ci_unit: unit
 
@@ -469,14 +457,10 @@ include tb/lanes.mk
 # SEEDING LINE BUFFER INDEX
 include tb/seed_check.mk
 
-# FUNCTIONAL ECO OF RELEASE 1.1
-include scripts/eco.mk
-
-# PORT TRACES OF RELEASE 1.1
-include scripts/port_traces.mk
+# NETLIST OF THE RELEASED LAYOUT
+include scripts/release_netlist.mk
 
 # OTHER LANE COUNTS
-include scripts/release_netlist.mk
 include scripts/relax_lanes.mk
 include scripts/lanes_signoff.mk
 include flow/trial.mk

@@ -12,5 +12,5 @@ NUM_THREADS ?= 8
 export DIE_HEIGHT ?= 201.42
 
 # SIGN-OFF
-# The release 1.0 comparison and release 1.1 belong to the four-lane block.
+# The netlist comparison with the released layout belongs to the four-lane block.
 SIGNOFF_FOLLOWERS :=
