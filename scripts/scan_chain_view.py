@@ -45,7 +45,7 @@ def source(net, ports, cells, drivers):
                 return "port", net
             raise ValueError(f"net {net} has no driver")
         master, pins = cells[name]
-        if master.startswith(("BUF", "INV", "HB")):
+        if master.startswith(("BUF", "INV", "CKINV", "HB")):
             net = pins["A"]
         else:
             return "cell", name
