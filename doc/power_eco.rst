@@ -6,6 +6,15 @@ specification's 60%. Release 1.1 takes power back by a functional ECO on the rou
 1.0, with its own target of 55%. This note gives the cause, the change, its estimate and the
 limits of what an ECO can reach. The layout, pins, clock tree and timing of 1.0 stay as they are.
 
+The ECO belongs to the routed database of release 1.0 and names its cells and clock buffers.
+Release 1.5 lays the block out again from repaired RTL without it, so the ECO's patches (eco/),
+scripts (``scripts/eco.mk``, ``scripts/eco_patch.py``, ``scripts/eco_design.py``,
+``scripts/eco_windows.py``, ``flow/func_eco.tcl``), configuration
+(``signoff/flameback_hdr_eco.toml``) and port-trace comparison (``scripts/port_traces.mk``,
+``scripts/port_trace.sv``, ``scripts/compare_traces.py``, ``scripts/window_clock_check.sv``)
+stay in the tree outside the build and CI. They run at commit 6174b55, where ``make eco_signoff``
+rebuilds release 1.1 and ``make port_traces`` compares its ports with 1.0's.
+
 Activity
 --------
 

@@ -252,7 +252,7 @@ Clocks and resets
 
 Clock gates use the kit's ICG cell behind ``fb_clock_gate``, with the test enable driven by ``scan_en``. A frame gate after the root stops the units, their SRAMs, the stream buffers and most of the sequencer while the sequencer waits between frames, and only the register port, the crossing, the reset synchronizers and the sequencer's registers that start a frame run on the free clock. The tree builder buffers below the frame gate as part of the trunk, so it gets no extra buffer of its own. Each unit has a gate near the root, and each lane stage and register bank has a leaf gate, so that at least 90% of flops sit behind a gate. A gate near the root sees its clock up to about 250 ps before the flops that compute its enable, so every gate enable is a register output one cycle ahead, with no logic after the register. Gate-enable registers reset to 1, and every gate is forced open while its domain is in reset, so the synchronous reset reaches every flop.
 
-From release 1.1 the flow and mosaic packet gates of warp and merge run on that unit's clock rather than on the frame clock (Partial-load power ECO). A gate is armed only while the unit is in its ARM state and the unit waits in DRAIN until both gates are idle, so a gate is busy only while the unit clock runs, and an idle gate that is not armed holds every register. Their 86 flops hang on leaves of the unit gate's branch, and the unit enable is unchanged. The four window memories of warp and merge run on the same unit clock. Their chip enables come from registers on that clock that are cleared in every cycle that loads or reads nothing, and the unit leaves DRAIN for IDLE only when every read has retired, so the chip enables are low whenever the unit clock stops and the memories miss only edges at which they do nothing. Each memory keeps its own clock buffer, fed from a leaf of the unit branch, and their clock pins see up to 339 ps at SS, which makes them the latest sinks of ``clk``, still inside the 350 ps limit.
+The flow and mosaic packet gates of warp and merge and the four window memories run on the frame clock. Release 1.1 moved them to that unit's clock by a functional ECO on the routed database of release 1.0 (Partial-load power ECO). The ECO is not part of this RTL, and neither block of release 1.5 carries it.
 
 Both reset ports are asynchronous and reach the registers through two-flop synchronizers, and each must be held for at least four cycles of its clock. The port clears the first stage at once, so a pulse shorter than a clock period is still caught, and the second stage has no clear, so the synchronized reset is asserted and released on the clock edge. Flops use the synchronized reset synchronously, since the kit's scan flops have no asynchronous reset. A reset of one domain resets only that domain. While the core is in reset, every stream holds ``_tready`` and ``_tvalid`` low, and while the configuration side is in reset ``cfg_ack`` stays low. These outputs are gated by the domain's reset port directly, so no transfer is accepted before the synchronized reset reaches the registers.
 
@@ -332,19 +332,22 @@ The frame differs from 1080p60 in proportion, because of the 30,000-cycle bound.
 - pyramid intake, seeding and flow out run in every slot of both loads, and their larger shares raise the ratio.
 
 The ratio measured on the frame is the figure held to the targets. The run record of release 1.4 also gives the ratio re-weighted to the proportions of 1080p60 from the measured power of each unit, as an estimate.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit 939e7f3, once the power reports of the routed design and the crossing check of the first sign-off run had been answered. The outline above was derived from the placement of that RTL. A later RTL change needs a reason from a report, a review or a failing test, and the commit message names it.
 
+Release 1.5 repairs three faults in the RTL that both blocks share, each with a testbench run that failed before the repair: the sign of the temporal term (Normalize and gradient), the judgment of the mosaic packet after a frame's last one (Packet errors) and the reset value of ``SLOT_PERIOD`` (Schedule). Its RTL is that of commit 4dda10b, and both blocks were laid out again from it within their frozen outlines.
+
 Six-lane derivative
 -------------------
 
-The six-lane derivative is a second block, ``flameback_hdr_l6``, built from the RTL of this specification with ``LANES`` at 6. Its top is written from ``flameback_hdr`` by ``make l6_rtl`` and differs from it only in the module name and the default of ``LANES``. Every other RTL file, the constraints and the flow scripts are shared with the block, and the derivative's own settings file (``flow/flameback_hdr_l6.mk``) sets little more than its design file, its build folder and its outline. The four-lane block stays as released. Synthesis drops a clock gate whose gated clock drives nothing, which removes the band sweep's four gates (unit, window, kept word and write word) at 3, 5 and 6 lanes and changes nothing at four, so the four-lane netlist is still byte for byte that of release 1.0.
+The six-lane derivative is a second block, ``flameback_hdr_l6``, built from the RTL of this specification with ``LANES`` at 6. Its top is written from ``flameback_hdr`` by ``make l6_rtl`` and differs from it only in the module name and the default of ``LANES``. Every other RTL file, the constraints and the flow scripts are shared with the block, and the derivative's own settings file (``flow/flameback_hdr_l6.mk``) sets little more than its design file, its build folder and its outline. Synthesis drops a clock gate whose gated clock drives nothing, which removes the band sweep's four gates (unit, window, kept word and write word) at 3, 5 and 6 lanes and changes nothing at four.
 
 The relaxation engine of the derivative uses the stream sweep (Other lane counts). An iteration takes 356 cycles against the limit of 357.3, and a tile slot at 1080p60 holds 94 iterations, 15.7 for each lane.
 
-The derivative does not take the two RTL patches of release 1.1 (Partial-load power ECO). It is the RTL of this specification at six lanes, so that one RTL serves both blocks, and the patches cannot enter that RTL without changing the four-lane netlist, which must stay equal to release 1.0's. Their gain was also small, with full load 2.3% and idle 8.0% lower and partial load at 58.3% of full load instead of 59.3%. The derivative's targets are those of this specification, partial load at most 60% of full load, and not the 55% that release 1.1 set itself.
+Neither block takes the two RTL patches of release 1.1 (Partial-load power ECO), which were made for the routed database of release 1.0. Both meet the targets of this specification without them, partial load at most 60% of full load, and the 55% that release 1.1 set itself is not a target of either.
 
 The first build of the derivative ran the block's stages on its RTL before the freeze. Timing is at SS with 5% OCV, hold at FF, and the cells exclude taps.
 
@@ -451,7 +454,7 @@ VSS was already the worse rail in release 1.0 (1.52%, 9.6 mV, against 0.87% on V
 Clock tree
 ~~~~~~~~~~
 
-The clocking of release 1.0 applies (Clocks and resets), with the packet gates and the window memories of warp and merge on the frame clock, since the derivative does not take release 1.1's patches. ``clk`` enters at the middle of the south edge, the tree is built from the die centre with its trunk on M6 and M7, and the insertion delay must be at most 350 ps to every sink, the ten SRAM clock pins included. The derivative has about 29% more sinks than the four-lane block on a tree about 10% longer:
+The block's clocking applies (Clocks and resets), with the packet gates and the window memories of warp and merge on the frame clock. ``clk`` enters at the middle of the south edge, the tree is built from the die centre with its trunk on M6 and M7, and the insertion delay must be at most 350 ps to every sink, the ten SRAM clock pins included. The derivative has about 29% more sinks than the four-lane block on a tree about 10% longer:
 
 ====================================  =========================  ====================
 item                                  four lanes (release 1.0)   six lanes
@@ -518,4 +521,4 @@ The routed derivative measures more, and misses partial load. Over three seeds f
 RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's RTL was frozen at commit 7ca9b52, and its outline (302.130 x 201.420 um) was fixed then from the synthesized netlist of that RTL as derived in Outline above. The flow takes the die height of 201.42 um as a setting from then on. A later RTL change needs a reason from a report, a review or a failing test, as for the block, and a change to the shared RTL must leave the four-lane netlist equal to release 1.0's.
+The derivative's RTL was frozen at commit 7ca9b52, and its outline (302.130 x 201.420 um) was fixed then from the synthesized netlist of that RTL as derived in Outline above. The flow takes the die height of 201.42 um as a setting from then on. A later RTL change needs a reason from a report, a review or a failing test, as for the block. The repairs of release 1.5 (RTL freeze) changed the shared RTL, and the derivative was laid out again from it within the same outline.

@@ -130,6 +130,8 @@ The power measurement simulates the netlist of each run from register and SRAM c
 Release 1.1
 ~~~~~~~~~~~
 
+These checks run at commit 6174b55, where release 1.1 is built (Partial-load power ECO). Release 1.5 does not carry the ECO, and they are not part of its build or CI.
+
 Release 1.1 changes the RTL by the patch in eco/, applied to a copy. The unchanged testbench judges the copy: the sign-off's bench, coverage and mutants run on it through the ECO's configuration, and ``make port_traces`` runs all twelve runs on the frozen RTL and on the copy and compares every port at every rising edge of both clocks. All twelve runs give equal traces. The bad case of that comparison makes ``pyr_tready`` rise one cycle late when the pyramid buffer is wanted again, which the testbench does not notice, and the comparison fails on the eleven runs that carry pyramid packets.
 
 The patches in eco/ put the window memories on the warp and merge unit clock, which hides nothing only while their chip enables are low at every frame-clock edge at which that unit's gate is closed. The testbench is locked, so ``scripts/window_clock_check.sv`` is bound into every port-trace run on both copies and counts such edges. The check holds at every gated edge in the eleven runs whose frame clock runs with the gate closed (2,904 to 28,327 edges a run). ``idle`` has no such edge, since its frame clock does not run. On its bad case (``make window_clock_bad``, in CI), where the chip enables are not cleared after the last read, the check fails in ``workload`` at 8,935 of 22,846 gated edges.
