@@ -246,6 +246,8 @@ reciprocal        8,833        0.43       pass
 
 On the power frame of release 1.4 every slot lasted 9,600 cycles at every lane count from 2 to 6, and ``make power_frames_bad`` saw its ten bad inputs fail (Power runs). In the earlier power frames every slot lasted 13,900 cycles, 13,903 for slot 0 counted from the first pyramid beat. The windows are 27,803 cycles for ``workload`` and ``partial`` and 27,800 for ``idle``. ``throughput`` gave slots of 2,807 cycles with one iteration and 3,855 with three.
 
+Until the bench wrote the flow of each level through a handle of its own, every seed derived from the model's flow was zero under Verilator. Verilator 5.046 loses a write to an element of a member array reached through a fixed array of class handles, which is how the bench kept that flow, so every upsampled seed and every seed copied from an earlier frame was zero in the offers and in the model alike, and the runs passed. The upsampled seeds of ``partial``, ``throughput``, ``two_frame`` and ``backpressure`` now come from the model's flow, and all fifteen runs of the function and power lists pass at every lane count from 2 to 6, at four lanes with the cycle counts above. The coverage and mutant figures below were measured before this change and have not been measured again.
+
 The bench was seen to fail on bad input. An earlier version of the RTL counted frame 1 and cleared BUSY while the bench held back its last Bayer beat, and ``two_frame`` failed on it. The bench also failed on a flipped bit in an expected flow-out or Bayer beat, an expected ERROR bit moved, and a behavioural stand-in of the block with each of these faults: FRAMES counted before the frame-end merge, ``cfg_ack`` high for two cycles, ``mos_tready`` high in reset, SLOT_PERIOD ignored, a missing packet reported as short, and a register reset that leaves CTRL unchanged. The power runs failed with 24 iterations a slot, where the slot outlasts the period, with the power frame programmed 3,000 cycles below the period it is checked against, and with SLOT_PERIOD 14,200, where ``workload`` runs past 30,000 cycles.
 
 Mutants

@@ -666,7 +666,9 @@ package fb_bench_pkg;
       logic [63:0] flow_result [$];
       logic [127:0] bayer_result [$];
       fb_tile_t t;
+      fb_flow_image image;
       int position;
+      int at;
 
       pyr.resolve(number);
       flow.resolve(number);
@@ -701,14 +703,18 @@ package fb_bench_pkg;
         tile_flow(cfg, t, pyr_beats, narrow, flow_result);
         data[k].flow = flow_result;
         flow_beats += flow_result.size();
+
+        // Written through a handle of its own, because Verilator 5.046 loses a write to an element
+        // of a member array reached through a fixed array of handles, which left every derived
+        // seed at zero
+        image = current[t.level];
         position = 0;
         for (int j = t.c0y; j < t.c1y; j++) begin
           for (int i = t.c0x; i < t.c1x; i += 2) begin
             for (int n = 0; n < 2; n++) begin
-              current[t.level].u[current[t.level].position(STEP_X * t.tx + i + n, STEP_Y * t.ty + j)] =
-                int'($signed(flow_result[position][32*n +: 16]));
-              current[t.level].v[current[t.level].position(STEP_X * t.tx + i + n, STEP_Y * t.ty + j)] =
-                int'($signed(flow_result[position][32*n + 16 +: 16]));
+              at = image.position(STEP_X * t.tx + i + n, STEP_Y * t.ty + j);
+              image.u[at] = int'($signed(flow_result[position][32*n +: 16]));
+              image.v[at] = int'($signed(flow_result[position][32*n + 16 +: 16]));
             end
             position++;
           end
