@@ -15,7 +15,7 @@ file                       contents
 ``fb_bench_pkg.sv``        settings, the random generator, the scene, packet building and expected output
 ``fb_stream_source.sv``    DMA read side, one instance for each input stream
 ``fb_stream_sink.sv``      DMA write side and output checker, one instance for each output stream
-``fb_tb.sv``               clocks, resets, register master and monitor, and the twelve runs
+``fb_tb.sv``               clocks, resets, register master and monitor, and the runs
 =========================  ==================================================================================
 
 We drive ``clk`` at ``+period_ns`` (0.889 ns) and ``cfg_clk`` at 5 ns, starting at a phase that depends on the seed. The sequencer drives the block's inputs on falling edges, so that no process that samples on a rising edge can see a change made on that edge. This matters in Verilator with ``--timing``, where a write that a resumed process makes on a rising edge can be seen by other processes on the same edge.
@@ -40,7 +40,7 @@ On every input they check that ``_tready`` is low while ``rst_n`` is low. The re
 
 STATUS is read during frames. FRAMES must never count a frame before its last flow-out and Bayer beats have moved, and must have counted every frame that finished more than the status lag before the read. BUSY must not read 0 while a frame that began more than the lag before still has beats to deliver. We take the lag as 240 core cycles (43 ``cfg_clk`` cycles), twice the figure of the interface (Registers). A frame counts as begun once 16 beats of its first pyramid packet have moved, because an input can take the first beats of a packet early into its skid buffer.
 
-A run passes only if every expected beat arrived and matched, every offered packet was consumed, and no check failed. Its last line is then ``BENCH PASS``. The first failure prints ``BENCH FAIL`` with what was expected and what arrived, and ends the run. A watchdog ends every run at 45,000 core cycles (the six runs of power frames, old and new, at 30,000), and every wait has its own limit. Every run prints ``FIGURE cycles N``.
+A run passes only if every expected beat arrived and matched, every offered packet was consumed, and no check failed. Its last line is then ``BENCH PASS``. The first failure prints ``BENCH FAIL`` with what was expected and what arrived, and ends the run. A watchdog ends every run at 45,000 core cycles (the six runs of power frames, old and new, at 30,000, and two of the fault runs at limits of their own), and every wait has its own limit. Every run prints ``FIGURE cycles N``.
 
 Runs
 ----
@@ -127,6 +127,65 @@ The earlier runs ``workload``, ``partial`` and ``idle`` stay in the sign-off's l
 
 The power measurement simulates the netlist of each run from register and SRAM contents drawn from three seeds, the same three for every run, so that no net is unknown in its window. In the four-state runs of release 1.0, 9,575 of the 72,494 nets were unknown for more than half of the full-load window, 11,487 in partial load and 40,978 idle, mostly the outputs and fan-out of datapath registers without reset that the run never loads (warp, merge and infill in full load, relaxation when idle) and SRAM read data, which the macro models make unknown after a cycle without chip enable (``scripts/unknown_nets.py``). The seeds moved the three figures of the earlier runs by 0.2% at most.
 
+Fault runs
+~~~~~~~~~~
+
+Three runs check rules that the RTL at 6174b55 breaks, and each fails there. Like the power runs they lie outside the sign-off's list of twelve. ``make lanes`` runs them at every lane count beside the other runs, so it fails until the RTL is fixed, and ``make fault_runs`` runs the three alone at four lanes with a line for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - run
+     - stimulus
+     - checks, and the rule covered
+   * - ``warp_direction``
+     - Levels of 120x56, 60x28 and 28x16 with 40 iterations each, levels 0 and 1 upsampled and level 2 copied from a zero flow, RATIO 2048, SLOT_PERIOD 0. The texture is two sinusoids, 290 ± 160, with periods of 23 to 53 pixels along x and y. Long W is twice the texture, so it normalizes to the texture, and short W is the texture moved 0.47 pixel right and 0.35 pixel down. Levels 1 and 2 are 2x2 and 4x4 box averages of level 0, and the W samples of the mosaic are the short W. The DMA returns the block's own flow: each upsampled seed is made from the flow-out packets of the coarser level, and each merge packet from the tile's own flow out, once they have arrived.
+     - Every beat against the model. Over the 5,376 level-0 pixels at least 4 from the edges, the warp of the specification (Warp and merge) by the block's flow must leave a mean residual ``|Lw - Sw|`` of at most half that with no warp, because the right flow brings long W onto short W (specification, Normalize and gradient). A flow of the wrong sign doubles the residual and a flow near zero leaves it unchanged, while the right flow leaves little more than rounding. The run prints both means and the mean flow, and fails if the residual without a warp is below 4, where it could not judge.
+   * - ``missing_mosaic``
+     - Frame 1 of one 20x28 tile, one iteration, merge on, SLOT_PERIOD 0. While it runs, LEVEL1_SIZE 48x19, ITERATIONS 0 and CTRL 0x0D are written, so frame 2 has a level-1 tile in slot 0 and its first level-0 tile in slot 1. The DMA leaves out the mosaic packet of frame 1 and offers that of frame 2 slot 1 at once, while frame 1 is in its only slot.
+     - The packet of slot 1 follows the missing one, so frame 1's tile is merged with an all-zero mosaic, ERROR bit 7 is set and bit 4 is not (specification, Packet errors). The packet then waits for its turn and frame 2 runs in full with the new settings (interface, Configuration loads). Every beat of both frames against the model, and FRAMES 2 once idle. The run fails if frame 1's Bayer packet has not ended 6,000 cycles after its flow out, more than twice the 2,581 cycles that the merge takes when the packet is offered.
+   * - ``frame_budget``
+     - One level of 176x36 (3x2 tiles, the last core 60x8 as at 960x540), merge on, 64 iterations (32, 48, 79 and 94 with two, three, five and six lanes), SLOT_PERIOD left at its reset value. The run ends as the next frame's slot 0 begins.
+     - Every beat of the frame. Slots are timed between the third beats of their pyramid packets, since the port buffer may take the first two early, and each must last SLOT_PERIOD as read back (slot 0 within 4 cycles, because the buffer is still empty as it begins). The frame end with the configuration load is the time from the third beat of the last slot to that of the next frame's slot 0, less one slot. 520 slots and that frame end must fit in the 18,750,000 cycles of a frame at 60 frames per second (specification, Schedule).
+
+The watchdogs are 45,000 cycles for ``missing_mosaic``, 300,000 for ``frame_budget`` and seven slots of ``2,400 + 40 (2048 / LANES + 16)`` cycles and 10,000 more for ``warp_direction`` (174,640 with four lanes).
+
+On the RTL at 6174b55 all three fail at every lane count from 2 to 6 with the same lines, and every other run passes. At four lanes (Verilator 5.046, seed 1, the bench at ``-O0`` as ``make lanes`` builds it):
+
+================  =====================================  =======  =================================================
+run               cycles                                 seconds  result
+================  =====================================  =======  =================================================
+warp_direction    147,400 to the end of the frame        20.8     fail, residual 15.43 against 7.72 without a warp
+missing_mosaic    9,240 to the end of the wait           1.7      fail, no Bayer packet for frame 1, ERROR 0x10
+frame_budget      219,456                                28.7     fail, 520 x 36,058 + 2,696 = 18,752,856 cycles
+================  =====================================  =======  =================================================
+
+The longest took 37 s, ``warp_direction`` with two lanes, against the 300 s that ``make lanes`` allows. The lines of the logs:
+
+.. code-block:: text
+
+   level 0, 5376 pixels at least 4 from the edges: mean flow (0.477, 0.358) px, long W lies on short W at (-0.470, -0.350) px
+   mean |Lw - Sw|: 15.43 warped by the block's flow, 7.72 without a warp
+   BENCH FAIL warp by the block's own flow leaves a mean residual |Lw - Sw| of 15.43 against 7.72 without a warp, ...
+
+   flow out of frame 1 complete at cycle 3240
+   BENCH FAIL frame 1 sent 0 of its 280 Bayer beats within 6000 cycles of its flow out, so its tile was not merged
+   with a zero mosaic; ERROR reads 00000010 (mosaic stale 1, mosaic missing 0) and STATUS 00000001; ...
+
+   slot 1 lasted 36058 cycles, SLOT_PERIOD reads 36058
+   frame end with the configuration load 2696 cycles
+   1080p60 frame: 520 x 36058 + 2696 = 18752856 cycles of 18750000
+   BENCH FAIL 520 slots of 36058 cycles and a frame end of 2696 take 18752856 cycles, more than the 18750000 ...
+
+In ``warp_direction`` the flow points along the motion rather than against it, so the warp moves long W further from short W. In ``missing_mosaic`` the block drops the packet of slot 1 as stale (bit 4), then sends frame 1's flow out and nothing more within the wait, with BUSY 1 and FRAMES 0. In ``frame_budget`` the reset value of SLOT_PERIOD leaves the frame 2,856 cycles too long.
+
+We checked that the runs can pass on copies of the RTL and the model patched outside the repository:
+
+- with ``It = Ln - S`` in normalize and gradient and in the model, ``warp_direction`` passes with a mean flow of (-0.473, -0.354) px and a residual of 0.64 against 7.72;
+- with SLOT_PERIOD reset to 36,052, ``frame_budget`` passes with 520 x 36,052 + 2,698 = 18,749,738 cycles;
+- with frame 1's mosaic packet offered, ``missing_mosaic`` passes on the RTL at 6174b55, so the rest of that run holds. Its expected Bayer beats for the zero mosaic have not yet been compared with an RTL that takes the missing packet.
+
 Release 1.1
 ~~~~~~~~~~~
 
@@ -146,7 +205,7 @@ Other lane counts
 
 The bench passes no parameter to the block, so ``make lanes`` builds it against a copy of the top whose default ``LANES`` is changed, one build for each count, and runs all twelve runs with ``+lanes``. The copy must differ from the top in that one line. CI runs the bench at 2, 3, 5 and 6 lanes, one step each, about a minute apiece on 4 threads.
 
-All twelve runs pass at every count:
+All twelve runs pass at every count, and the fault runs fail at every count on the RTL at 6174b55 (Fault runs):
 
 =====  ==================  ==============  ===========================
 LANES  iteration (cycles)  limit (cycles)  mapping
@@ -221,6 +280,7 @@ Where the documents leave room, the bench takes this reading:
 - The read value of width bits 1:0 in LEVELn_SIZE is not compared.
 - A frame is complete when its last flow-out and Bayer beats have moved at the ports, so a beat held in an output register keeps the frame busy.
 - The interface says that a packet for a later slot waits with ``_tready`` low, and the integration notes put a skid buffer behind every port. The bench accepts that an input takes the first beats of a packet before its slot and does not check when an input becomes ready.
+- The last packet of a frame is followed by the first packet of the next frame. On mosaic in that is the next frame's first level-0 tile under the settings that the next frame loads, which need not be the slot of the current settings (``missing_mosaic``).
 
 Results
 -------

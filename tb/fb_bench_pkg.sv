@@ -127,6 +127,7 @@ package fb_bench_pkg;
   localparam int STYLE_NOISE = 1;
   localparam int STYLE_EXTREME = 2;
   localparam int STYLE_STRIPES = 3;
+  localparam int STYLE_SINES = 4;
 
   localparam int SEED_DERIVED = 0;
   localparam int SEED_RANDOM = 1;
@@ -158,6 +159,38 @@ package fb_bench_pkg;
     return ((x & 2) != 0) ? 1000 : 0;
   endfunction
 
+  // Texture of two sinusoids, 290 +- 160. The long exposure is twice the texture and the short one
+  // is the texture moved right and down.
+  localparam real SINES_MOTION_X = 0.47;
+  localparam real SINES_MOTION_Y = 0.35;
+  localparam real TWO_PI = 6.283185307179586;
+
+  function automatic real sines(input real x, input real y);
+    return 290.0 + 80.0 * $sin(TWO_PI * (x / 29.0 + y / 47.0)) + 80.0 * $sin(TWO_PI * (x / 53.0 - y / 23.0) + 1.0);
+  endfunction
+
+  // Level L is the box average of 2^L x 2^L pixels of level 0
+  function automatic int sines_w(input bit long_exposure, input int level, input int x, input int y);
+    int size;
+    int sum;
+    real fine_x;
+    real fine_y;
+
+    size = 1 << level;
+    sum = 0;
+    for (int dy = 0; dy < size; dy++) begin
+      for (int dx = 0; dx < size; dx++) begin
+        fine_x = $itor(size * x + dx);
+        fine_y = $itor(size * y + dy);
+        if (long_exposure)
+          sum += clamp_int($rtoi(2.0 * sines(fine_x, fine_y) + 0.5), 0, 1023);
+        else
+          sum += clamp_int($rtoi(sines(fine_x - SINES_MOTION_X, fine_y - SINES_MOTION_Y) + 0.5), 0, 1023);
+      end
+    end
+    return (sum + size * size / 2) / (size * size);
+  endfunction
+
   function automatic int short_w(input int style, input int scene, input int level, input int x, input int y);
     int h;
 
@@ -165,6 +198,7 @@ package fb_bench_pkg;
     case (style)
       STYLE_NOISE: return h & 1023;
       STYLE_STRIPES: return stripe(x);
+      STYLE_SINES: return sines_w(1'b0, level, x, y);
       STYLE_EXTREME: return ((h & 3) == 0) ? (h >> 2) & 1023 : ((h & 4) != 0) ? 1023 : 0;
       default: return clamp_int(texture(scene, level, x, y) + (h & 7) - 4, 0, 1023);
     endcase
@@ -178,6 +212,7 @@ package fb_bench_pkg;
     case (style)
       STYLE_NOISE: return h & 1023;
       STYLE_STRIPES: return stripe(x);
+      STYLE_SINES: return sines_w(1'b1, level, x, y);
       STYLE_EXTREME: return ((h & 3) == 0) ? (h >> 2) & 1023 : ((h & 8) != 0) ? 1023 : 0;
       default: begin
         shift = 3 >> level;
@@ -298,9 +333,11 @@ package fb_bench_pkg;
     logic [15:0] errors_required;
     logic [15:0] errors_allowed;
     logic [15:0] errors_any [$];
+    bit next_frame_follows;       // the DMA goes on with the next frame after the offers
 
     function new(input int index);
       input_index = index;
+      next_frame_follows = 1'b0;
     endfunction
 
     function void add(input int index, input int kind, input int beats, input int content, input int tile);
@@ -329,6 +366,14 @@ package fb_bench_pkg;
         offered.push_back(packet(offers[n].index, offers[n].kind, offers[n].beats));
       resolve_packets(offered, expected, result, stale_count);
       takes = result;
+
+      // The model takes a frame's first packet to follow its last. When the DMA leaves out the
+      // last packet and goes on with the next frame, whose first packet follows instead, the
+      // last one is missing.
+      if (next_frame_follows && takes.size() > 0 && takes[takes.size()-1].offered == -2) begin
+        takes[takes.size()-1].offered = -1;
+        takes[takes.size()-1].missing = 1'b1;
+      end
       foreach (takes[e])
         if (takes[e].offered == -2)
           bench_fail($sformatf("bench: frame %0d leaves packet %0d of input %0d without an offer", frame, e, input_index));
@@ -483,6 +528,14 @@ package fb_bench_pkg;
       end
     endfunction
 
+    // The W samples of a mosaic quad scatter around the short W, except for the sines, whose
+    // residual is judged against the short W itself
+    function int w_noise(input int plane, input int x, input int y);
+      if (style == STYLE_SINES)
+        return 0;
+      return int'(mix(scene, plane, x, y) & 7);
+    endfunction
+
     function void make_mos(input int k);
       fb_tile_t t;
       logic [127:0] beat;
@@ -518,10 +571,10 @@ package fb_bench_pkg;
               if (column <= x0 + sw) begin
                 x = clamp_int(STEP_X * t.tx + column, 0, cfg.width[0] - 1);
                 y = clamp_int(STEP_Y * t.ty + j, 0, cfg.height[0] - 1);
-                beat[40*n +: 10] = clamp_int(short_w(style, scene, 0, x, y) + int'(mix(scene, 400, x, y) & 7), 0, 1023);
+                beat[40*n +: 10] = clamp_int(short_w(style, scene, 0, x, y) + w_noise(400, x, y), 0, 1023);
                 beat[40*n + 10 +: 10] = colour(style, scene, 0, x, y);
                 beat[40*n + 20 +: 10] = colour(style, scene, 1, x, y);
-                beat[40*n + 30 +: 10] = clamp_int(short_w(style, scene, 0, x, y) - int'(mix(scene, 500, x, y) & 7), 0, 1023);
+                beat[40*n + 30 +: 10] = clamp_int(short_w(style, scene, 0, x, y) - w_noise(500, x, y), 0, 1023);
               end
             end
             data[k].mos.push_back(beat);

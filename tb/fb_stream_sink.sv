@@ -23,6 +23,8 @@ module fb_stream_sink #(
   longint received;
   longint frame_done [int];       // cycle of each frame's last beat
   longint packet_start [int];     // cycle of each packet's first beat, by frame and slot
+  longint packet_end [int];       // cycle of its last beat
+  logic [WIDTH-1:0] packet_beats [int][$];
   bit waiting;
   logic [WIDTH-1:0] waiting_data;
   logic waiting_last;
@@ -90,6 +92,9 @@ module fb_stream_sink #(
                                tdata, tlast, tuser, cycle));
         if (!in_packet)
           packet_start[expected[0].frame * 1024 + expected[0].user] = cycle;
+        packet_beats[expected[0].frame * 1024 + expected[0].user].push_back(tdata);
+        if (tlast)
+          packet_end[expected[0].frame * 1024 + expected[0].user] = cycle;
         in_packet = !tlast;
         if (expected[0].frame_end) begin
           frame_done[expected[0].frame] = cycle;

@@ -21,6 +21,7 @@ module fb_stream_source #(
   longint cycle;
   longint first_accepted [int];   // cycle of each offer's first moved beat
   longint well_into [int];        // cycle of its sixteenth, or its last if shorter
+  longint third_accepted [int];   // cycle of its third, the first that the port buffer cannot take early
   int beats_into_packet;
 
   initial begin
@@ -103,6 +104,8 @@ module fb_stream_source #(
         first_accepted[queue[0].offer] = cycle;
       if (!well_into.exists(queue[0].offer) && (beats_into_packet == 15 || queue[0].last))
         well_into[queue[0].offer] = cycle;
+      if (beats_into_packet == 2)
+        third_accepted[queue[0].offer] = cycle;
       beats_into_packet = queue[0].last ? 0 : beats_into_packet + 1;
       void'(queue.pop_front());
       gap_left = (gap_percent > 0 && random.chance(gap_percent)) ? random.range(1, gap_longest) : 0;

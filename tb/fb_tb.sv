@@ -414,14 +414,16 @@ module fb_tb;
     return first;
   endfunction
 
-  function automatic void launch(input fb_frame f);
+  // With own_flow the caller feeds flow in from the block's own flow out
+  function automatic void launch(input fb_frame f, input bit own_flow = 1'b0);
     fb_expected_t beat;
     int last_flow;
     int last_bayer;
 
     f.finish();
     f.first_pyr_offer = push_offers(f.pyr);
-    void'(push_offers(f.flow));
+    if (!own_flow)
+      void'(push_offers(f.flow));
     void'(push_offers(f.mos));
 
     last_flow = f.tiles.size() - 1;
@@ -1504,6 +1506,389 @@ module fb_tb;
     finish_run();
   endtask
 
+  // WARP DIRECTION
+  // The scene moves by (0.47, 0.35) pixels from the long exposure to the short one, on three
+  // levels. The DMA returns the block's own flow as a system would: each upsampled seed from the
+  // flow out of the coarser level, and each merge packet from the tile's own flow out.
+  localparam int WARP_ITERATIONS = 40;
+  localparam int WARP_EDGE = 4;           // level-0 pixels left out at each edge
+
+  function automatic int warp_slot_cycles();
+    return LOAD_SETUP + WARP_ITERATIONS * (pixel_cycles() + LANE_OVERHEAD);
+  endfunction
+
+  task automatic wait_flow_out(input fb_frame f, input int k, input int limit);
+    int key;
+    longint deadline;
+
+    key = f.number * 1024 + k;
+    deadline = cycle + limit;
+    while (!u_flow_out.packet_end.exists(key)) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        bench_fail($sformatf("frame %0d: flow out of slot %0d not complete within %0d cycles: %s", f.number, k, limit,
+                             port_state()));
+    end
+  endtask
+
+  // Flow of one level as the block sent it
+  function automatic fb_flow_image block_flow(input fb_frame f, input int level);
+    fb_flow_image image;
+    fb_tile_t t;
+    logic [63:0] beat;
+    int key;
+    int position;
+    int at;
+
+    image = new(f.cfg.width[level], f.cfg.height[level]);
+    foreach (f.tiles[k]) begin
+      t = f.tiles[k];
+      if (t.level != level)
+        continue;
+      key = f.number * 1024 + k;
+      if (!u_flow_out.packet_end.exists(key))
+        bench_fail($sformatf("bench: flow out of slot %0d of frame %0d used before it arrived", k, f.number));
+      position = 0;
+      for (int j = t.c0y; j < t.c1y; j++) begin
+        for (int i = t.c0x; i < t.c1x; i += 2) begin
+          beat = u_flow_out.packet_beats[key][position];
+          for (int n = 0; n < 2; n++) begin
+            at = image.position(STEP_X * t.tx + i + n, STEP_Y * t.ty + j);
+            image.u[at] = int'($signed(beat[32*n +: 16]));
+            image.v[at] = int'($signed(beat[32*n + 16 +: 16]));
+          end
+          position++;
+        end
+      end
+    end
+    return image;
+  endfunction
+
+  // Offers the flow-in packets of a frame in order, each once the flow out that it is made from
+  // has arrived. A copied seed keeps its content, the previous frame's flow.
+  task automatic feed_own_flow(input fb_frame f, input int limit);
+    fb_offer offer;
+    fb_tile_t t;
+    fb_flow_image coarse;
+    logic [63:0] flow_out [$];
+    logic [63:0] merge [$];
+    logic [63:0] beat;
+    logic [31:0] value;
+    int position;
+    int at;
+
+    foreach (f.flow.offers[n]) begin
+      offer = f.flow.offers[n];
+      t = f.tiles[offer.tile];
+      if (offer.kind == KIND_MERGE) begin
+        wait_flow_out(f, offer.tile, limit);
+        flow_out = u_flow_out.packet_beats[f.number * 1024 + offer.tile];
+        merge_packet(t, flow_out, merge);
+        foreach (merge[m])
+          offer.data[m] = {64'd0, merge[m]};
+      end else if (f.cfg.seed_mode[t.level] && t.level + 1 < f.cfg.levels) begin
+        foreach (f.tiles[m])
+          if (f.tiles[m].level == t.level + 1)
+            wait_flow_out(f, m, limit);
+        coarse = block_flow(f, t.level + 1);
+
+        // The second sample of each row's last beat is ignored and keeps its random bits
+        for (int b = 0; b < COARSE_HEIGHT; b++) begin
+          for (int column = 0; column < SEED_COARSE_BEATS_PER_ROW; column++) begin
+            position = b * SEED_COARSE_BEATS_PER_ROW + column;
+            beat = offer.data[position][63:0];
+            for (int m = 0; m < 2; m++) begin
+              if (2 * column + m < COARSE_WIDTH) begin
+                at = coarse.position((STEP_X * t.tx) / 2 + 2 * column + m, (STEP_Y * t.ty) / 2 + b);
+                value = coarse.u[at];
+                beat[32*m +: 16] = value[15:0];
+                value = coarse.v[at];
+                beat[32*m + 16 +: 16] = value[15:0];
+              end
+            end
+            offer.data[position] = {64'd0, beat};
+          end
+        end
+      end
+      @(negedge clk);
+      u_flow_in.push(offer, flow_offers_pushed++);
+    end
+  endtask
+
+  // Warping long W by the right flow puts it onto short W, so the residual of the merge falls
+  // well below that of no warp. The bar is half: a flow with the wrong sign doubles the residual
+  // and a flow near zero leaves it, while the right flow leaves little more than rounding.
+  function automatic void expect_warp_onto_short(input fb_frame f);
+    fb_flow_image flow;
+    int width;
+    int height;
+    int u, v;
+    int xi, yi;
+    int corner [2][2];
+    int short_value;
+    int warped;
+    int count;
+    longint residual_flow;
+    longint residual_zero;
+    longint sum_u;
+    longint sum_v;
+    real mean_flow;
+    real mean_zero;
+    real mean_u;
+    real mean_v;
+
+    flow = block_flow(f, 0);
+    width = f.cfg.width[0];
+    height = f.cfg.height[0];
+    count = 0;
+    residual_flow = 0;
+    residual_zero = 0;
+    sum_u = 0;
+    sum_v = 0;
+    for (int y = WARP_EDGE; y < height - WARP_EDGE; y++) begin
+      for (int x = WARP_EDGE; x < width - WARP_EDGE; x++) begin
+        u = flow.u[flow.position(x, y)];
+        v = flow.v[flow.position(x, y)];
+        xi = x + (u >>> 10);
+        yi = y + (v >>> 10);
+        for (int dy = 0; dy < 2; dy++)
+          for (int dx = 0; dx < 2; dx++)
+            corner[dy][dx] = long_w(f.style, f.scene, 0, clamp_int(xi + dx, 0, width - 1),
+                                    clamp_int(yi + dy, 0, height - 1));
+        short_value = short_w(f.style, f.scene, 0, x, y);
+        warped = warp(corner[0][0], corner[0][1], corner[1][0], corner[1][1], u & 1023, v & 1023);
+        residual_flow += abs_int(normalize(warped, f.cfg.ratio) - short_value);
+        residual_zero += abs_int(normalize(long_w(f.style, f.scene, 0, x, y), f.cfg.ratio) - short_value);
+        sum_u += u;
+        sum_v += v;
+        count++;
+      end
+    end
+    mean_flow = $itor(residual_flow) / count;
+    mean_zero = $itor(residual_zero) / count;
+    mean_u = $itor(sum_u) / count / 1024.0;
+    mean_v = $itor(sum_v) / count / 1024.0;
+    $display("level 0, %0d pixels at least %0d from the edges: mean flow (%0.3f, %0.3f) px, long W lies on short W at (%0.3f, %0.3f) px",
+             count, WARP_EDGE, mean_u, mean_v, -SINES_MOTION_X, -SINES_MOTION_Y);
+    $display("mean |Lw - Sw|: %0.2f warped by the block's flow, %0.2f without a warp", mean_flow, mean_zero);
+    if (mean_zero < 4.0)
+      bench_fail($sformatf("bench: the scene leaves a mean residual of only %0.2f without a warp", mean_zero));
+    if (2.0 * mean_flow > mean_zero)
+      bench_fail($sformatf("warp by the block's own flow leaves a mean residual |Lw - Sw| of %0.2f against %0.2f without a warp, more than half of it; the mean flow is (%0.3f, %0.3f) px where long W lies on short W at (%0.3f, %0.3f) px",
+                           mean_flow, mean_zero, mean_u, mean_v, -SINES_MOTION_X, -SINES_MOTION_Y));
+  endfunction
+
+  function automatic int abs_int(input int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  task automatic run_warp_direction();
+    fb_settings_t s;
+    fb_frame only;
+
+    s = make_settings(3, 1'b1, 3'b011, 0, WARP_ITERATIONS, WARP_ITERATIONS, WARP_ITERATIONS, 120, 56, 60, 28, 28, 16);
+    s.ratio = 2048;
+    cycle_limit = 7 * warp_slot_cycles() + 10000;
+    power_up(1'b1);
+    write_settings(s, 1'b1);
+    only = plan(1, s, STYLE_SINES, SEED_DERIVED, no_images);
+    launch(only, 1'b1);
+    release_core();
+    fork
+      feed_own_flow(only, 3 * warp_slot_cycles());
+    join_none
+    wait_started(only, 2000);
+    stop_after_frame(s);
+    wait_done(only, 7 * warp_slot_cycles(), 1'b0);
+    $display("frame %0d finished at cycle %0d", only.number, only.done);
+    expect_idle(1);
+    check_errors();
+    expect_warp_onto_short(only);
+    finish_run();
+  endtask
+
+  // MISSING MOSAIC AT A FRAME BOUNDARY
+  // The DMA leaves out the mosaic packet of the first frame's only tile and goes on with the next
+  // frame, whose registers are written while the first runs. Its first level-0 tile is in slot 1,
+  // so the mosaic packet of slot 1 follows the missing one.
+  localparam int MERGE_LIMIT = 6000;      // cycles from flow out to the end of a 20x28 merge
+
+  task automatic run_missing_mosaic();
+    fb_settings_t early;
+    fb_settings_t later;
+    fb_frame first;
+    fb_frame second;
+    logic [31:0] error_bits;
+    logic [31:0] status;
+    longint deadline;
+
+    // Registers left unwritten keep their reset values, which the model is given
+    early = make_settings(1, 1'b1, 3'b000, 0, 1, 0, 0, 20, 28, 480, 270, 240, 135);
+    early.ratio = 256;
+    early.alpha = 256;
+    later = make_settings(2, 1'b1, 3'b000, 0, 0, 0, 0, 20, 28, 48, 19, 240, 135);
+    later.ratio = 256;
+    later.alpha = 256;
+    power_up(1'b1);
+    cfg_write_register(ADDR_CTRL, early.ctrl);
+    cfg_write_register(ADDR_LEVEL0_SIZE, early.size[0]);
+    cfg_write_register(ADDR_ITERATIONS, early.iterations);
+    cfg_write_register(ADDR_SLOT_PERIOD, early.slot_period);
+    first = plan(1, early, STYLE_SCENE, SEED_DERIVED, no_images);
+    first.mos.offers.delete(first.mos.find(0, 0));
+    first.mos.next_frame_follows = 1'b1;
+    launch(first);
+    release_core();
+    wait_started(first, 2000);
+
+    cfg_write_register(ADDR_LEVEL1_SIZE, later.size[1]);
+    cfg_write_register(ADDR_ITERATIONS, later.iterations);
+    cfg_write_register(ADDR_CTRL, later.ctrl);
+    second = plan(2, later, STYLE_SCENE, SEED_DERIVED, first.current);
+    launch(second);
+    $display("mosaic packet of frame 2 slot 1 offered from cycle %0d, frame 1 begun at cycle %0d", cycle, first.started);
+
+    // The first frame's tile is merged with a zero mosaic
+    deadline = cycle + 10000;
+    while (!u_flow_out.frame_done.exists(first.number)) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        bench_fail($sformatf("frame 1 sent no complete flow-out packet by cycle %0d: %s", cycle, port_state()));
+    end
+    $display("flow out of frame 1 complete at cycle %0d", u_flow_out.frame_done[first.number]);
+    deadline = cycle + MERGE_LIMIT;
+    while (!u_bayer.frame_done.exists(first.number)) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        cfg_read_register(ADDR_ERROR, error_bits);
+        cfg_read_register(ADDR_STATUS, status);
+        bench_fail($sformatf("frame 1 sent %0d of its %0d Bayer beats within %0d cycles of its flow out, so its tile was not merged with a zero mosaic; ERROR reads %h (mosaic stale %b, mosaic missing %b) and STATUS %h; the mosaic packet of frame 2 slot 1 should have made frame 1's count as missing and then waited for its own turn: %s",
+                             u_bayer.received, first.bayer_beats, MERGE_LIMIT, error_bits,
+                             error_bits[4 * INPUT_MOS + ERROR_STALE], error_bits[4 * INPUT_MOS + ERROR_MISSING], status,
+                             port_state()));
+      end
+    end
+    $display("Bayer packet of frame 1 complete at cycle %0d", u_bayer.frame_done[first.number]);
+    repeat (status_margin) @(posedge clk);
+    cfg_read_register(ADDR_ERROR, error_bits);
+    if (error_bits[4 * INPUT_MOS + ERROR_STALE])
+      bench_fail($sformatf("ERROR reads %h after frame 1: the mosaic packet of frame 2 slot 1 was taken as stale", error_bits));
+    if (!error_bits[4 * INPUT_MOS + ERROR_MISSING])
+      bench_fail($sformatf("ERROR reads %h after frame 1: the mosaic packet of frame 1 is not reported missing", error_bits));
+    check_errors(1'b0);
+
+    // The second frame runs in full with the mosaic packet that waited
+    wait_started(second, 3000);
+    stop_after_frame(later);
+    wait_done(second, 20000, 1'b1);
+    expect_idle(2);
+    check_errors();
+    finish_run();
+  endtask
+
+  // FRAME BUDGET
+  // SLOT_PERIOD keeps its reset value, and 520 slots of it and the frame end must fit a frame of
+  // 1080p60. The 176x36 level has 3x2 tiles, whose last core is 60x8 as at 960x540, so the frame
+  // end takes as long. Slots are measured between the third beats of their pyramid packets,
+  // because the port buffer may take the first two early.
+  localparam longint FRAME_CYCLES_1080P60 = 18750000;
+  localparam int SLOTS_1080P60 = 520;
+  localparam int BUDGET_SLOTS = 6;
+  localparam int BUDGET_ITERATIONS = 64;
+
+  // The count of the specification with four lanes, scaled so that every count fills the slot
+  // alike: 32, 48, 64, 79 and 94 with two to six lanes
+  function automatic int budget_iterations();
+    return BUDGET_ITERATIONS * (2048 / DEFAULT_LANES + LANE_OVERHEAD) / (pixel_cycles() + LANE_OVERHEAD);
+  endfunction
+
+  task automatic run_frame_budget();
+    fb_settings_t s;
+    fb_frame only;
+    fb_offer next_pyr;
+    fb_offer next_seed;
+    logic [31:0] period;
+    longint third [BUDGET_SLOTS + 1];
+    longint measured;
+    longint slot;
+    longint frame_end;
+    longint frame_total;
+    longint deadline;
+    int next_offer;
+
+    // Eight slots of a 1080p60 frame, enough for one frame and the start of the next
+    cycle_limit = 300000;
+    power_up(1'b1);
+    cfg_read_register(ADDR_SLOT_PERIOD, period);
+    s = make_settings(1, 1'b1, 3'b000, period, budget_iterations(), budget_iterations(), budget_iterations(),
+                      176, 36, 480, 270, 240, 135);
+    s.ratio = 256;
+    s.alpha = 256;
+    cfg_write_register(ADDR_ITERATIONS, s.iterations);
+    cfg_write_register(ADDR_LEVEL0_SIZE, s.size[0]);
+    cfg_write_register(ADDR_CTRL, s.ctrl);
+    only = plan(1, s, STYLE_SCENE, SEED_DERIVED, no_images);
+    if (only.tiles.size() != BUDGET_SLOTS || core_width(only.tiles[BUDGET_SLOTS-1]) != 60
+        || core_height(only.tiles[BUDGET_SLOTS-1]) != 8)
+      bench_fail("bench: the budget frame is not six tiles with a last core of 60x8");
+    launch(only);
+
+    // Only the start of the next frame is watched, so its first packets are enough
+    next_pyr = new(0, 0, PYR_BEATS, CONTENT_RAW, -1);
+    next_pyr.data = only.data[0].pyr;
+    next_pyr.ready = 1'b1;
+    next_offer = pyr_offers_pushed;
+    u_pyr.push(next_pyr, pyr_offers_pushed++);
+    next_seed = new(0, KIND_SEED, SEED_COPY_BEATS, CONTENT_RAW, -1);
+    repeat (SEED_COPY_BEATS) next_seed.data.push_back('0);
+    next_seed.ready = 1'b1;
+    u_flow_in.push(next_seed, flow_offers_pushed++);
+    release_core();
+    wait_started(only, 2000);
+
+    deadline = cycle + (BUDGET_SLOTS + 1) * longint'(period) + 10000;
+    while (!u_pyr.third_accepted.exists(next_offer)) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        bench_fail($sformatf("the next frame's slot 0 did not begin by cycle %0d: %s", cycle, port_state()));
+    end
+    for (int k = 0; k < BUDGET_SLOTS; k++)
+      third[k] = u_pyr.third_accepted[only.first_pyr_offer + k];
+    third[BUDGET_SLOTS] = u_pyr.third_accepted[next_offer];
+    if (u_flow_out.pending() != 0 || u_bayer.pending() != 0)
+      bench_fail($sformatf("the next frame began with %0d flow-out and %0d Bayer beats of frame 1 still to come",
+                           u_flow_out.pending(), u_bayer.pending()));
+
+    // Every slot lasts SLOT_PERIOD as read back. The port buffer is empty as the first slot after
+    // reset begins, so the third beat of that slot moves two cycles later in it than in the
+    // others, whose first two beats wait in the buffer, and slot 0 is held to a few cycles only.
+    slot = third[2] - third[1];
+    for (int k = 0; k < BUDGET_SLOTS - 1; k++) begin
+      measured = third[k + 1] - third[k];
+      $display("slot %0d lasted %0d cycles, SLOT_PERIOD reads %0d", k, measured, period);
+      if ((k > 0 && measured != period) || measured < period - 4 || measured > period + 4)
+        bench_fail($sformatf("slot %0d lasted %0d cycles, but SLOT_PERIOD reads %0d", k, measured, period));
+    end
+
+    repeat (status_margin) @(posedge clk);
+    cfg_expect(ADDR_STATUS, 32'h0001_0001, 32'hFFFF_FFFF, "STATUS as the next frame runs");
+    check_errors(1'b0);
+
+    // Last slot, frame end and configuration load, less the last slot
+    frame_end = third[BUDGET_SLOTS] - third[BUDGET_SLOTS - 1] - slot;
+    frame_total = SLOTS_1080P60 * slot + frame_end;
+    $display("frame end with the configuration load %0d cycles", frame_end);
+    $display("1080p60 frame: %0d x %0d + %0d = %0d cycles of %0d", SLOTS_1080P60, slot, frame_end, frame_total,
+             FRAME_CYCLES_1080P60);
+    if (frame_total > FRAME_CYCLES_1080P60)
+      bench_fail($sformatf("%0d slots of %0d cycles and a frame end of %0d take %0d cycles, more than the %0d of a frame at 60 frames per second and 1.125 GHz",
+                           SLOTS_1080P60, slot, frame_end, frame_total, FRAME_CYCLES_1080P60));
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -1546,6 +1931,9 @@ module fb_tb;
       "registers": run_registers();
       "reciprocal": run_reciprocal();
       "throughput": run_throughput();
+      "warp_direction": run_warp_direction();
+      "missing_mosaic": run_missing_mosaic();
+      "frame_budget": run_frame_budget();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
   end

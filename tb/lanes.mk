@@ -17,10 +17,13 @@ LANES_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/mo
 LANES_RUNS ?= $(shell python3 -c 'import json, re; entries = json.load(open("design.json"))["bench"]["plusargs"]; \
   names = [re.fullmatch(r"\+test=(\w+)", entry) for entry in entries]; print(" ".join(name.group(1) for name in names) if all(names) else "")')
 
-# The runs of the power frames lie outside the sign-off's list of twelve, and run at every count too.
+# The runs of the power frames lie outside the sign-off's list of twelve, and run at every count too,
+# as do the runs of three faults that the RTL had when they were written (verification notes, Fault
+# runs).
 LANES_POWER_RUNS := power_full power_partial power_idle
+LANES_FAULT_RUNS := warp_direction missing_mosaic frame_budget
 
-.PHONY: lanes ci_lanes power_frames_bad
+.PHONY: lanes ci_lanes power_frames_bad fault_runs
 .PRECIOUS: $(LANES_DIR)/%/flameback_hdr.sv
 
 # TOP WITH ANOTHER DEFAULT
@@ -48,26 +51,35 @@ $(LANES_DIR)/%/obj/bench: $(LANES_DIR)/%/flameback_hdr.sv $(LANES_RTL) $(LANES_B
 # RUNS
 # Every run at one count, four at a time, then a line for each. A run passes as in the sign-off:
 # exit status 0, BENCH PASS as its last line before the simulator's report (lines that begin with
-# '- '), and no BENCH FAIL or error.
-lanes_run_%: $(LANES_DIR)/%/obj/bench
-	@test -n "$(LANES_RUNS)" || { echo "no runs: design.json has a plusargs entry other than +test=NAME"; exit 1; }
-	@rm -f $(LANES_DIR)/$*/run_*.log $(LANES_DIR)/$*/run_*.status
-	@printf '%s\n' $(LANES_RUNS) $(LANES_POWER_RUNS) | xargs -P $(LANES_THREADS) -I RUN sh -c \
-	  'timeout $(LANES_RUN_TIMEOUT_S) $< +test=RUN +lanes=$* +period_ns=$(LANES_PERIOD_NS) > $(LANES_DIR)/$*/run_RUN.log 2>&1; \
-	   echo $$? > $(LANES_DIR)/$*/run_RUN.status'
+# '- '), and no BENCH FAIL or error. Arguments: the lane count and the runs.
+define lanes_runs
+	@rm -f $(foreach run,$(2),$(LANES_DIR)/$(1)/run_$(run).log $(LANES_DIR)/$(1)/run_$(run).status)
+	@printf '%s\n' $(2) | xargs -P $(LANES_THREADS) -I RUN sh -c \
+	  'timeout $(LANES_RUN_TIMEOUT_S) $(LANES_DIR)/$(1)/obj/bench +test=RUN +lanes=$(1) +period_ns=$(LANES_PERIOD_NS) \
+	     > $(LANES_DIR)/$(1)/run_RUN.log 2>&1; \
+	   echo $$? > $(LANES_DIR)/$(1)/run_RUN.status'
 	@failed=0; \
-	for run in $(LANES_RUNS) $(LANES_POWER_RUNS); do \
-	  log=$(LANES_DIR)/$*/run_$$run.log; \
+	for run in $(2); do \
+	  log=$(LANES_DIR)/$(1)/run_$$run.log; \
 	  figures="$$(grep -E '^FIGURE (cycles|iteration_cycles) ' $$log | sed 's/^FIGURE //' | paste -sd, - | sed 's/,/, /g')"; \
-	  if [ "$$(cat $(LANES_DIR)/$*/run_$$run.status)" = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] \
+	  if [ "$$(cat $(LANES_DIR)/$(1)/run_$$run.status)" = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] \
 	    && ! grep -q '^BENCH FAIL\|%Error\|%Fatal' $$log; then \
-	    echo "PASS lanes $* $$run$${figures:+ ($$figures)}"; \
+	    echo "PASS lanes $(1) $$run$${figures:+ ($$figures)}"; \
 	  else \
-	    echo "FAIL lanes $* $$run$${figures:+ ($$figures)}: $$(grep -m1 '^BENCH FAIL\|%Error\|%Fatal' $$log || echo "exit status $$(cat $(LANES_DIR)/$*/run_$$run.status)")"; \
+	    echo "FAIL lanes $(1) $$run$${figures:+ ($$figures)}: $$(grep -m1 '^BENCH FAIL\|%Error\|%Fatal' $$log || echo "exit status $$(cat $(LANES_DIR)/$(1)/run_$$run.status)")"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	test $$failed -eq 0
+endef
+
+lanes_run_%: $(LANES_DIR)/%/obj/bench
+	@test -n "$(LANES_RUNS)" || { echo "no runs: design.json has a plusargs entry other than +test=NAME"; exit 1; }
+	$(call lanes_runs,$*,$(LANES_RUNS) $(LANES_POWER_RUNS) $(LANES_FAULT_RUNS))
+
+# The three fault runs alone, at four lanes
+fault_runs: $(LANES_DIR)/4/obj/bench
+	$(call lanes_runs,4,$(LANES_FAULT_RUNS))
 
 # Every count is built and run, whatever failed before it.
 lanes:
