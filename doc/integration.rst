@@ -25,7 +25,7 @@ The ten SRAM clock pins lie at 296.6 to 310.4 ps at SS and 188.2 to 198.8 ps at 
 Streams and the DMA
 -------------------
 
-The read DMA feeds pyramid, mosaic and flow in, and the write DMA takes flow out and Bayer out. Every input packet carries the slot index of its tile in ``_tuser``, and the block takes the packets in slot order. The DMA may send a packet as early as it likes, because the block holds ``_tready`` low until that packet's turn. It must not skip a packet it intends to send later, since the next packet shows the block that the earlier one is missing.
+The read DMA feeds pyramid, mosaic and flow in, and the write DMA takes flow out and Bayer out. Every input packet carries the slot index of its tile in ``_tuser``, and the block takes the packets in slot order. The DMA may send a packet as early as it likes, because the block holds ``_tready`` low until that packet's turn. It must not skip a packet it intends to send later, since the next packet shows the block that the earlier one is missing. A missing packet that no later packet follows, such as the last one before ``RUN`` is cleared, is waited for until it arrives or the core is reset (specification, Packet errors).
 
 - The seed packet of a tile is built by the DMA from the flow that the block wrote: the coarser level's flow for an upsampled seed, or the previous frame's flow at the same level for a copied one. The block does not check where a seed comes from.
 - The merge packet of a level-0 tile is the flow that the block wrote for that tile, reordered into strips.

@@ -164,7 +164,7 @@ Resets
 ------
 
 - ``rst_n`` alone: the core stops at once, drops every partial packet and returns to idle. While ``rst_n`` is low, ``pyr_tready``, ``mos_tready``, ``flow_in_tready``, ``flow_out_tvalid`` and ``bayer_tvalid`` are low. After reset the core waits until the previous handshake has settled, loads the configuration and starts a new frame at slot 0. The register side keeps its registers, and ``ERROR`` and ``STATUS`` keep their values until the next status transfer (``FRAMES`` then restarts from 0).
-- ``cfg_rst_n`` alone: the registers return to their reset values and ``cfg_ack`` is low while ``cfg_rst_n`` is low. A frame in progress finishes with the configuration it loaded, and the next load takes the reset values. An access presented during reset is not performed, and the first access after reset is performed normally.
+- ``cfg_rst_n`` alone: the registers return to their reset values and ``cfg_ack`` is low while ``cfg_rst_n`` is low. A frame in progress finishes with the configuration it loaded, and the next load takes the reset values. An access withdrawn before ``cfg_rst_n`` rises is not performed. An access presented when ``cfg_rst_n`` rises, or in the two cycles after, is performed at the third rising edge of ``cfg_clk`` after the release, with ``cfg_ack`` in the next cycle, because the reset reaches the registers through the two-flop synchronizer. Its ``cfg_ack`` therefore comes up to two cycles later than the handshake under Registers gives, and the master loses nothing, since it holds ``cfg_req`` until ``cfg_ack``.
 - Each reset must be held low for at least four cycles of its clock, with the clock running.
 
-A beat offered in the first cycle after ``rst_n`` rises waits until ``_tready`` is high and is then taken normally, and an access presented in the first cycle after ``cfg_rst_n`` rises is performed normally. No beat is lost or duplicated across a reset of the other domain.
+A beat offered in the first cycle after ``rst_n`` rises waits until ``_tready`` is high and is then taken normally. No beat is lost or duplicated across a reset of the other domain.

@@ -34,7 +34,7 @@ Slot ``k`` contains the following work:
 
 A tile with ``N = 0`` is not relaxed and its gradients are never read. Normalize and gradient then takes and checks its pyramid packet at the same pace but leaves its pipeline and the gradient banks still, and the tile's result is its seed.
 
-Slot ``k`` ends when ``SLOT_PERIOD`` cycles have passed since it began and all four kinds of work are complete. The next slot then begins. A stalled flow-out or Bayer stream therefore stretches the slot and never lets a later tile overwrite data still in use. After the last slot of a frame a frame-end phase runs the flow out of the last tile and its merge. Only then is the sequencer idle, the frame counter incremented and the next configuration loaded.
+Slot ``k`` ends when ``SLOT_PERIOD`` cycles have passed since it began and all four kinds of work are complete. The next slot then begins. A stalled flow-out or Bayer stream therefore stretches the slot and never lets a later tile overwrite data still in use. After the last slot of a frame a frame-end phase runs the flow out of the last tile and its merge. The frame end also waits until every packet of the frame has been taken or dropped up to ``tlast``, so a long last packet delays it. Only then is the sequencer idle, the frame counter incremented and the next configuration loaded.
 
 The setup takes about 2,300 cycles, because normalize and gradient takes one pixel per cycle of the 66x34 halo tile (2,244 pixels). One iteration with ``LANES`` lanes takes ``2048 / LANES`` pixel cycles, one prefill cycle and the lane latency, which must not exceed 16 cycles in all. With four lanes and an 11-cycle path from read to write, an iteration takes 524 cycles (512, the prefill cycle and the drain), within the 528 that the limit allows, and
 
@@ -156,13 +156,15 @@ Merge and infill work through the core in strips of 16 W pixels (32 Bayer pixels
 Packet errors
 -------------
 
-Every input packet carries the slot index of its tile in ``_tuser``. Each input waits for one expected packet at a time. When a packet begins (its first beat is valid):
+Every input packet carries the slot index of its tile in ``_tuser``. Each input waits for one expected packet at a time. A packet is judged by its first beat when the unit behind its input asks for the expected packet, and its error bit is set then, so a stale packet that arrives early is dropped only at that point:
 
 - if it is the expected packet, it is taken. Beats beyond the expected length are dropped up to ``tlast`` (a long packet). If ``tlast`` comes early (a short packet), the missing beats are taken as zero;
 - if it is the packet that follows the expected one, the expected packet is taken as missing and as all zero, and the packet that arrived waits for its own turn;
 - otherwise it is stale and is dropped up to ``tlast``.
 
 Each case sets an error bit (``ERROR``). Every tile therefore still produces its flow and Bayer output in order, one bad packet costs at most one tile, and the streams realign after a reset of the core alone. The last packet of a frame is followed by the first packet of the next frame. On the pyramid input and flow in that is slot 0 whatever the configuration. On mosaic in it is the next frame's first level-0 tile, whose slot depends on that frame's levels and coarser sizes. So when another packet arrives while a frame's last mosaic packet is expected, it waits while the core loads the configuration that the registers hold and sizes its levels, and it is then judged against the first level-0 slot of that configuration. A missing last mosaic packet therefore costs one tile, whatever changes between the frames. When that configuration has ``MERGE`` 0, no mosaic packet follows, so every other packet is stale and a missing last mosaic packet is waited for until it arrives or the core is reset. A write to ``CTRL`` or a level size after this early load does not change the judgment. A stale packet on flow in sets the error bit of the kind that was awaited.
+
+The block cannot tell a late packet from a missing one. A missing packet that no later packet on its input follows, such as the last one before ``RUN`` is cleared, is waited for until it arrives or the core is reset. After two packets missing in a row on one input, the packet after them is neither the expected one nor the one that follows, so it is dropped as stale, and so is every later packet until one arrives with the awaited slot index (a later frame's, which is then taken for this frame). Only a reset of the core realigns that input.
 
 Memories
 --------
