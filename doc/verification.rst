@@ -130,7 +130,7 @@ The power measurement simulates the netlist of each run from register and SRAM c
 Fault runs
 ~~~~~~~~~~
 
-Three runs check rules that the RTL at 6174b55 breaks, and each fails there. Like the power runs they lie outside the sign-off's list of twelve. ``make lanes`` runs them at every lane count beside the other runs, so it fails until the RTL is fixed, and ``make fault_runs`` runs the three alone at four lanes with a line for each.
+Three runs check rules that the RTL at 6174b55 breaks. Each fails there and passes on the repaired RTL of release 1.5 (4dda10b). Like the power runs they lie outside the sign-off's list of twelve. ``make lanes`` runs them at every lane count beside the other runs, and ``make fault_runs`` runs the three alone at four lanes with a line for each.
 
 .. list-table::
    :header-rows: 1
@@ -180,11 +180,19 @@ The longest took 37 s, ``warp_direction`` with two lanes, against the 300 s that
 
 In ``warp_direction`` the flow points along the motion rather than against it, so the warp moves long W further from short W. In ``missing_mosaic`` the block drops the packet of slot 1 as stale (bit 4), then sends frame 1's flow out and nothing more within the wait, with BUSY 1 and FRAMES 0. In ``frame_budget`` the reset value of SLOT_PERIOD leaves the frame 2,856 cycles too long.
 
-We checked that the runs can pass on copies of the RTL and the model patched outside the repository:
+On the repaired RTL (``make lanes LANES_LIST="2 3 4 5 6"`` at fc07913, the bench of 9480551 and fc07913) all three pass at every count, with the same figures at each:
 
-- with ``It = Ln - S`` in normalize and gradient and in the model, ``warp_direction`` passes with a mean flow of (-0.473, -0.354) px and a residual of 0.64 against 7.72;
-- with SLOT_PERIOD reset to 36,052, ``frame_budget`` passes with 520 x 36,052 + 2,698 = 18,749,738 cycles;
-- with frame 1's mosaic packet offered, ``missing_mosaic`` passes on the RTL at 6174b55, so the rest of that run holds. Its expected Bayer beats for the zero mosaic have not yet been compared with an RTL that takes the missing packet.
+================  ==========================================================================
+run               result
+================  ==========================================================================
+warp_direction    mean flow (-0.473, -0.354) px, residual 0.64 against 7.72 without a warp
+missing_mosaic    frame 1 merged with a zero mosaic (ERROR 0x80), its Bayer packet complete
+                  5,687 to 6,368 cycles after reset, frame 2 in full, FRAMES 2
+frame_budget      every slot 36,052 cycles, frame end 2,698, 520 x 36,052 + 2,698 =
+                  18,749,738 cycles
+================  ==========================================================================
+
+The frame end of ``frame_budget`` is two cycles longer than on the RTL at 6174b55 (2,696). The configuration load crosses to ``cfg_clk`` and back, so its length varies with the phase of the two clocks at the frame end, which the shorter slots move. The two cycles were not traced further.
 
 Release 1.1
 ~~~~~~~~~~~
