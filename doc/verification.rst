@@ -304,7 +304,7 @@ partial           29,069       1.33       pass
 throughput        12,095       0.66       pass, ``iteration_cycles`` 524, ``lanes`` 4
 two_frame         24,525       1.15       pass
 malformed         24,969       1.23       pass
-reset_core        32,466       1.60       pass
+reset_core        32,505       1.60       pass
 reset_cfg         24,311       1.23       pass
 backpressure      17,804       0.69       pass
 edges             25,964       1.18       pass
@@ -314,7 +314,9 @@ reciprocal        8,833        0.43       pass
 
 On the power frame of release 1.4 every slot lasted 9,600 cycles at every lane count from 2 to 6, and ``make power_frames_bad`` saw its ten bad inputs fail (Power runs). In the earlier power frames every slot lasted 13,900 cycles, 13,903 for slot 0 counted from the first pyramid beat. The windows are 27,803 cycles for ``workload`` and ``partial`` and 27,800 for ``idle``. ``throughput`` gave slots of 2,807 cycles with one iteration and 3,855 with three.
 
-Until the bench wrote the flow of each level through a handle of its own, every seed derived from the model's flow was zero under Verilator. Verilator 5.046 loses a write to an element of a member array reached through a fixed array of class handles, which is how the bench kept that flow, so every upsampled seed and every seed copied from an earlier frame was zero in the offers and in the model alike, and the runs passed. The upsampled seeds of ``partial``, ``throughput``, ``two_frame`` and ``backpressure`` now come from the model's flow, and all fifteen runs of the function and power lists pass at every lane count from 2 to 6, at four lanes with the cycle counts above. The coverage and mutant figures below were measured before this change and have not been measured again.
+Until the bench wrote the flow of each level through a handle of its own, every seed derived from the model's flow was zero under Verilator. Verilator 5.046 loses a write to an element of a member array reached through a fixed array of class handles, which is how the bench kept that flow, so every upsampled seed and every seed copied from an earlier frame was zero in the offers and in the model alike, and the runs passed. The upsampled seeds of ``partial``, ``throughput``, ``two_frame`` and ``backpressure`` now come from the model's flow, and all fifteen runs of the function and power lists pass at every lane count from 2 to 6, at four lanes with the cycle counts above. The sign-off run of release 1.5 measured coverage and mutants again with the seeds derived (Mutants).
+
+``reset_core`` takes 39 cycles more than on the RTL at 6174b55 (32,466), because the leftover mosaic packet that waits at the last tile of its third frame is now judged after an early configuration load (specification, Packet errors). It is still dropped as stale.
 
 The bench was seen to fail on bad input. An earlier version of the RTL counted frame 1 and cleared BUSY while the bench held back its last Bayer beat, and ``two_frame`` failed on it. The bench also failed on a flipped bit in an expected flow-out or Bayer beat, an expected ERROR bit moved, and a behavioural stand-in of the block with each of these faults: FRAMES counted before the frame-end merge, ``cfg_ack`` high for two cycles, ``mos_tready`` high in reset, SLOT_PERIOD ignored, a missing packet reported as short, and a register reset that leaves CTRL unchanged. The power runs failed with 24 iterations a slot, where the slot outlasts the period, with the power frame programmed 3,000 cycles below the period it is checked against, and with SLOT_PERIOD 14,200, where ``workload`` runs past 30,000 cycles.
 
@@ -349,7 +351,9 @@ On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8, 0bee
 - The method was seen to fail: mutants 0, 2 and 92, which the bench catches, are shown to differ at the unit's ports in 0 to 7 s, and the equivalence tool's reset mode found mutant 2 different in 12 s.
 - With resets of a single cycle, which the interface excludes, mutant 1 does change the seeding unit's write data at cycle 8, because registers behind a gate whose enable is registered from the reset never see such a reset.
 
-The sign-off's draw is unchanged, and the two proved mutants still count as survivors there.
+The two proved mutants still count as survivors in the sign-off's draw.
+
+The sign-off run of release 1.5 (run record Release 1.5) caught 28 of 30 mutants and 18 of 20 in control logic, with lines at 99.41% (1,849 of 1,860) and branches at 98.47% (707 of 718). Its survivors are the same four mutants, numbered 1, 25, 95 and 106 there, because the control draw moved by one place after the sequencer's lookahead was added. Mutant 92 of the earlier draw is caught as 91. ``make mutant_proofs`` keeps the earlier numbers in its case names. The lookahead changed the sequencer, so the proof of mutant 95 (96 before) has lemmas for it: the lookahead's states and their registered copies, the geometry clock enable that they open, and the level counts that the last tile's mosaic gate reads. At a2f1a4e it proves equal in 3 s, mutant 25 in 7 s, and mutants 0, 2 and 91 differ in 3, 1 and 15 s. Mutant 2 is the same stuck operand of the load request's new expression.
 
 Coverage
 --------
