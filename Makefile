@@ -314,14 +314,15 @@ unit:
 # Every step runs, whatever failed before it. Coverage runs from RTL freeze on. The steps run in
 # four lanes side by side, each with four threads, and each lane writes one verdict a step. The
 # six-lane derivative's flow steps follow the four-lane block's, and its function checks lead the
-# lane of the short checks, so that no fifth lane competes for the cores.
+# lane of the short checks, so that no fifth lane competes for the cores. The fault runs follow
+# the power runs' bad inputs in that lane, since both use the four-lane bench build.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LANE_COUNTS := 3 5 6
 CI_LANE_flow := place equiv findings_bad early floorplan floorplan_bad fakeram_arcs l6_place l6_equiv l6_early l6_floorplan \
   l6_floorplan_bad
 CI_LANE_function := function l6_rtl lanes_3 lanes_5
 CI_LANE_counts := relax_lanes relax_lanes_bad lanes_6
-CI_LANE_checks := l6_function unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs power_frames_bad
+CI_LANE_checks := l6_function unit lanes seed_slot_proof seed_slot_proof_bad mutant_proofs power_frames_bad fault_runs
 CI_LANES := flow function counts checks
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_THREADS := 4
@@ -366,6 +367,8 @@ ci_mutant_proofs: mutant_proofs
 ci_power_frames_bad: power_frames_bad
 
 ci_relax_lanes: relax_lanes
+
+ci_fault_runs: fault_runs
 
 ci_relax_lanes_bad: relax_lanes_bad
 
