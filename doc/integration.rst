@@ -6,20 +6,20 @@ Flameback-HDR is delivered as a hard macro, ``flameback_hdr``, for the ISP of ea
 Clocks and resets
 -----------------
 
-- ``clk`` runs at 1.125 GHz and ``cfg_clk`` at up to 200 MHz, with no phase relation. The neighbouring ISP stages balance their trees to the insertion delay of the block's own, which is at most 350 ps to every sink. In release 1.1 it is 279 to 339 ps at SS, the window memories being the latest sinks, against 290 to 321 ps in 1.0.
+- ``clk`` runs at 1.125 GHz and ``cfg_clk`` at up to 200 MHz, with no phase relation. The neighbouring ISP stages balance their trees to the insertion delay of the block's own, which is at most 350 ps to every sink.
 
-The insertion delays of the routed block, from the clock port to every register and SRAM clock pin with extracted parasitics, are given below (``make signoff`` at 19d0340, own measurements). The port budgets of the constraints count from a register near the mean.
+The insertion delays of the routed block, from the clock port to every register and SRAM clock pin with extracted parasitics, are given below (own measurements of ``make signoff`` on the layout of release 1.5, working checkout at fc07913). The port budgets of the constraints count from a register near the mean.
 
 =============================  ==========  ==========  ==========
 clock, corner                  least (ps)  mean (ps)   most (ps)
 =============================  ==========  ==========  ==========
-``clk``, SS                    289.7       303.0       320.9
-``clk``, FF                    185.2       196.1       212.7
-``cfg_clk``, SS                134.8       142.4       144.7
-``cfg_clk``, FF                80.3        84.9        87.1
+``clk``, SS                    298.3       310.5       328.4
+``clk``, FF                    179.1       189.2       208.3
+``cfg_clk``, SS                117.2       122.4       124.6
+``cfg_clk``, FF                70.1        73.0        74.8
 =============================  ==========  ==========  ==========
 
-The ten SRAM clock pins lie at 296.6 to 310.4 ps at SS and 188.2 to 198.8 ps at FF.
+The ten SRAM clock pins lie at 311.1 to 328.4 ps at SS and 187.4 to 208.3 ps at FF, and F3 is the latest sink.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted at any time and independently, and each must be held low for at least four cycles of its clock with the clock running. The block synchronizes their release.
 
 Streams and the DMA
@@ -56,20 +56,20 @@ The die is 275.562 x 183.600 um. VDD and VSS are pins on the M9 straps, 1.2 um w
 Power
 -----
 
-The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. With those bumps the static drop was 0.87% on VDD and 1.52% on VSS.
+The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. With those bumps the static drop of release 1.5 is 0.94% on VDD and 1.37% on VSS.
 
-Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and the activity of the testbench's power frame (specification, Power frames), each the mean over three seeds of drawn register and SRAM contents. Release 1.1 is the functional ECO of release 1.0 that recovers partial-load power, and its figures are the ones to plan with. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios. The figures come from the routed layouts of 4089ec5 (run record Release 1.4).
+Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and the activity of the testbench's power frame (specification, Power frames), each the mean over three seeds of drawn register and SRAM contents. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios. The figures come from the routed layout of release 1.5 (run record Release 1.5).
 
-=============  ===============  =============  ===============  =============
-run            1.1 power (mW)   of full load   1.0 power (mW)   of full load
-=============  ===============  =============  ===============  =============
-full load      16.87            100%           17.17            100%
-partial load   9.16             54.3%          9.50             55.3%
-idle           1.12             6.6%           1.22             7.1%
-SRAMs, stated  18                              18
-=============  ===============  =============  ===============  =============
+=============  ===============  =============
+run            power (mW)       of full load
+=============  ===============  =============
+full load      17.52            100%
+partial load   9.69             55.3%
+idle           1.38             7.9%
+SRAMs, stated  18
+=============  ===============  =============
 
-Releases 1.0 to 1.3 gave lower full-load figures (13.91 mW for 1.0, 13.60 mW for 1.1), because their full-load run relaxed a tile that lay mostly past the level's edge.
+Releases 1.0 to 1.3 gave lower full-load figures (13.91 mW for 1.0), because their full-load run relaxed a tile that lay mostly past the level's edge. Release 1.1's ECO drew 54.3% in partial load on the power frame, and release 1.5 does not carry it.
 
 Views
 -----
@@ -113,7 +113,7 @@ The stand-alone constraints source no script. Each is the project's constraints 
 Scan
 ----
 
-In test, ``scan_mode`` passes both resets straight to the flops and ``scan_en`` shifts the 16 chains. Both clocks run at 100 MHz in shift. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 1 and 2 hold 1,065 flops and chains 3 to 15 hold 1,064, all on ``clk``. Chain 0 holds 1,065 elements: 666 flops on ``clk``, a lockup latch, the 398 flops on ``cfg_clk``, a second lockup latch and one more flop on ``clk``. The lockup latches hold the last bit of each stretch for half a cycle, so that the chain crosses between the clock trees safely. The SDFH scan flops have only an inverted output, so the data inverts at each flop, as the chain order file and the scan shift simulation take into account. The chain order file lists each chain with its ports, length and clock stretches, then its elements in shift order from ``scan_in``, lockup latches marked.
+In test, ``scan_mode`` passes both resets straight to the flops and ``scan_en`` shifts the 16 chains. Both clocks run at 100 MHz in shift. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 1 to 14 hold 1,065 flops and chain 15 holds 1,064, all on ``clk``. Chain 0 holds 1,065 flops: 405 on ``clk``, a lockup latch, the 398 on ``cfg_clk``, a second lockup latch and 262 more on ``clk``. The lockup latches hold the last bit of each stretch for half a cycle, so that the chain crosses between the clock trees safely. The SDFH scan flops have only an inverted output, so the data inverts at each flop, as the chain order file and the scan shift simulation take into account. The chain order file lists each chain with its ports, length and clock stretches, then its elements in shift order from ``scan_in``, lockup latches marked.
 
 Lane count
 ----------
@@ -135,23 +135,23 @@ The iterations are those that a tile slot at 1080p60 holds, ``(36,052 - 2,300) /
 Six-lane derivative
 -------------------
 
-``flameback_hdr_l6`` is the same engine with six relaxation lanes, a block of its own with the same ports, registers, packet order, clocks, modes and constraints as ``flameback_hdr``. Both can stand in one library. A tile slot at 1080p60 holds 94 iterations against 64, so a chip that wants the better flow at the finest level takes the derivative. Everything above holds for it but for what follows. It does not take release 1.1's ECO, so its warp and merge are clocked as in release 1.0.
+``flameback_hdr_l6`` is the same engine with six relaxation lanes, a block of its own with the same ports, registers, packet order, clocks, modes and constraints as ``flameback_hdr``. Both can stand in one library. A tile slot at 1080p60 holds 94 iterations against 64, so a chip that wants the better flow at the finest level takes the derivative. Everything above holds for it but for what follows. Like the four-lane block of release 1.5, it does not take release 1.1's ECO.
 
 Clocks
 ~~~~~~
 
-The insertion delays of the routed derivative with extracted parasitics (own measurements on the build of 01ca024):
+The insertion delays of the routed derivative with extracted parasitics (own measurements of ``make signoff`` on the layout of release 1.5, working checkout at a2f1a4e):
 
 =============================  ==========  ==========  ==========
 clock, corner                  least (ps)  mean (ps)   most (ps)
 =============================  ==========  ==========  ==========
-``clk``, SS                    301.7       315.7       337.7
-``clk``, FF                    184.2       199.3       214.6
-``cfg_clk``, SS                148.1       154.1       159.7
-``cfg_clk``, FF                92.6        96.8        100.5
+``clk``, SS                    276.1       287.3       305.4
+``clk``, FF                    167.0       179.1       190.0
+``cfg_clk``, SS                163.3       176.3       184.0
+``cfg_clk``, FF                109.4       117.2       121.1
 =============================  ==========  ==========  ==========
 
-The ten SRAM clock pins lie at 311.1 to 323.1 ps at SS and 193.8 to 206.9 ps at FF. The latest sinks are the core reset synchronizer and the stream sweep's queues.
+The ten SRAM clock pins lie at 286.6 to 305.4 ps at SS and 176.1 to 189.6 ps at FF. F2 is the latest sink at SS.
 
 Pins
 ~~~~
@@ -174,23 +174,23 @@ ports                                edge    layers      offset
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-The grid has the four-lane block's straps over the larger die. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i and y = 25 + 50j (i from 0 to 5, j from 0 to 3) and VSS bumps 25 um further in both directions (i from 0 to 4, j from 0 to 2), each feeding the three M9 straps of its net nearest its centre, as ``scripts/bump_map.py`` writes them into the sign-off configuration. That is 24 VDD and 15 VSS bumps, whose 16 um pads lie wholly on the die. With those bumps the static drop was 1.78% on VDD (11.2 mV) and 1.67% on VSS (10.5 mV). A chip that places the bump array otherwise over the block must sign the drop off at its own placement. The bump list of the four-lane block predates the script and takes the next strap east in some columns.
+The grid has the four-lane block's straps over the larger die. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i and y = 25 + 50j (i from 0 to 5, j from 0 to 3) and VSS bumps 25 um further in both directions (i from 0 to 4, j from 0 to 2), each feeding the three M9 straps of its net nearest its centre, as ``scripts/bump_map.py`` writes them into the sign-off configuration. That is 24 VDD and 15 VSS bumps, whose 16 um pads lie wholly on the die. With those bumps the static drop of release 1.5 is 1.28% on VDD (8.0 mV) and 1.83% on VSS (11.5 mV). A chip that places the bump array otherwise over the block must sign the drop off at its own placement. The bump list of the four-lane block predates the script and takes the next strap east in some columns.
 
 =============  ===============  =============
 run            power (mW)       of full load
 =============  ===============  =============
-full load      35.24            100%
-partial load   19.02            54.0%
-idle           1.90             5.4%
+full load      35.90            100%
+partial load   19.44            54.1%
+idle           2.04             5.7%
 SRAMs, stated  18
 =============  ===============  =============
 
-These are standard cells at SS from the extracted parasitics and the power frame, the mean over three seeds, and estimates as for the four-lane block. The derivative draws about 2.05 times the four-lane block's full-load power, most of it in the stream sweep's queues and lanes. Release 1.3 measured 30.61 mW, 18.75 mW (61.3%) and 1.90 mW on the earlier power frames, whose full-load run relaxed a tile that was mostly padding.
+These are standard cells at SS from the extracted parasitics and the power frame, the mean over three seeds, and estimates as for the four-lane block. The derivative draws about 2.05 times the four-lane block's full-load power on the layouts of release 1.5, most of it in the stream sweep's queues and lanes. Release 1.3 measured 30.61 mW, 18.75 mW (61.3%) and 1.90 mW on the earlier power frames, whose full-load run relaxed a tile that was mostly padding.
 
 Scan
 ~~~~
 
-Chains 0 to 8 hold 1,370 flops and chains 9 to 15 hold 1,369. Chain 6 carries the 398 flops on ``cfg_clk`` between two lockup latches: 971 flops on ``clk``, a lockup latch, the 398 flops on ``cfg_clk``, a second lockup latch and one more flop on ``clk``. One load takes 13.7 us at 100 MHz.
+Chains 0 to 4 hold 1,371 flops and chains 5 to 15 hold 1,370. Chain 8 carries the 398 flops on ``cfg_clk`` between two lockup latches: 73 flops on ``clk``, a lockup latch, the 398 on ``cfg_clk``, a second lockup latch and 899 more on ``clk``. One load takes 13.7 us at 100 MHz.
 
 Views
 ~~~~~

@@ -518,7 +518,7 @@ Power per cell should stay about the same. The power runs scale their iteration 
 
 The ratios move little either way. The cells that the derivative adds are in the relaxation engine, and in the four-lane block the engine draws 54.6% of its full-load power in partial load and 3.0% when idle (run record Release bars and power margin). If the whole 7.7 mW of added full-load power behaved like the engine, partial load would be 12.4 mW (57.7%) and idle 1.44 mW (6.7%). We therefore expect partial load at 57.7% to 59.3% of full load and idle at 6.7% to 8.7%, against 60% and 15%. Partial load keeps 0.7 to 2.3 points of margin, at worst the same as release 1.0, and the derivative's own power runs decide it. All of these figures are estimates and rest on the abstract SRAM models.
 
-The routed derivative measures more, and misses partial load. Over three seeds full load is 30.61 mW, partial load 18.75 mW (61.3%) and idle 1.90 mW (6.2%). The scaling missed the stream sweep's queues, which load a word in most cycles of a sweep, so full load is 2.2 times the four-lane block's rather than 1.55. The partial-load ratio depends on what the power runs relax. The full-load run relaxes two tiles, and the second lies mostly past the level's right edge, where the testbench repeats the last pixel in 52 of its 64 columns. The stream sweep feeds the lanes along rows, so in those columns a lane sees the same values for a whole row and its registers hardly toggle, while the band sweep walks down columns, which still vary. The engine's data toggles in that tile are 0.40 of those in the first tile with six lanes and 0.83 with four, and the partial-load run relaxes only a tile of the first kind. The same layout measured 54.1% with a textured second tile, a run outside the locked testbench. The miss is listed (``l6_power``). Queues that do not shift would lower both figures but raise the ratio, since the queues' power is mostly clock and already falls below 60% in partial load. An ECO of the units that work in every slot and LVT leaf clock buffers are estimated at about 60.3% and 60.7% each and were not tried. On the power frame of release 1.4 (Power frames), the same routed layout measures 35.24 mW at full load, 19.02 mW in partial load (54.0%, with every seed) and 1.90 mW idle (5.4%), so the derivative meets both targets without a change to its design.
+The routed derivative measures more, and misses partial load. Over three seeds full load is 30.61 mW, partial load 18.75 mW (61.3%) and idle 1.90 mW (6.2%). The scaling missed the stream sweep's queues, which load a word in most cycles of a sweep, so full load is 2.2 times the four-lane block's rather than 1.55. The partial-load ratio depends on what the power runs relax. The full-load run relaxes two tiles, and the second lies mostly past the level's right edge, where the testbench repeats the last pixel in 52 of its 64 columns. The stream sweep feeds the lanes along rows, so in those columns a lane sees the same values for a whole row and its registers hardly toggle, while the band sweep walks down columns, which still vary. The engine's data toggles in that tile are 0.40 of those in the first tile with six lanes and 0.83 with four, and the partial-load run relaxes only a tile of the first kind. The same layout measured 54.1% with a textured second tile, a run outside the locked testbench. The miss is listed (``l6_power``). Queues that do not shift would lower both figures but raise the ratio, since the queues' power is mostly clock and already falls below 60% in partial load. An ECO of the units that work in every slot and LVT leaf clock buffers are estimated at about 60.3% and 60.7% each and were not tried. On the power frame of release 1.4 (Power frames), the same routed layout measures 35.24 mW at full load, 19.02 mW in partial load (54.0%, with every seed) and 1.90 mW idle (5.4%), so the derivative meets both targets without a change to its design. The layout of release 1.5 measures 35.90 mW, 19.44 mW (54.1%) and 2.04 mW (5.7%) on the same frame (run record Release 1.5).
 
 RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

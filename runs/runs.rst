@@ -156,3 +156,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - 67,214, 67,458, 99,784 routed
      - 11,521, 11,540, 16,288
+   * - :doc:`12_release_1_5`
+     - 4dda10b (RTL), fc07913 and a2f1a4e (sign-off)
+     - release 1.5: both blocks laid out again from the repaired RTL, GDS, views, the whole sign-off of both with the record, own measurements
+     - +24.0 (four lanes), +29.3 (derivative)
+     - 0.0
+     - +8.0, +8.5 (FF)
+     - 0
+     - 0
+     - 67,568, 100,401 routed
+     - 11,555, 16,352
