@@ -126,3 +126,10 @@ Not checked
   measurement, to save time, with the same variables; the check then read all nine.
 - The ratio at the proportions of 1080p60 (release 1.4) was not estimated again.
 - The mutant proofs keep the earlier draw's numbers in their names.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of d2343cf with an empty HOME passed 27 of 27 steps in 12.9 minutes,
+with about 3 GB of build. The four steps of release 1.1's ECO are gone, and the fault runs run at
+four lanes as a step of their own and at 2, 3, 5 and 6 lanes within ``make lanes``.
