@@ -122,7 +122,7 @@ One for each merged level-0 tile: the Bayer pixels of its core, strip by strip, 
 Packet order and errors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each input waits for one expected packet, identified by its slot index and, on flow in, its kind. The rules for a packet that is long, short, missing or stale are in the specification (Packet errors). A packet for the slot after the expected one is never dropped. After the last packet of a frame that is the next frame's slot 0, and on mosaic in the next frame's first level-0 tile. The port buffer may take its first two beats as soon as the previous packet has ended, and the rest waits at the port, with ``_tready`` low, until its slot comes. A packet for any other slot is dropped as stale, because after a reset of the core alone it cannot be told apart from the rest of a packet of the previous frame. The block consumes a waiting input only as fast as the unit behind it runs, so ``_tready`` can be low for long stretches.
+Each input waits for one expected packet, identified by its slot index and, on flow in, its kind. The rules for a packet that is long, short, missing or stale are in the specification (Packet errors). A packet for the slot after the expected one is dropped only after two packets missing in a row. After the last packet of a frame, the packet that follows is the next frame's slot 0, and on mosaic in it is any other packet, which then waits for its turn in the next frame. The port buffer may take its first two beats as soon as the previous packet has ended, and the rest waits at the port, with ``_tready`` low, until its slot comes. A packet for any other slot is dropped as stale, because after a reset of the core alone it cannot be told apart from the rest of a packet of the previous frame. The block consumes a waiting input only as fast as the unit behind it runs, so ``_tready`` can be low for long stretches.
 
 The two kinds on flow in are taken in the order given above, and a packet of the wrong kind is stale. Beats on different inputs are independent, and their relative order is free.
 
@@ -158,7 +158,7 @@ address  name          access  reset        fields
 Configuration loads
 ~~~~~~~~~~~~~~~~~~~
 
-The core loads all RW registers except ``ERROR`` as one consistent set when it is idle: after its reset and at the end of every frame. It also loads them once during a frame end in which another packet waits on mosaic in while the frame's last mosaic packet is expected, only to judge that packet (specification, Packet errors), and the load at the end of the frame then repeats. A write that completes in the same ``cfg_clk`` cycle as the capture of a load is not part of that load, so it takes effect at the next one. Registers written while a frame runs take effect at the next frame. A load takes up to about 8 ``cfg_clk`` cycles, and while ``RUN`` is 0 the core repeats loads.
+The core loads all RW registers except ``ERROR`` as one consistent set when it is idle: after its reset and at the end of every frame. A write that completes in the same ``cfg_clk`` cycle as the capture of a load is not part of that load, so it takes effect at the next one. Registers written while a frame runs, its frame end included, take effect at the next frame. Another mosaic packet that arrives while a frame's last one is expected makes that one missing, and is judged at its own turn under a later frame's load (specification, Packet errors). A load takes up to about 8 ``cfg_clk`` cycles, and while ``RUN`` is 0 the core repeats loads.
 
 Resets
 ------

@@ -162,7 +162,7 @@ Every input packet carries the slot index of its tile in ``_tuser``. Each input 
 - if it is the packet that follows the expected one, the expected packet is taken as missing and as all zero, and the packet that arrived waits for its own turn;
 - otherwise it is stale and is dropped up to ``tlast``.
 
-Each case sets an error bit (``ERROR``). Every tile therefore still produces its flow and Bayer output in order, one bad packet costs at most one tile, and the streams realign after a reset of the core alone. The last packet of a frame is followed by the first packet of the next frame. On the pyramid input and flow in that is slot 0 whatever the configuration. On mosaic in it is the next frame's first level-0 tile, whose slot depends on that frame's levels and coarser sizes. So when another packet arrives while a frame's last mosaic packet is expected, it waits while the core loads the configuration that the registers hold and sizes its levels, and it is then judged against the first level-0 slot of that configuration. A missing last mosaic packet therefore costs one tile, whatever changes between the frames. When that configuration has ``MERGE`` 0, no mosaic packet follows, so every other packet is stale and a missing last mosaic packet is waited for until it arrives or the core is reset. A write to ``CTRL`` or a level size after this early load does not change the judgment. A stale packet on flow in sets the error bit of the kind that was awaited.
+Each case sets an error bit (``ERROR``). Every tile therefore still produces its flow and Bayer output in order, one bad packet costs at most one tile, and the streams realign after a reset of the core alone. The last packet of a frame is followed by the first packet of the next frame. On the pyramid input and flow in that is slot 0 whatever the configuration. On mosaic in it is the next frame's first level-0 tile, whose slot depends on that frame's levels and coarser sizes. The core loads them only after the frame end, which waits for the last tile's merge, so that slot is not known while the last mosaic packet is expected, and any other packet that arrives then counts as the one that follows. The last packet is taken as missing and as all zero, and the packet that arrived waits for the next mosaic packet that the core asks for, under the next frame's own configuration load. There it is taken if it is the expected packet and dropped as stale otherwise. Until a packet is taken, no packet counts as the one that follows, so every later packet up to the expected one is dropped too, as after two packets missing in a row. A missing last mosaic packet therefore costs one tile whatever the registers change between the frames, and so does a stale packet that arrives in its place. A stale packet on flow in sets the error bit of the kind that was awaited.
 
 The block cannot tell a late packet from a missing one. A missing packet that no later packet on its input follows, such as the last one before ``RUN`` is cleared, is waited for until it arrives or the core is reset. After two packets missing in a row on one input, the packet after them is neither the expected one nor the one that follows, so it is dropped as stale, and so is every later packet until one arrives with the awaited slot index (a later frame's, which is then taken for this frame). Only a reset of the core realigns that input.
 

@@ -12,10 +12,9 @@ module fb_packet_gate #(
   input  logic              exp_kind,
   input  logic [9:0]        next_index,
   input  logic              next_kind,
-  input  logic              next_known,       // next_index and next_kind are settled
+  input  logic              next_any,         // any other packet follows the expected one
   input  logic [LEN_W-1:0]  length,
   output logic              busy,
-  output logic              undecided,        // a packet waits on an unsettled next
 
   // STREAM IN
   input  logic [DATA_W-1:0] s_tdata,
@@ -53,7 +52,8 @@ module fb_packet_gate #(
   logic              expected_kind;
   logic [9:0]        following_index;
   logic              following_kind;
-  logic              following_known;
+  logic              following_any;
+  logic              after_missing;    // a packet was taken as missing and none taken since
   logic [LEN_W-1:0]  remaining;        // output beats still owed
   logic              taking;           // state is TAKE
   logic              filling;          // state is FILL
@@ -69,7 +69,11 @@ module fb_packet_gate #(
   // The first beat is only looked at in WAIT and taken from the next cycle on,
   // so the index compare stays out of the ready path.
   assign is_expected  = (s_tuser == expected_index) && (s_tdest == expected_kind);
-  assign is_following = (s_tuser == following_index) && (s_tdest == following_kind);
+  // Once the last packet of a frame has been taken as missing because another
+  // packet arrived, no further packet counts as following until one is taken,
+  // so the packet that arrived is either the expected one at its turn or stale.
+  assign is_following = !after_missing
+                     && (following_any || ((s_tuser == following_index) && (s_tdest == following_kind)));
 
   // HANDSHAKES
   assign s_tready  = (taking && m_tready) || dropping;
@@ -80,7 +84,6 @@ module fb_packet_gate #(
   assign in_beat   = s_tvalid && s_tready;
   assign out_beat  = m_tvalid && m_tready;
   assign busy      = (state != IDLE);
-  assign undecided = (state == WAIT) && s_tvalid && !is_expected && !following_known;
 
   // STATE
   always_comb begin
@@ -94,8 +97,6 @@ module fb_packet_gate #(
         if (s_tvalid) begin
           if (is_expected) begin
             state_next = TAKE;
-          end else if (!following_known) begin
-            state_next = WAIT;
           end else if (is_following) begin
             state_next = FILL;
           end else begin
@@ -140,7 +141,8 @@ module fb_packet_gate #(
       expected_kind   <= 1'b0;
       following_index <= '0;
       following_kind  <= 1'b0;
-      following_known <= 1'b0;
+      following_any   <= 1'b0;
+      after_missing   <= 1'b0;
       remaining       <= '0;
       err_stale       <= 1'b0;
       err_short       <= 1'b0;
@@ -159,15 +161,18 @@ module fb_packet_gate #(
       if (state == IDLE && arm) begin
         expected_index  <= exp_index;
         expected_kind   <= exp_kind;
+        following_index <= next_index;
+        following_kind  <= next_kind;
+        following_any   <= next_any;
         remaining       <= length;
       end else if (out_beat) begin
         remaining <= remaining - LEN_W'(1);
       end
 
-      if ((state == IDLE && arm) || (!following_known && next_known)) begin
-        following_index <= next_index;
-        following_kind  <= next_kind;
-        following_known <= next_known;
+      if (state == WAIT && state_next == FILL && following_any) begin
+        after_missing <= 1'b1;
+      end else if (state == WAIT && state_next == TAKE) begin
+        after_missing <= 1'b0;
       end
     end
   end

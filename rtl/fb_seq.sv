@@ -49,9 +49,7 @@ module fb_seq (
   output logic [9:0]       merge_next_index,
   output logic             merge_next_kind,
   output logic [9:0]       mosaic_next_index,
-  output logic             mosaic_next_kind,
-  output logic             mosaic_next_known,
-  input  logic             mosaic_undecided,
+  output logic             mosaic_next_any,  // last tile: any other packet follows
   output logic             flow_out_start,
   input  logic             flow_out_done,
   output logic             merge_start,     // warp and merge, and infill
@@ -81,20 +79,6 @@ module fb_seq (
   state_t state;
   state_t state_next;
 
-  typedef enum logic [2:0] {
-    AHEAD_IDLE,
-    AHEAD_LOAD,
-    AHEAD_START,
-    AHEAD_SIZING,
-    AHEAD_COUNTING,
-    AHEAD_DONE
-  } ahead_t;
-
-  ahead_t ahead;
-  ahead_t ahead_next;
-  logic [9:0] mosaic_next_slot;
-  logic       mosaic_next_ahead;   // last tile, next packet from the lookahead
-
   logic slot_end;
   logic slot_begin;          // registered, one cycle after slot_end
   logic hand_on;             // registered, one cycle after slot_end
@@ -102,8 +86,6 @@ module fb_seq (
   logic next_end;
   logic units_idle;
   logic [2:0] level_sized;
-  logic ahead_busy;
-  logic ahead_load;
 
   // ==== FRAME STATE ====
 
@@ -116,7 +98,7 @@ module fb_seq (
       COUNTING:     state_next = FIRST;
       FIRST:        if (prepared) state_next = SLOTS;
       SLOTS:        if (slot_end && next_end) state_next = FRAME_END;
-      FRAME_END:    if (!hand_on && units_idle && outputs_empty && !ahead_busy) state_next = LOADING;
+      FRAME_END:    if (!hand_on && units_idle && outputs_empty) state_next = LOADING;
       default:      state_next = LOADING;
     endcase
   end
@@ -128,7 +110,7 @@ module fb_seq (
       busy         <= 1'b0;
     end else begin
       state        <= state_next;
-      load_request <= (state_next == LOADING || ahead_load) && !load_done;
+      load_request <= state_next == LOADING && !load_done;
       if (state == LOADING && state_next != LOADING) begin
         busy <= 1'b1;
       end
@@ -160,16 +142,6 @@ module fb_seq (
   logic in_sizing;
   logic in_counting;
   logic in_first;
-  logic ahead_sizing_start;
-  logic ahead_sizing;
-  logic ahead_counting;
-  logic sizing_start;
-  logic sizing;
-  logic counting;
-
-  assign sizing_start = in_sizing_start || ahead_sizing_start;
-  assign sizing       = in_sizing || ahead_sizing;
-  assign counting     = in_counting || ahead_counting;
 
   // Set by the edge that leaves LOADING, so it stays on clk.
   always_ff @(posedge clk) begin
@@ -202,8 +174,7 @@ module fb_seq (
 
   always_ff @(posedge clk) begin
     geometry_enable <= rst || state_next == SIZING_START || state_next == SIZING
-                    || state_next == COUNTING || state_next == FIRST
-                    || ahead_next == AHEAD_START || ahead_next == AHEAD_SIZING || ahead_next == AHEAD_COUNTING;
+                    || state_next == COUNTING || state_next == FIRST;
   end
 
   fb_clock_gate u_cg_geometry (
@@ -226,7 +197,6 @@ module fb_seq (
   logic [1:0]         top_level;
   logic [11:0]        frame_slots;
   logic [9:0]         last_slot;
-  logic [9:0]         ahead_first_fine;
 
   for (genvar level = 0; level < 3; level++) begin : gen_level
     logic x_open;
@@ -237,12 +207,12 @@ module fb_seq (
     assign level_sized[level] = !x_open && !y_open;
 
     always_ff @(posedge geometry_clk) begin
-      if (sizing_start) begin
+      if (in_sizing_start) begin
         remainder_x[level] <= $signed({2'b00, level_width[level]});
         remainder_y[level] <= $signed({2'b00, level_height[level]});
         columns[level]     <= '0;
         rows[level]        <= '0;
-      end else if (sizing) begin
+      end else if (in_sizing) begin
         if (x_open) begin
           remainder_x[level] <= remainder_x[level] - 13'sd56;
           columns[level]     <= columns[level] + 1'b1;
@@ -255,7 +225,7 @@ module fb_seq (
     end
 
     always_ff @(posedge geometry_clk) begin
-      if (counting) begin
+      if (in_counting) begin
         last_column[level] <= columns[level] - 1'b1;
         last_row[level]    <= rows[level] - 1'b1;
         last_c1x[level]    <= 7'(remainder_x[level] + 13'sd56);
@@ -276,51 +246,6 @@ module fb_seq (
   end
 
   assign last_slot       = 10'(frame_slots - 1'b1);
-
-  // ==== FRAME END LOOKAHEAD ====
-  // The mosaic packet after a frame's last one is the first level-0 tile of the
-  // next frame, whose slot depends on a configuration that is loaded only after
-  // the frame end. When another packet waits while the last one is expected,
-  // the configuration is loaded and sized early, and the packet is judged
-  // against the first level-0 slot that it gives. The load after the frame end
-  // then repeats, so later writes still reach the next frame.
-  always_comb begin
-    ahead_next = ahead;
-    case (ahead)
-      AHEAD_IDLE:     if (state == FRAME_END && mosaic_undecided) ahead_next = AHEAD_LOAD;
-      AHEAD_LOAD:     if (load_done) ahead_next = AHEAD_START;
-      AHEAD_START:    ahead_next = AHEAD_SIZING;
-      AHEAD_SIZING:   if (&level_sized) ahead_next = AHEAD_COUNTING;
-      AHEAD_COUNTING: ahead_next = AHEAD_DONE;
-      AHEAD_DONE:     if (state != FRAME_END) ahead_next = AHEAD_IDLE;
-      default:        ahead_next = AHEAD_IDLE;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ahead              <= AHEAD_IDLE;
-      ahead_sizing_start <= 1'b0;
-      ahead_sizing       <= 1'b0;
-      ahead_counting     <= 1'b0;
-    end else begin
-      ahead              <= ahead_next;
-      ahead_sizing_start <= ahead_next == AHEAD_START;
-      ahead_sizing       <= ahead_next == AHEAD_SIZING;
-      ahead_counting     <= ahead_next == AHEAD_COUNTING;
-    end
-  end
-
-  assign ahead_load = ahead_next == AHEAD_LOAD;
-  assign ahead_busy = ahead_next != AHEAD_IDLE && ahead_next != AHEAD_DONE;
-
-  // With MERGE 0 in the next frame no mosaic packet follows, so the kind is set
-  // to one that no mosaic packet carries.
-  assign ahead_first_fine  = 10'(((top_level >= 2'd1) ? level_slots[1] : 12'd0)
-                               + ((top_level == 2'd2) ? level_slots[2] : 12'd0));
-  assign mosaic_next_index = mosaic_next_ahead ? ahead_first_fine : mosaic_next_slot;
-  assign mosaic_next_kind  = mosaic_next_ahead && !merge;
-  assign mosaic_next_known = !mosaic_next_ahead || ahead == AHEAD_DONE;
 
   // LEVEL SELECT
   function automatic logic [5:0] column_end(logic [1:0] level);
@@ -428,7 +353,7 @@ module fb_seq (
   logic [9:0] tile_merge_next_index;
   logic       tile_merge_next_kind;
   logic [9:0] tile_mosaic_next_index;
-  logic       tile_mosaic_next_ahead;
+  logic       tile_mosaic_next_any;
 
   // STEP 0: WALK
   always_ff @(posedge prepare_clk) begin
@@ -508,18 +433,20 @@ module fb_seq (
       if (tile_slot == last_slot) begin
         tile_merge_next_index  <= 10'd0;
         tile_merge_next_kind   <= 1'b0;
+        // The next frame's first level-0 slot follows, which depends on a load that
+        // comes after the frame end: any other packet counts as the following one.
         tile_mosaic_next_index <= 10'd0;
-        tile_mosaic_next_ahead <= 1'b1;
+        tile_mosaic_next_any   <= 1'b1;
       end else if (tile_slot + 1'b1 == last_slot) begin
         tile_merge_next_index  <= last_slot;
         tile_merge_next_kind   <= 1'b1;
         tile_mosaic_next_index <= last_slot;
-        tile_mosaic_next_ahead <= 1'b0;
+        tile_mosaic_next_any   <= 1'b0;
       end else begin
         tile_merge_next_index  <= tile_slot + 10'd2;
         tile_merge_next_kind   <= 1'b0;
         tile_mosaic_next_index <= tile_slot + 1'b1;
-        tile_mosaic_next_ahead <= 1'b0;
+        tile_mosaic_next_any   <= 1'b0;
       end
     end
   end
@@ -633,8 +560,8 @@ module fb_seq (
 
   always_ff @(posedge prev_clk) begin
     if (rst) begin
-      prev_slot         <= '0;
-      mosaic_next_ahead <= 1'b0;
+      prev_slot       <= '0;
+      mosaic_next_any <= 1'b0;
     end else if (hand_on) begin
       prev_slot         <= tile_slot;
       prev_c0x          <= tile_c0x;
@@ -644,8 +571,8 @@ module fb_seq (
       prev_field        <= tile_result_field;
       merge_next_index  <= tile_merge_next_index;
       merge_next_kind   <= tile_merge_next_kind;
-      mosaic_next_slot  <= tile_mosaic_next_index;
-      mosaic_next_ahead <= tile_mosaic_next_ahead;
+      mosaic_next_index <= tile_mosaic_next_index;
+      mosaic_next_any   <= tile_mosaic_next_any;
     end
   end
 

@@ -233,9 +233,7 @@ module flameback_hdr_l6 #(
   logic [9:0]  merge_next_index;
   logic        merge_next_kind;
   logic [9:0]  mosaic_next_index;
-  logic        mosaic_next_kind;
-  logic        mosaic_next_known;
-  logic        mosaic_undecided;
+  logic        mosaic_next_any;
   logic        flow_out_start;
   logic        flow_out_done;
   logic        merge_start;
@@ -301,9 +299,7 @@ module flameback_hdr_l6 #(
     .merge_next_index  (merge_next_index),
     .merge_next_kind   (merge_next_kind),
     .mosaic_next_index (mosaic_next_index),
-    .mosaic_next_kind  (mosaic_next_kind),
-    .mosaic_next_known (mosaic_next_known),
-    .mosaic_undecided  (mosaic_undecided),
+    .mosaic_next_any   (mosaic_next_any),
     .flow_out_start    (flow_out_start),
     .flow_out_done     (flow_out_done),
     .merge_start       (merge_start),
@@ -714,9 +710,7 @@ module flameback_hdr_l6 #(
     .next_flow_index (merge_next_index),
     .next_flow_kind  (merge_next_kind),
     .next_mos_index  (mosaic_next_index),
-    .next_mos_kind   (mosaic_next_kind),
-    .next_mos_known  (mosaic_next_known),
-    .mos_undecided   (mosaic_undecided),
+    .next_mos_any    (mosaic_next_any),
     .done            (warp_merge_done),
     .err_flow        (merge_flow_err),
     .err_mos         (merge_mos_err),

@@ -5,11 +5,6 @@ module lemmas (
   (* probe = "compared" *)                            input        compared,
   (* probe = "gold.u_seq.state" *)                    input [2:0]  state,
   (* probe = "gold.u_seq.frame_enable" *)             input        frame_enable,
-  (* probe = "gold.u_seq.ahead" *)                    input [2:0]  ahead,
-  (* probe = "gold.u_seq.mosaic_next_ahead" *)        input        mosaic_next_ahead,
-  (* probe = "gold.u_seq.ahead_sizing_start" *)       input        ahead_sizing_start,
-  (* probe = "gold.u_seq.ahead_sizing" *)             input        ahead_sizing,
-  (* probe = "gold.u_seq.ahead_counting" *)           input        ahead_counting,
   (* probe = "gold.u_seq.geometry_enable" *)          input        geometry_enable,
   (* probe = "gold.u_seq.in_first" *)                 input        in_first,
   (* probe = "gold.u_seq.hand_on" *)                  input        hand_on,
@@ -68,8 +63,8 @@ module lemmas (
   (* probe = "mutant.u_seq.tile_merge_next_kind" *)   input        mutant_tile_merge_next_kind,
   (* probe = "gold.u_seq.tile_mosaic_next_index" *)   input [9:0]  tile_mosaic_next_index,
   (* probe = "mutant.u_seq.tile_mosaic_next_index" *) input [9:0]  mutant_tile_mosaic_next_index,
-  (* probe = "gold.u_seq.tile_mosaic_next_ahead" *)   input        tile_mosaic_next_ahead,
-  (* probe = "mutant.u_seq.tile_mosaic_next_ahead" *) input        mutant_tile_mosaic_next_ahead
+  (* probe = "gold.u_seq.tile_mosaic_next_any" *)     input        tile_mosaic_next_any,
+  (* probe = "mutant.u_seq.tile_mosaic_next_any" *)   input        mutant_tile_mosaic_next_any
 );
 
   localparam [2:0] LOADING      = 3'd0;
@@ -79,13 +74,6 @@ module lemmas (
   localparam [2:0] FIRST        = 3'd4;
   localparam [2:0] SLOTS        = 3'd5;
   localparam [2:0] FRAME_END    = 3'd6;
-
-  localparam [2:0] AHEAD_IDLE     = 3'd0;
-  localparam [2:0] AHEAD_LOAD     = 3'd1;
-  localparam [2:0] AHEAD_START    = 3'd2;
-  localparam [2:0] AHEAD_SIZING   = 3'd3;
-  localparam [2:0] AHEAD_COUNTING = 3'd4;
-  localparam [2:0] AHEAD_DONE     = 3'd5;
 
   // PREVIOUS CYCLE
   reg reset_before;
@@ -99,14 +87,7 @@ module lemmas (
     if (compared) begin
       assert (frame_enable == (reset_before || state != LOADING));
       assert (geometry_enable == (reset_before || state == SIZING_START || state == SIZING
-                                  || state == COUNTING || state == FIRST || ahead == AHEAD_START
-                                  || ahead == AHEAD_SIZING || ahead == AHEAD_COUNTING));
-      assert (ahead <= AHEAD_DONE);
-      assert (ahead == AHEAD_IDLE || ahead == AHEAD_DONE || state == FRAME_END);
-      assert (ahead != AHEAD_DONE || state == FRAME_END || state == LOADING);
-      assert (ahead_sizing_start == (ahead == AHEAD_START));
-      assert (ahead_sizing == (ahead == AHEAD_SIZING));
-      assert (ahead_counting == (ahead == AHEAD_COUNTING));
+                                  || state == COUNTING || state == FIRST));
       assert (in_counting == (state == COUNTING));
       assert (in_first == (state == FIRST));
       assert (!hand_on || state == SLOTS || state == FRAME_END);
@@ -132,11 +113,6 @@ module lemmas (
         assert ({mutant_prepare_step, mutant_prepared, mutant_prepare_enable}
               == {prepare_step, prepared, prepare_enable});
       end
-      // The last tile's mosaic gate reads the level counts of the lookahead, which only
-      // an earlier frame of the same copies has written.
-      if (mosaic_next_ahead || ahead == AHEAD_DONE) begin
-        assert (mutant_level_slots[35:0] == level_slots[35:0]);
-      end
       if (in_slots || (state == FIRST && prepare_step != 2'd0)) begin
         assert ({mutant_next_end, mutant_next_level, mutant_next_x, mutant_next_y, mutant_next_slot,
                  mutant_next_field}
@@ -150,10 +126,10 @@ module lemmas (
       if (in_slots || (state == FIRST && prepare_step == 2'd3)) begin
         assert ({mutant_next_pyramid_next, mutant_next_seed_next_index, mutant_next_seed_next_kind,
                  mutant_tile_merge_next_index, mutant_tile_merge_next_kind,
-                 mutant_tile_mosaic_next_index, mutant_tile_mosaic_next_ahead}
+                 mutant_tile_mosaic_next_index, mutant_tile_mosaic_next_any}
                 == {next_pyramid_next, next_seed_next_index, next_seed_next_kind,
                     tile_merge_next_index, tile_merge_next_kind, tile_mosaic_next_index,
-                    tile_mosaic_next_ahead});
+                    tile_mosaic_next_any});
       end
     end
   end
