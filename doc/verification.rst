@@ -27,7 +27,7 @@ For each frame the bench builds the packets that the DMA will offer, in the orde
 - the merge packet of each level-0 tile, which is the tile's expected flow-out packet regrouped into strips;
 - the mosaic packet of each level-0 tile.
 
-Ignored fields (bits 127:120, unused quads, the ignored seed sample) carry random bits, and pixels outside the frame repeat the edge. A run may then change the offers: shorten, lengthen, drop or insert packets. The model's ``resolve_packets`` says which offer the block takes for each expected packet and how many of its beats are real. The bench gives the model the beats taken, and the model gives every flow-out and Bayer beat. The bench also walks the offers itself to find the ERROR bits that each frame must set, and it fails if its count of stale packets disagrees with the model's.
+Ignored fields (bits 127:120, unused quads, the ignored seed sample) carry random bits, and pixels outside the frame repeat the edge. A run may then change the offers: shorten, lengthen, drop or insert packets. The model's ``resolve_packets`` says which offer the block takes for each expected packet and how many of its beats are real. On mosaic in the bench hands the offers that a frame leaves at the port, and whether a packet can still count as the one that follows, on to the next frame, and clears both at a reset of the core. The bench gives the model the beats taken, and the model gives every flow-out and Bayer beat. The bench also walks the offers itself to find the ERROR bits that each frame must set, and it fails if its count of stale packets disagrees with the model's.
 
 The sources offer one packet after another with no gap, or with random gaps where a run asks for them, and keep a beat until it moves. The sinks assert ``_tready`` always, at random, or not at all for a stall. On every output they check, in every cycle:
 
@@ -74,7 +74,7 @@ Frames are a few tiles, with one to three iterations, except in the power runs. 
      - Every tile of both frames, with missing beats taken as zero and the missing packet as all zero (specification, Packet errors). ERROR after frame 1, cleared by writing ones, and 0 after frame 2.
    * - ``reset_core``
      - ``rst_n`` alone in slot 2 of frame 1 (after one load) and of frame 2 (after two), with a pyramid packet half read and, the second time, a mosaic packet half read. Each input offers a beat in every cycle of reset and in the first cycle after it. The DMA keeps the rest of a packet that has begun to move, withdraws the others, and restarts at slot 0. Frame 3 runs to the end. Then six resets with RUN clear while the block keeps loading and the registers change, and frame 4.
-     - No beat taken and no output valid in reset. Frames 2, 3 and 4 use the settings in the registers when the core loads after its reset. The partial packets are stale or taken as the packet rules say, and every later tile is right (specification, Packet errors, and interface, Resets). FRAMES restarts from 0, and ERROR holds the stale-packet bits.
+     - No beat taken and no output valid in reset. Frames 2, 3 and 4 use the settings in the registers when the core loads after its reset. The partial packets are stale, taken, or make the expected packet missing as the packet rules say, and every later tile is right (specification, Packet errors, and interface, Resets). FRAMES restarts from 0, and ERROR holds the stale-packet bits and the missing bit of mosaic in.
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone in mid-frame after one load, and again after two loads counted from a reset of both sides. During the reset a write is presented and dropped, and a read of CTRL is presented from the last cycle of reset on.
      - ``cfg_ack`` low in reset, the write not performed, the read performed and returning the reset value. The frame in progress finishes with its own settings. No frame follows, since RUN came back clear. The next frame, with RATIO, ALPHA and MERGE_SHIFT left at their reset values, is checked against those values (interface, Resets).
@@ -130,7 +130,7 @@ The power measurement simulates the netlist of each run from register and SRAM c
 Fault runs
 ~~~~~~~~~~
 
-Three runs check rules that the RTL at 6174b55 breaks. Each fails there and passes on the repaired RTL of release 1.5 (4dda10b). Like the power runs they lie outside the sign-off's list of twelve. ``make lanes`` runs them at every lane count beside the other runs, and ``make fault_runs`` runs the three alone at four lanes with a line for each.
+Three runs check rules that the RTL at 6174b55 breaks. Each fails there and passes on the repaired RTL of release 1.5 (4dda10b). A fourth, ``frame_end_write``, checks registers written in a frame end while another mosaic packet waits for the frame's last one. Like the power runs they lie outside the sign-off's list of twelve. ``make lanes`` runs them at every lane count beside the other runs, and ``make fault_runs`` runs the four alone at four lanes with a line for each.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +148,11 @@ Three runs check rules that the RTL at 6174b55 breaks. Each fails there and pass
    * - ``frame_budget``
      - One level of 176x36 (3x2 tiles, the last core 60x8 as at 960x540), merge on, 64 iterations (32, 48, 79 and 94 with two, three, five and six lanes), SLOT_PERIOD left at its reset value. The run ends as the next frame's slot 0 begins.
      - Every beat of the frame. Slots are timed between the third beats of their pyramid packets, since the port buffer may take the first two early, and each must last SLOT_PERIOD as read back (slot 0 within 4 cycles, because the buffer is still empty as it begins). The frame end with the configuration load is the time from the third beat of the last slot to that of the next frame's slot 0, less one slot. 520 slots and that frame end must fit in the 18,750,000 cycles of a frame at 60 frames per second (specification, Schedule).
+   * - ``frame_end_write``
+     - Frame 0 is one 44x20 tile in slot 0 with no iteration, merge on, SLOT_PERIOD 0, and its registers are written 0.04 us after the release of ``rst_n`` with CTRL 0x0B last. The DMA offers frame 0's pyramid, seed and merge packets and leaves out its mosaic packet. It offers every packet of frame 1 from the start too, so the mosaic packet of frame 1 slot 1 (886 beats) waits at the port. Once frame 0's flow out has left, while its frame end still merges, every register is written again with LEVEL1_SIZE 36x24 and CTRL 0x0D last, so frame 1 has a level-1 tile in slot 0 and its level-0 tile in slot 1.
+     - The writes must complete inside frame 0's frame end, so STATUS must read BUSY 1 and FRAMES 0 before and after them, and frame 0's last Bayer beat must not have moved when the last write is acknowledged. The packet of slot 1 follows the missing one, so frame 0's tile is merged with an all-zero mosaic, ERROR bit 7 is set and bit 4 is not (specification, Packet errors). The packet then waits for frame 1, which runs in full with the registers written in the frame end (interface, Configuration loads). Every beat of both frames against the model, and FRAMES 2 once idle. The run fails if frame 0's Bayer packet has not ended 8,000 cycles after its flow out, more than twice the 3,763 cycles that it takes.
 
-The watchdogs are 45,000 cycles for ``missing_mosaic``, 300,000 for ``frame_budget`` and seven slots of ``2,400 + 40 (2048 / LANES + 16)`` cycles and 10,000 more for ``warp_direction`` (174,640 with four lanes).
+The watchdogs are 45,000 cycles for ``missing_mosaic`` and ``frame_end_write``, 300,000 for ``frame_budget`` and seven slots of ``2,400 + 40 (2048 / LANES + 16)`` cycles and 10,000 more for ``warp_direction`` (174,640 with four lanes).
 
 On the RTL at 6174b55 all three fail at every lane count from 2 to 6 with the same lines, and every other run passes. At four lanes (Verilator 5.046, seed 1, the bench at ``-O0`` as ``make lanes`` builds it):
 
@@ -180,17 +183,23 @@ The longest took 37 s, ``warp_direction`` with two lanes, against the 300 s that
 
 In ``warp_direction`` the flow points along the motion rather than against it, so the warp moves long W further from short W. In ``missing_mosaic`` the block drops the packet of slot 1 as stale (bit 4), then sends frame 1's flow out and nothing more within the wait, with BUSY 1 and FRAMES 0. In ``frame_budget`` the reset value of SLOT_PERIOD leaves the frame 2,856 cycles too long.
 
-On the repaired RTL (``make lanes LANES_LIST="2 3 4 5 6"`` at fc07913, the bench of 9480551 and fc07913) all three pass at every count, with the same figures at each:
+On the RTL of e766223 all four pass at every count from 2 to 6 (``make lanes_run_4`` and ``make lanes``, Verilator 5.046, seed 1):
 
 ================  ==========================================================================
 run               result
 ================  ==========================================================================
 warp_direction    mean flow (-0.473, -0.354) px, residual 0.64 against 7.72 without a warp
 missing_mosaic    frame 1 merged with a zero mosaic (ERROR 0x80), its Bayer packet complete
-                  5,687 to 6,368 cycles after reset, frame 2 in full, FRAMES 2
+                  5,653 to 6,333 cycles after reset, frame 2 in full, FRAMES 2
 frame_budget      every slot 36,052 cycles, frame end 2,698, 520 x 36,052 + 2,698 =
                   18,749,738 cycles
+frame_end_write   registers of frame 1 written 2.59 to 2.68 us after the release, STATUS
+                  0x00000001 before and after, frame 0 merged with a zero mosaic (ERROR
+                  0x80), its Bayer packet complete 3,763 cycles after its flow out, frame 1 in
+                  full, FRAMES 2, 16,279 cycles
 ================  ==========================================================================
+
+Only the figure of ``missing_mosaic`` varies with the count, through the relaxation of its one tile. The frame end of ``frame_end_write`` begins with frame 0's flow out at 2.19 us and reaches frame 0's last Bayer beat at 5.93 us (4,202 cycles), and frame 1 is 16 beats into its first pyramid packet at 6.04 us.
 
 The frame end of ``frame_budget`` is two cycles longer than on the RTL at 6174b55 (2,696). The configuration load crosses to ``cfg_clk`` and back, so its length varies with the phase of the two clocks at the frame end, which the shorter slots move. The two cycles were not traced further.
 
@@ -213,7 +222,7 @@ Other lane counts
 
 The bench passes no parameter to the block, so ``make lanes`` builds it against a copy of the top whose default ``LANES`` is changed, one build for each count, and runs all twelve runs with ``+lanes``. The copy must differ from the top in that one line. CI runs the bench at 2, 3, 5 and 6 lanes, one step each, about a minute apiece on 4 threads.
 
-All twelve runs pass at every count, and the fault runs fail at every count on the RTL at 6174b55 (Fault runs):
+All twelve runs pass at every count, and ``warp_direction``, ``missing_mosaic`` and ``frame_budget`` fail at every count on the RTL at 6174b55 (Fault runs):
 
 =====  ==================  ==============  ===========================
 LANES  iteration (cycles)  limit (cycles)  mapping
@@ -288,7 +297,7 @@ Where the documents leave room, the bench takes this reading:
 - The read value of width bits 1:0 in LEVELn_SIZE is not compared.
 - A frame is complete when its last flow-out and Bayer beats have moved at the ports, so a beat held in an output register keeps the frame busy.
 - The interface says that a packet for a later slot waits with ``_tready`` low, and the integration notes put a skid buffer behind every port. The bench accepts that an input takes the first beats of a packet before its slot and does not check when an input becomes ready.
-- The last packet of a frame is followed by the first packet of the next frame. On mosaic in that is the next frame's first level-0 tile under the settings that the next frame loads, which need not be the slot of the current settings (``missing_mosaic``).
+- On mosaic in, any other packet that arrives while a frame's last mosaic packet is expected makes that packet missing. The packet that arrived is judged by the next frame that merges, and until a packet is taken none counts as the one that follows (``missing_mosaic``, ``frame_end_write``). Where the DMA has nothing left to offer, the bench takes the last packet as missing and fails the run if no later frame offers a mosaic packet. A reset of the core ends that state.
 
 Results
 -------
@@ -304,7 +313,7 @@ partial           29,069       1.33       pass
 throughput        12,095       0.66       pass, ``iteration_cycles`` 524, ``lanes`` 4
 two_frame         24,525       1.15       pass
 malformed         24,969       1.23       pass
-reset_core        32,505       1.60       pass
+reset_core        32,072       1.01       pass
 reset_cfg         24,311       1.23       pass
 backpressure      17,804       0.69       pass
 edges             25,964       1.18       pass
@@ -316,7 +325,7 @@ On the power frame of release 1.4 every slot lasted 9,600 cycles at every lane c
 
 Until the bench wrote the flow of each level through a handle of its own, every seed derived from the model's flow was zero under Verilator. Verilator 5.046 loses a write to an element of a member array reached through a fixed array of class handles, which is how the bench kept that flow, so every upsampled seed and every seed copied from an earlier frame was zero in the offers and in the model alike, and the runs passed. The upsampled seeds of ``partial``, ``throughput``, ``two_frame`` and ``backpressure`` now come from the model's flow, and all fifteen runs of the function and power lists pass at every lane count from 2 to 6, at four lanes with the cycle counts above. The sign-off run of release 1.5 measured coverage and mutants again with the seeds derived (Mutants).
 
-``reset_core`` takes 39 cycles more than on the RTL at 6174b55 (32,466), because the leftover mosaic packet that waits at the last tile of its third frame is now judged after an early configuration load (specification, Packet errors). It is still dropped as stale.
+In ``reset_core`` the second reset cuts the mosaic packet of slot 1, and the DMA keeps its rest. That rest waits at the port when the third frame asks for the mosaic packet of its last tile, slot 2, so it counts as the packet that follows, and the tile is merged with an all-zero mosaic (ERROR bit 7). Neither the rest nor the third frame's own packet of slot 2 is judged later, because the DMA withdraws both at the resets that follow the third frame. The run takes 32,072 cycles at four lanes and 30,734 to 36,178 at the other counts. Its row in the table above was measured again on the RTL of e766223, on a host where ``workload`` takes 0.95 s, and the four-state simulator was not run on that RTL.
 
 The bench was seen to fail on bad input. An earlier version of the RTL counted frame 1 and cleared BUSY while the bench held back its last Bayer beat, and ``two_frame`` failed on it. The bench also failed on a flipped bit in an expected flow-out or Bayer beat, an expected ERROR bit moved, and a behavioural stand-in of the block with each of these faults: FRAMES counted before the frame-end merge, ``cfg_ack`` high for two cycles, ``mos_tready`` high in reset, SLOT_PERIOD ignored, a missing packet reported as short, and a register reset that leaves CTRL unchanged. The power runs failed with 24 iterations a slot, where the slot outlasts the period, with the power frame programmed 3,000 cycles below the period it is checked against, and with SLOT_PERIOD 14,200, where ``workload`` runs past 30,000 cycles.
 

@@ -274,6 +274,7 @@ package fb_bench_pkg;
     int tile;
     logic [127:0] data [$];
     bit ready;
+    bit pushed;                   // already queued at the DMA
 
     function new(input int index_value, input int kind_value, input int beats_value, input int content_value, input int tile_value);
       index = index_value;
@@ -282,6 +283,7 @@ package fb_bench_pkg;
       content = content_value;
       tile = tile_value;
       ready = 1'b0;
+      pushed = 1'b0;
     endfunction
   endclass
 
@@ -333,11 +335,11 @@ package fb_bench_pkg;
     logic [15:0] errors_required;
     logic [15:0] errors_allowed;
     logic [15:0] errors_any [$];
-    bit next_frame_follows;       // the DMA goes on with the next frame after the offers
+    fb_input_state_t state;       // as the frame before left it, then as this one leaves it
 
     function new(input int index);
       input_index = index;
-      next_frame_follows = 1'b0;
+      state = '{unfollowed: 1'b0, awaits_offer: 1'b0, consumed: 0};
     endfunction
 
     function void add(input int index, input int kind, input int beats, input int content, input int tile);
@@ -364,27 +366,30 @@ package fb_bench_pkg;
 
       foreach (offers[n])
         offered.push_back(packet(offers[n].index, offers[n].kind, offers[n].beats));
-      resolve_packets(offered, expected, result, stale_count);
+      resolve_packets(offered, expected, model_input(), state, result, stale_count);
       takes = result;
-
-      // The model takes a frame's first packet to follow its last. When the DMA leaves out the
-      // last packet and goes on with the next frame, whose first packet follows instead, the
-      // last one is missing.
-      if (next_frame_follows && takes.size() > 0 && takes[takes.size()-1].offered == -2) begin
-        takes[takes.size()-1].offered = -1;
-        takes[takes.size()-1].missing = 1'b1;
-      end
       foreach (takes[e])
         if (takes[e].offered == -2)
           bench_fail($sformatf("bench: frame %0d leaves packet %0d of input %0d without an offer", frame, e, input_index));
       count_errors();
     endfunction
 
+    function int model_input();
+      case (input_index)
+        INPUT_PYR: return INPUT_PYRAMID;
+        INPUT_MOS: return INPUT_MOSAIC;
+        default: return INPUT_FLOW;
+      endcase
+    endfunction
+
+    // Any offer follows the last packet on mosaic in
     function bit passed_over(input int n, input int e);
       fb_packet_t follower;
 
       if (takes[e].offered >= 0)
         return n < takes[e].offered;
+      if (input_index == INPUT_MOS && e == expected.size() - 1)
+        return 1'b0;
       follower = expected[(e + 1 < expected.size()) ? e + 1 : 0];
       return !(offers[n].index == follower.index && offers[n].kind == follower.kind);
     endfunction

@@ -75,6 +75,13 @@ package fb_model_pkg;
     bit stale, short_pkt, long_pkt, missing;
   } fb_take_t;
 
+  // What an input hands from one frame to the next
+  typedef struct {
+    bit unfollowed;      // a last packet was taken as missing, and none has been taken since
+    bit awaits_offer;    // the last packet is missing only once another offer arrives
+    int consumed;        // offers taken or dropped, from the front
+  } fb_input_state_t;
+
   // CONFIGURATION
   function automatic fb_config_t config_from_registers(input logic [31:0] ctrl, slot_period, iterations, ratio, alpha, merge_shift, level0_size, level1_size, level2_size);
     fb_config_t cfg;
@@ -651,21 +658,27 @@ package fb_model_pkg;
     return offered.index == expected.index && offered.kind == expected.kind;
   endfunction
 
-  // The last expected packet is followed by the first one again, as a frame
-  // with the same configuration starts with it. Offers left over once every
-  // expected packet is resolved are not looked at.
+  // On the pyramid input and flow in the last expected packet is followed by the next frame's
+  // slot 0, which is the first one again. On mosaic in any other packet follows it, because the
+  // next frame's first level-0 slot is not known until that frame loads. The packet that arrived
+  // is judged by the next frame with no follower at all, as are those behind it until one is
+  // taken, so the state carries across frames.
   function automatic void resolve_packets(input fb_packet_t offered [$], input fb_packet_t expected [$],
+                                          input int input_port, ref fb_input_state_t state,
                                           ref fb_take_t takes[$], ref int stale_count);
     fb_take_t take;
     fb_packet_t follower;
+    bit any_follows;
     int next;
 
     takes.delete();
     stale_count = 0;
+    state.awaits_offer = 1'b0;
     next = 0;
     for (int e = 0; e < expected.size(); e++) begin
       take = '{offered: -2, real_beats: 0, stale: 1'b0, short_pkt: 1'b0, long_pkt: 1'b0, missing: 1'b0};
       follower = expected[(e + 1 < expected.size()) ? e + 1 : 0];
+      any_follows = input_port == INPUT_MOSAIC && e == expected.size() - 1;
       while (next < offered.size()) begin
         if (same_packet(offered[next], expected[e])) begin
           take.offered = next;
@@ -676,20 +689,31 @@ package fb_model_pkg;
             take.short_pkt = offered[next].beats < expected[e].beats;
             take.real_beats = offered[next].beats;
           end
+          state.unfollowed = 1'b0;
           next++;
           break;
         end
-        if (same_packet(offered[next], follower)) begin
+        if (!state.unfollowed && (any_follows || same_packet(offered[next], follower))) begin
           take.offered = -1;
           take.missing = 1'b1;
+          state.unfollowed = any_follows;
           break;
         end
         take.stale = 1'b1;
         stale_count++;
         next++;
       end
+
+      // The offers ran out: a later frame's first offer will follow
+      if (take.offered == -2 && any_follows && !state.unfollowed) begin
+        take.offered = -1;
+        take.missing = 1'b1;
+        state.unfollowed = 1'b1;
+        state.awaits_offer = 1'b1;
+      end
       takes.push_back(take);
     end
+    state.consumed = next;
   endfunction
 
 endpackage

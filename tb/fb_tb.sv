@@ -66,6 +66,9 @@ module fb_tb;
   fb_offer remnant_pyr;
   fb_offer remnant_flow;
   fb_offer remnant_mos;
+  fb_offer mos_left [$];          // mosaic offers that the last frame launched left at the port
+  fb_input_state_t mos_state;
+  int mos_follower_due;           // frame whose last mosaic packet waits for any offer, or -1
   fb_flow_image no_images [3];
   logic [15:0] errors_required;
   logic [15:0] errors_allowed;
@@ -309,6 +312,7 @@ module fb_tb;
   task automatic power_up(input bit hold_core);
     @(negedge clk);
     rst_n = 1'b0;
+    forget_mosaic();
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
     repeat (6) @(negedge cfg_clk);
@@ -324,12 +328,20 @@ module fb_tb;
     status_settled = cycle + status_margin;
   endtask
 
+  // A reset of the core realigns mosaic in, and the DMA withdraws what was left there
+  function automatic void forget_mosaic();
+    mos_left.delete();
+    mos_state = '{unfollowed: 1'b0, awaits_offer: 1'b0, consumed: 0};
+    mos_follower_due = -1;
+  endfunction
+
   // The DMA keeps the rest of a packet that has begun to move, and withdraws
   // one that has not.
   function automatic void restart_dma();
     remnant_pyr = u_pyr.restart();
     remnant_flow = u_flow_in.restart();
     remnant_mos = u_mos.restart();
+    forget_mosaic();
     u_flow_out.flush();
     u_bayer.flush();
     frames.delete();
@@ -393,14 +405,15 @@ module fb_tb;
     return f;
   endfunction
 
-  // A remnant is already at the port and is not pushed again
+  // A remnant, or an offer that an earlier frame left, is already at the port and is not pushed again
   function automatic int push_offers(input fb_stream stream);
     int first;
 
     first = -1;
     foreach (stream.offers[n]) begin
-      if (stream.offers[n].content == CONTENT_RAW)
+      if (stream.offers[n].content == CONTENT_RAW || stream.offers[n].pushed)
         continue;
+      stream.offers[n].pushed = 1'b1;
       case (stream.input_index)
         INPUT_PYR: begin
           if (first < 0)
@@ -420,7 +433,21 @@ module fb_tb;
     int last_flow;
     int last_bayer;
 
+    // Mosaic offers left by the frame before come first, and the first of them, or of this
+    // frame's own, is the one that a missing last packet before was waiting for
+    for (int n = mos_left.size() - 1; n >= 0; n--)
+      f.mos.offers.push_front(mos_left[n]);
+    if (f.mos.offers.size() > 0)
+      mos_follower_due = -1;
+    f.mos.state = mos_state;
     f.finish();
+    mos_state = f.mos.state;
+    mos_left.delete();
+    for (int n = mos_state.consumed; n < f.mos.offers.size(); n++)
+      mos_left.push_back(f.mos.offers[n]);
+    if (mos_state.awaits_offer)
+      mos_follower_due = f.number;
+
     f.first_pyr_offer = push_offers(f.pyr);
     if (!own_flow)
       void'(push_offers(f.flow));
@@ -583,6 +610,9 @@ module fb_tb;
   task automatic finish_run();
     if (u_flow_out.pending() != 0 || u_bayer.pending() != 0)
       bench_fail($sformatf("%0d flow-out and %0d Bayer beats never arrived", u_flow_out.pending(), u_bayer.pending()));
+    if (mos_follower_due >= 0)
+      bench_fail($sformatf("bench: frame %0d was checked with its last mosaic packet missing, but no mosaic packet followed it",
+                           mos_follower_due));
     repeat (300) @(posedge clk);
     if (!u_pyr.idle() || !u_flow_in.idle() || !u_mos.idle())
       bench_fail($sformatf("packets left unread at the inputs: pyramid %0d, flow in %0d, mosaic %0d beats",
@@ -1736,7 +1766,6 @@ module fb_tb;
     cfg_write_register(ADDR_SLOT_PERIOD, early.slot_period);
     first = plan(1, early, STYLE_SCENE, SEED_DERIVED, no_images);
     first.mos.offers.delete(first.mos.find(0, 0));
-    first.mos.next_frame_follows = 1'b1;
     launch(first);
     release_core();
     wait_started(first, 2000);
@@ -1781,6 +1810,116 @@ module fb_tb;
     wait_started(second, 3000);
     stop_after_frame(later);
     wait_done(second, 20000, 1'b1);
+    expect_idle(2);
+    check_errors();
+    finish_run();
+  endtask
+
+  // REGISTERS WRITTEN IN A FRAME END
+  // Frame 0 is one 44x20 tile whose mosaic packet the DMA leaves out, and the mosaic packet of
+  // frame 1 slot 1 waits at the port from the start. Frame 1's registers are written once frame 0's
+  // flow out has left, while its frame end still merges, and they move frame 1's first level-0 tile
+  // to slot 1.
+  localparam int END_MERGE_LIMIT = 8000;  // cycles from flow out to the end of a 44x20 merge
+
+  function automatic real microseconds(input longint from, input longint at);
+    return $itor(at - from) * period_ns / 1000.0;
+  endfunction
+
+  task automatic run_frame_end_write();
+    fb_settings_t early;
+    fb_settings_t later;
+    fb_frame first;
+    fb_frame second;
+    logic [31:0] error_bits;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    longint released;
+    longint write_start;
+    longint written;
+    longint flow_done;
+    longint deadline;
+
+    early = make_settings(1, 1'b1, 3'b000, 0, 0, 0, 0, 44, 20, 480, 270, 240, 135);
+    early.ratio = 256;
+    early.alpha = 256;
+    later = early;
+    later.ctrl = 32'h0000_000D;
+    later.size[1] = size_word(36, 24);
+    power_up(1'b1);
+    first = plan(0, early, STYLE_SCENE, SEED_DERIVED, no_images);
+    first.mos.offers.delete(first.mos.find(0, 0));
+    launch(first);
+    second = plan(1, later, STYLE_SCENE, SEED_DERIVED, first.current);
+    if (second.tiles.size() != 2 || second.tiles[0].level != 1 || !second.tiles[1].merged)
+      bench_fail("bench: frame 1 is not a level-1 tile in slot 0 and a merged level-0 tile in slot 1");
+    launch(second);
+    release_core();
+    released = cycle;
+    repeat (45) @(posedge clk);           // 0.04 us
+    write_start = cycle;
+    write_settings(early, 1'b1);
+    $display("frame 0 registers written from %0.2f to %0.2f us after the release, CTRL %h last",
+             microseconds(released, write_start), microseconds(released, cycle), early.ctrl);
+
+    // Frame end of frame 0, which begins with the flow out of its only tile
+    deadline = cycle + 10000;
+    while (!u_flow_out.frame_done.exists(first.number)) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        bench_fail($sformatf("frame 0 sent no complete flow-out packet by cycle %0d: %s", cycle, port_state()));
+    end
+    flow_done = u_flow_out.frame_done[first.number];
+    $display("frame 0: frame end begun at %0.2f us, flow out complete at %0.2f us",
+             microseconds(released, u_flow_out.packet_start[first.number * 1024]), microseconds(released, flow_done));
+
+    // Frame 1's registers. The frame end lasts until frame 0's last Bayer beat has moved, so a
+    // write that completes before that beat lies inside it whatever the status lag.
+    cfg_read_register(ADDR_STATUS, status_before);
+    write_start = cycle;
+    write_settings(later, 1'b1);
+    written = cycle;
+    cfg_read_register(ADDR_STATUS, status_after);
+    $display("frame 1 registers written from %0.2f to %0.2f us, STATUS %h before and %h after",
+             microseconds(released, write_start), microseconds(released, written), status_before, status_after);
+    if (status_before != 32'h0000_0001 || status_after != 32'h0000_0001
+        || (u_bayer.frame_done.exists(first.number) && u_bayer.frame_done[first.number] <= written))
+      bench_fail($sformatf("frame 1's registers were not written inside frame 0's frame end: STATUS reads %h before and %h after, and frame 0's Bayer packet %s",
+                           status_before, status_after,
+                           u_bayer.frame_done.exists(first.number)
+                             ? $sformatf("ended at %0.2f us", microseconds(released, u_bayer.frame_done[first.number]))
+                             : "has not ended"));
+
+    // Frame 0's tile is merged with a zero mosaic
+    deadline = flow_done + END_MERGE_LIMIT;
+    while (!u_bayer.frame_done.exists(first.number)) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        cfg_read_register(ADDR_ERROR, error_bits);
+        cfg_read_register(ADDR_STATUS, status_after);
+        bench_fail($sformatf("frame 0 sent %0d of its %0d Bayer beats by %0.2f us, %0d cycles after its flow out, so its tile was not merged with a zero mosaic; ERROR reads %h (mosaic stale %b, mosaic missing %b) and STATUS %h; the mosaic packet of frame 1 slot 1 should have made frame 0's count as missing and then waited for frame 1: %s",
+                             u_bayer.received, first.bayer_beats, microseconds(released, cycle), END_MERGE_LIMIT,
+                             error_bits, error_bits[4 * INPUT_MOS + ERROR_STALE], error_bits[4 * INPUT_MOS + ERROR_MISSING],
+                             status_after, port_state()));
+      end
+    end
+    $display("frame 0: Bayer packet complete at %0.2f us, %0d cycles after the flow out and %0d after the frame end began",
+             microseconds(released, u_bayer.frame_done[first.number]), u_bayer.frame_done[first.number] - flow_done,
+             u_bayer.frame_done[first.number] - u_flow_out.packet_start[first.number * 1024]);
+    repeat (status_margin) @(posedge clk);
+    cfg_read_register(ADDR_ERROR, error_bits);
+    if (error_bits[4 * INPUT_MOS + ERROR_STALE])
+      bench_fail($sformatf("ERROR reads %h after frame 0: the mosaic packet of frame 1 slot 1 was taken as stale", error_bits));
+    if (!error_bits[4 * INPUT_MOS + ERROR_MISSING])
+      bench_fail($sformatf("ERROR reads %h after frame 0: the mosaic packet of frame 0 is not reported missing", error_bits));
+    check_errors(1'b0);
+
+    // Frame 1 runs with the registers written in the frame end and takes the packet that waited
+    wait_started(second, 3000);
+    $display("frame 1 begun at %0.2f us", microseconds(released, second.started));
+    stop_after_frame(later);
+    wait_done(second, 20000, 1'b1);
+    $display("frame 1 finished at %0.2f us", microseconds(released, second.done));
     expect_idle(2);
     check_errors();
     finish_run();
@@ -1907,6 +2046,7 @@ module fb_tb;
     pyr_offers_pushed = 0;
     flow_offers_pushed = 0;
     mos_offers_pushed = 0;
+    forget_mosaic();
     foreach (no_images[n])
       no_images[n] = null;
     if (!$value$plusargs("power_fault=%s", power_fault))
@@ -1933,6 +2073,7 @@ module fb_tb;
       "throughput": run_throughput();
       "warp_direction": run_warp_direction();
       "missing_mosaic": run_missing_mosaic();
+      "frame_end_write": run_frame_end_write();
       "frame_budget": run_frame_budget();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase

@@ -18,10 +18,10 @@ LANES_RUNS ?= $(shell python3 -c 'import json, re; entries = json.load(open("des
   names = [re.fullmatch(r"\+test=(\w+)", entry) for entry in entries]; print(" ".join(name.group(1) for name in names) if all(names) else "")')
 
 # The runs of the power frames lie outside the sign-off's list of twelve, and run at every count too,
-# as do the runs of three faults that the RTL had when they were written (verification notes, Fault
+# as do the fault runs, each written against a fault that the RTL had (verification notes, Fault
 # runs).
 LANES_POWER_RUNS := power_full power_partial power_idle
-LANES_FAULT_RUNS := warp_direction missing_mosaic frame_budget
+LANES_FAULT_RUNS := warp_direction missing_mosaic frame_budget frame_end_write
 
 .PHONY: lanes ci_lanes power_frames_bad fault_runs
 .PRECIOUS: $(LANES_DIR)/%/flameback_hdr.sv
@@ -77,7 +77,7 @@ lanes_run_%: $(LANES_DIR)/%/obj/bench
 	@test -n "$(LANES_RUNS)" || { echo "no runs: design.json has a plusargs entry other than +test=NAME"; exit 1; }
 	$(call lanes_runs,$*,$(LANES_RUNS) $(LANES_POWER_RUNS) $(LANES_FAULT_RUNS))
 
-# The three fault runs alone, at four lanes
+# The fault runs alone, at four lanes
 fault_runs: $(LANES_DIR)/4/obj/bench
 	$(call lanes_runs,4,$(LANES_FAULT_RUNS))
 
