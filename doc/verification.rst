@@ -130,7 +130,7 @@ The power measurement simulates the netlist of each run from register and SRAM c
 Fault runs
 ~~~~~~~~~~
 
-Three runs check rules that the RTL at 6174b55 breaks. Each fails there and passes on the repaired RTL of release 1.5 (4dda10b). A fourth, ``frame_end_write``, checks registers written in a frame end while another mosaic packet waits for the frame's last one. Like the power runs they lie outside the sign-off's list of twelve. ``make lanes`` runs them at every lane count beside the other runs, and ``make fault_runs`` runs the four alone at four lanes with a line for each.
+Four runs check rules that earlier RTL broke: the direction of the flow, a missing mosaic packet at a frame boundary, the frame budget at the reset value of ``SLOT_PERIOD``, and registers written in a frame end while another mosaic packet waits for the frame's last one. Each failed on the RTL before its repair (run records Release 1.5 and Release 1.6). Like the power runs they lie outside the sign-off's list of twelve. ``make lanes`` runs them at every lane count beside the other runs, and ``make fault_runs`` runs the four alone at four lanes with a line for each.
 
 .. list-table::
    :header-rows: 1
@@ -154,36 +154,7 @@ Three runs check rules that the RTL at 6174b55 breaks. Each fails there and pass
 
 The watchdogs are 45,000 cycles for ``missing_mosaic`` and ``frame_end_write``, 300,000 for ``frame_budget`` and seven slots of ``2,400 + 40 (2048 / LANES + 16)`` cycles and 10,000 more for ``warp_direction`` (174,640 with four lanes).
 
-On the RTL at 6174b55 all three fail at every lane count from 2 to 6 with the same lines, and every other run passes. At four lanes (Verilator 5.046, seed 1, the bench at ``-O0`` as ``make lanes`` builds it):
-
-================  =====================================  =======  =================================================
-run               cycles                                 seconds  result
-================  =====================================  =======  =================================================
-warp_direction    147,400 to the end of the frame        20.8     fail, residual 15.43 against 7.72 without a warp
-missing_mosaic    9,240 to the end of the wait           1.7      fail, no Bayer packet for frame 1, ERROR 0x10
-frame_budget      219,456                                28.7     fail, 520 x 36,058 + 2,696 = 18,752,856 cycles
-================  =====================================  =======  =================================================
-
-The longest took 37 s, ``warp_direction`` with two lanes, against the 300 s that ``make lanes`` allows. The lines of the logs:
-
-.. code-block:: text
-
-   level 0, 5376 pixels at least 4 from the edges: mean flow (0.477, 0.358) px, long W lies on short W at (-0.470, -0.350) px
-   mean |Lw - Sw|: 15.43 warped by the block's flow, 7.72 without a warp
-   BENCH FAIL warp by the block's own flow leaves a mean residual |Lw - Sw| of 15.43 against 7.72 without a warp, ...
-
-   flow out of frame 1 complete at cycle 3240
-   BENCH FAIL frame 1 sent 0 of its 280 Bayer beats within 6000 cycles of its flow out, so its tile was not merged
-   with a zero mosaic; ERROR reads 00000010 (mosaic stale 1, mosaic missing 0) and STATUS 00000001; ...
-
-   slot 1 lasted 36058 cycles, SLOT_PERIOD reads 36058
-   frame end with the configuration load 2696 cycles
-   1080p60 frame: 520 x 36058 + 2696 = 18752856 cycles of 18750000
-   BENCH FAIL 520 slots of 36058 cycles and a frame end of 2696 take 18752856 cycles, more than the 18750000 ...
-
-In ``warp_direction`` the flow points along the motion rather than against it, so the warp moves long W further from short W. In ``missing_mosaic`` the block drops the packet of slot 1 as stale (bit 4), then sends frame 1's flow out and nothing more within the wait, with BUSY 1 and FRAMES 0. In ``frame_budget`` the reset value of SLOT_PERIOD leaves the frame 2,856 cycles too long.
-
-On the RTL of e766223 all four pass at every count from 2 to 6 (``make lanes_run_4`` and ``make lanes``, Verilator 5.046, seed 1):
+On the RTL of release 1.6 (e766223) all four pass at every count from 2 to 6 (``make lanes_run_4`` and ``make lanes``, Verilator 5.046, seed 1):
 
 ================  ==========================================================================
 run               result
@@ -200,8 +171,6 @@ frame_end_write   registers of frame 1 written 2.59 to 2.68 us after the release
 ================  ==========================================================================
 
 Only the figure of ``missing_mosaic`` varies with the count, through the relaxation of its one tile. The frame end of ``frame_end_write`` begins with frame 0's flow out at 2.19 us and reaches frame 0's last Bayer beat at 5.93 us (4,202 cycles), and frame 1 is 16 beats into its first pyramid packet at 6.04 us.
-
-The frame end of ``frame_budget`` is two cycles longer than on the RTL at 6174b55 (2,696). The configuration load crosses to ``cfg_clk`` and back, so its length varies with the phase of the two clocks at the frame end, which the shorter slots move. The two cycles were not traced further.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -222,7 +191,7 @@ Other lane counts
 
 The bench passes no parameter to the block, so ``make lanes`` builds it against a copy of the top whose default ``LANES`` is changed, one build for each count, and runs all twelve runs with ``+lanes``. The copy must differ from the top in that one line. CI runs the bench at 2, 3, 5 and 6 lanes, one step each, about a minute apiece on 4 threads.
 
-All twelve runs pass at every count, and ``warp_direction``, ``missing_mosaic`` and ``frame_budget`` fail at every count on the RTL at 6174b55 (Fault runs):
+All twelve runs pass at every count, as do the power runs and the fault runs (Fault runs):
 
 =====  ==================  ==============  ===========================
 LANES  iteration (cycles)  limit (cycles)  mapping
