@@ -40,7 +40,7 @@ On every input they check that ``_tready`` is low while ``rst_n`` is low. The re
 
 STATUS is read during frames. FRAMES must never count a frame before its last flow-out and Bayer beats have moved, and must have counted every frame that finished more than the status lag before the read. BUSY must not read 0 while a frame that began more than the lag before still has beats to deliver. We take the lag as 240 core cycles (43 ``cfg_clk`` cycles), twice the figure of the interface (Registers). A frame counts as begun once 16 beats of its first pyramid packet have moved, because an input can take the first beats of a packet early into its skid buffer.
 
-A run passes only if every expected beat arrived and matched, every offered packet was consumed, and no check failed. Its last line is then ``BENCH PASS``. The first failure prints ``BENCH FAIL`` with what was expected and what arrived, and ends the run. A watchdog ends every run at 45,000 core cycles (the six runs of power frames, old and new, at 30,000, and two of the fault runs at limits of their own), and every wait has its own limit. Every run prints ``FIGURE cycles N``.
+A run passes only if every expected beat arrived and matched, every offered packet was consumed, and no check failed. Its last line is then ``BENCH PASS``. The first failure prints ``BENCH FAIL`` with what was expected and what arrived, and ends the run. A watchdog ends every run at 45,000 core cycles (the six runs of power frames, old and new, at 30,000, ``malformed`` at 90,000, and two of the fault runs at limits of their own), and every wait has its own limit. Every run prints ``FIGURE cycles N``.
 
 Runs
 ----
@@ -70,8 +70,8 @@ Frames are a few tiles, with one to three iterations, except in the power runs. 
      - Frame 1 with levels 1 and 0, frame 2 with levels 2, 1 and 0 and other RATIO, ALPHA and MERGE_SHIFT, written while frame 1 runs. Input gaps. The sinks refuse the last beat of each frame for 300 cycles.
      - Every tile of both frames, the last tile of each included, and the merge packets across level boundaries (interface, Merge packet). STATUS throughout, BUSY and FRAMES only after the last beat (specification, Schedule). Settings take effect at the next frame (interface, Configuration loads).
    * - ``malformed``
-     - Frame 1 of five slots over two levels. Pyramid: a short packet, a stale copy of slot 0, a missing slot, a long packet. Flow in: a stale seed, a long seed, a packet of the wrong kind, a short seed, a missing seed, a long and a short merge packet. Mosaic: a stale packet, a missing tile, a short packet. Frame 2 is clean.
-     - Every tile of both frames, with missing beats taken as zero and the missing packet as all zero (specification, Packet errors). ERROR after frame 1, cleared by writing ones, and 0 after frame 2.
+     - Frame 1 of five slots over two levels. Pyramid: a short packet, a stale copy of slot 0, a missing slot, a long packet. Flow in: a stale seed, a long seed, a packet of the wrong kind, a short seed, a missing seed, a long and a short merge packet. Mosaic: a stale packet, a missing tile, a short packet. Frame 2 is clean. Frames 3 and 4 are one level of 124x16 (three tiles) with no iteration and the mosaic packet of slot 1 left out, at SLOT_PERIOD 5,600 and 5,601.
+     - Every tile of all four frames, with missing beats taken as zero and the missing packet as all zero (specification, Packet errors). ERROR after frame 1, cleared by writing ones, and 0 after frame 2. In frames 3 and 4 every slot lasts its period within 4 cycles, so the missing packet is judged one period after the packet of slot 0 was taken, an even number of cycles in one frame and an odd number in the other. ERROR holds only the missing bit of mosaic in after frame 4.
    * - ``reset_core``
      - ``rst_n`` alone in slot 2 of frame 1 (after one load) and of frame 2 (after two), with a pyramid packet half read and, the second time, a mosaic packet half read. Each input offers a beat in every cycle of reset and in the first cycle after it. The DMA keeps the rest of a packet that has begun to move, withdraws the others, and restarts at slot 0. Frame 3 runs to the end. Then six resets with RUN clear while the block keeps loading and the registers change, and frame 4.
      - No beat taken and no output valid in reset. Frames 2, 3 and 4 use the settings in the registers when the core loads after its reset. The partial packets are stale, taken, or make the expected packet missing as the packet rules say, and every later tile is right (specification, Packet errors, and interface, Resets). FRAMES restarts from 0, and ERROR holds the stale-packet bits and the missing bit of mosaic in.
@@ -175,7 +175,7 @@ Only the figure of ``missing_mosaic`` varies with the count, through the relaxat
 Release 1.1
 ~~~~~~~~~~~
 
-These checks run at commit 6174b55, where release 1.1 is built (Partial-load power ECO). Release 1.5 does not carry the ECO, and they are not part of its build or CI.
+These checks run at commit 6174b55, where release 1.1 is built (Partial-load power ECO). Releases 1.5 and 1.6 do not carry the ECO, and these checks are not part of their build or CI.
 
 Release 1.1 changes the RTL by the patch in eco/, applied to a copy. The unchanged testbench judges the copy: the sign-off's bench, coverage and mutants run on it through the ECO's configuration, and ``make port_traces`` runs all twelve runs on the frozen RTL and on the copy and compares every port at every rising edge of both clocks. All twelve runs give equal traces. The bad case of that comparison makes ``pyr_tready`` rise one cycle late when the pyramid buffer is wanted again, which the testbench does not notice, and the comparison fails on the eleven runs that carry pyramid packets.
 
@@ -271,7 +271,7 @@ Where the documents leave room, the bench takes this reading:
 Results
 -------
 
-Measured on the current RTL with Verilator 5.046 (``--binary --timing``) and seed 1. The four-state simulator gave the same results for seeds 1 to 4. All twelve runs take about 12 seconds together.
+Cycles were measured on the RTL of release 1.6 (e766223) with Verilator 5.046 and seed 1 (``make lanes_run_4``). The seconds come from a build at default optimization (``--binary --timing``), on the RTL of release 1.5 except for ``reset_core``. The four-state simulator gave the same results for seeds 1 to 4 on the RTL of release 1.5 and was not run on that of release 1.6. All twelve runs take about 12 seconds together.
 
 ================  ===========  =========  =============================================
 run               cycles       seconds    result
@@ -281,7 +281,7 @@ idle              28,501       1.23       pass
 partial           29,069       1.33       pass
 throughput        12,095       0.66       pass, ``iteration_cycles`` 524, ``lanes`` 4
 two_frame         24,525       1.15       pass
-malformed         24,969       1.23       pass
+malformed         61,797                  pass, seconds not measured since frames 3 and 4 were added
 reset_core        32,072       1.01       pass
 reset_cfg         24,311       1.23       pass
 backpressure      17,804       0.69       pass
@@ -294,7 +294,7 @@ On the power frame of release 1.4 every slot lasted 9,600 cycles at every lane c
 
 Until the bench wrote the flow of each level through a handle of its own, every seed derived from the model's flow was zero under Verilator. Verilator 5.046 loses a write to an element of a member array reached through a fixed array of class handles, which is how the bench kept that flow, so every upsampled seed and every seed copied from an earlier frame was zero in the offers and in the model alike, and the runs passed. The upsampled seeds of ``partial``, ``throughput``, ``two_frame`` and ``backpressure`` now come from the model's flow, and all fifteen runs of the function and power lists pass at every lane count from 2 to 6, at four lanes with the cycle counts above. The sign-off run of release 1.5 measured coverage and mutants again with the seeds derived (Mutants).
 
-In ``reset_core`` the second reset cuts the mosaic packet of slot 1, and the DMA keeps its rest. That rest waits at the port when the third frame asks for the mosaic packet of its last tile, slot 2, so it counts as the packet that follows, and the tile is merged with an all-zero mosaic (ERROR bit 7). Neither the rest nor the third frame's own packet of slot 2 is judged later, because the DMA withdraws both at the resets that follow the third frame. The run takes 32,072 cycles at four lanes and 30,734 to 36,178 at the other counts. Its row in the table above was measured again on the RTL of e766223, on a host where ``workload`` takes 0.95 s, and the four-state simulator was not run on that RTL.
+In ``reset_core`` the second reset cuts the mosaic packet of slot 1, and the DMA keeps its rest. That rest waits at the port when the third frame asks for the mosaic packet of its last tile, slot 2, so it counts as the packet that follows, and the tile is merged with an all-zero mosaic (ERROR bit 7). Neither the rest nor the third frame's own packet of slot 2 is judged later, because the DMA withdraws both at the resets that follow the third frame. The run takes 32,072 cycles at four lanes and 30,734 to 36,178 at the other counts.
 
 The bench was seen to fail on bad input. An earlier version of the RTL counted frame 1 and cleared BUSY while the bench held back its last Bayer beat, and ``two_frame`` failed on it. The bench also failed on a flipped bit in an expected flow-out or Bayer beat, an expected ERROR bit moved, and a behavioural stand-in of the block with each of these faults: FRAMES counted before the frame-end merge, ``cfg_ack`` high for two cycles, ``mos_tready`` high in reset, SLOT_PERIOD ignored, a missing packet reported as short, and a register reset that leaves CTRL unchanged. The power runs failed with 24 iterations a slot, where the slot outlasts the period, with the power frame programmed 3,000 cycles below the period it is checked against, and with SLOT_PERIOD 14,200, where ``workload`` runs past 30,000 cycles.
 
@@ -332,6 +332,8 @@ On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8, 0bee
 The two proved mutants still count as survivors in the sign-off's draw.
 
 The sign-off run of release 1.5 (run record Release 1.5) caught 28 of 30 mutants and 18 of 20 in control logic, with lines at 99.41% (1,849 of 1,860) and branches at 98.47% (707 of 718). Its survivors are the same four mutants, numbered 1, 25, 95 and 106 there, because the control draw moved by one place after the sequencer's lookahead was added. Mutant 92 of the earlier draw is caught as 91. ``make mutant_proofs`` keeps the earlier numbers in its case names. The lookahead changed the sequencer, so the proof of mutant 95 (96 before) has lemmas for it: the lookahead's states and their registered copies, the geometry clock enable that they open, and the level counts that the last tile's mosaic gate reads. At a2f1a4e it proves equal in 3 s, mutant 25 in 7 s, and mutants 0, 2 and 91 differ in 3, 1 and 15 s. Mutant 2 is the same stuck operand of the load request's new expression.
+
+Mutant 1 of the sign-off's draw on the RTL of release 1.6 inverts ``after_missing`` in the mosaic gate, so its hold path toggles in every cycle, and ``malformed`` catches it on the sign-off's mutated netlist because frame 4 judges its missing mosaic packet one cycle later after the last take than frame 3 does, drops the packet that follows as stale and never finishes (seen with ``+verilator+seed`` 1, 2 and 3).
 
 Coverage
 --------

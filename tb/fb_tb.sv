@@ -1012,14 +1012,36 @@ module fb_tb;
     finish_run();
   endtask
 
+  // Frames 3 and 4 of malformed take about 18,000 cycles each
+  localparam longint MALFORMED_CYCLES = 90000;
+  localparam int SPACED_PERIOD = 5600;  // binds with the run's gaps, whose slots take up to 5,500 cycles
+
+  // Slots 0 to 2 of a frame, measured by their flow-out packets, last its SLOT_PERIOD
+  function automatic void expect_period_binds(input fb_frame f);
+    longint measured;
+
+    for (int slot = 1; slot < f.tiles.size(); slot++) begin
+      measured = spacing(f.number, slot - 1, slot);
+      $display("frame %0d slot %0d lasted %0d cycles against SLOT_PERIOD %0d", f.number, slot - 1, measured,
+               f.settings.slot_period);
+      if (measured < f.settings.slot_period - 4 || measured > f.settings.slot_period + 4)
+        bench_fail($sformatf("frame %0d slot %0d lasted %0d cycles, so SLOT_PERIOD %0d no longer binds and the missing mosaic packet is not judged one period after slot 0's",
+                             f.number, slot - 1, measured, f.settings.slot_period));
+    end
+  endfunction
+
   task automatic run_malformed();
     fb_settings_t broken;
     fb_settings_t clean;
+    fb_settings_t spaced;
     fb_frame first;
     fb_frame second;
+    fb_frame third;
+    fb_frame fourth;
     fb_offer offer;
     int n;
 
+    cycle_limit = MALFORMED_CYCLES;
     broken = make_settings(2, 1'b1, 3'b001, 100, 1, 1, 1, 68, 16, 124, 16, 16, 16);
     clean = make_settings(1, 1'b1, 3'b000, 100, 1, 1, 1, 40, 16, 16, 16, 16, 16);
     power_up(1'b1);
@@ -1074,6 +1096,32 @@ module fb_tb;
     stop_after_frame(clean);
     wait_done(second, 20000, 1'b0);
     expect_idle(2);
+    check_errors();
+
+    // Mosaic packet of slot 1 missing in frames 3 and 4
+    // The gate judges it exactly one SLOT_PERIOD after it took slot 0's packet. The period is one
+    // cycle longer in frame 4, so the two judgments fall an even and an odd number of cycles after
+    // the last take, and a gate whose state depends on that count fails in one of them.
+    spaced = make_settings(1, 1'b1, 3'b000, SPACED_PERIOD, 0, 0, 0, 124, 16, 16, 16, 16, 16);
+    write_settings(spaced, 1'b1);
+    third = plan(3, spaced, STYLE_SCENE, SEED_RANDOM, second.current);
+    if (third.tiles.size() != 3)
+      bench_fail($sformatf("bench: frame 3 has %0d tiles, not 3", third.tiles.size()));
+    third.mos.offers.delete(third.mos.find(1, 0));
+    launch(third);
+    wait_started(third, 2000);
+    spaced.slot_period = SPACED_PERIOD + 1;
+    write_settings(spaced, 1'b1);
+    fourth = plan(4, spaced, STYLE_SCENE, SEED_RANDOM, third.current);
+    fourth.mos.offers.delete(fourth.mos.find(1, 0));
+    launch(fourth);
+    wait_done(third, 25000, 1'b0);
+    wait_started(fourth, 2000);
+    stop_after_frame(spaced);
+    wait_done(fourth, 25000, 1'b0);
+    expect_period_binds(third);
+    expect_period_binds(fourth);
+    expect_idle(4);
     check_errors();
     finish_run();
   endtask
