@@ -82,7 +82,7 @@ Partial-load power ECO
 The plan of the release 1.1 ECO (Partial-load power ECO) changes the clocking, so it was
 reviewed the same way before the change was made, by working cases through the requirements
 and the plan with its RTL change. The checks named below run at commit 6174b55, where release
-1.1 is built. Release 1.5 does not carry the ECO.
+1.1 is built. Releases 1.5 and 1.6 do not carry the ECO.
 
 .. list-table::
    :header-rows: 1

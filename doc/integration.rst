@@ -8,18 +8,18 @@ Clocks and resets
 
 - ``clk`` runs at 1.125 GHz and ``cfg_clk`` at up to 200 MHz, with no phase relation. The neighbouring ISP stages balance their trees to the insertion delay of the block's own, which is at most 350 ps to every sink.
 
-The insertion delays of the routed block, from the clock port to every register and SRAM clock pin with extracted parasitics, are given below (own measurements of ``make signoff`` on the layout of release 1.5, working checkout at fc07913). The port budgets of the constraints count from a register near the mean.
+The insertion delays of the routed block, from the clock port to every register and SRAM clock pin with extracted parasitics, are given below (own measurements of ``make signoff`` on the layout of release 1.6, built from the RTL of e766223). The port budgets of the constraints count from a register near the mean.
 
 =============================  ==========  ==========  ==========
 clock, corner                  least (ps)  mean (ps)   most (ps)
 =============================  ==========  ==========  ==========
-``clk``, SS                    298.3       310.5       328.4
-``clk``, FF                    179.1       189.2       208.3
-``cfg_clk``, SS                117.2       122.4       124.6
-``cfg_clk``, FF                70.1        73.0        74.8
+``clk``, SS                    279.1       292.9       311.3
+``clk``, FF                    174.5       186.9       205.2
+``cfg_clk``, SS                128.1       134.3       136.3
+``cfg_clk``, FF                76.4        80.2        82.0
 =============================  ==========  ==========  ==========
 
-The ten SRAM clock pins lie at 311.1 to 328.4 ps at SS and 187.4 to 208.3 ps at FF, and F3 is the latest sink.
+The ten SRAM clock pins lie at 289.6 to 310.2 ps at SS and 182.5 to 199.8 ps at FF, and F1 is the latest SRAM.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted at any time and independently, and each must be held low for at least four cycles of its clock with the clock running. The block synchronizes their release.
 
 Streams and the DMA
@@ -42,10 +42,10 @@ The signal pins lie on the edges that face their neighbours, on the layers below
 ports                                edge    layers      offset
 ===================================  ======  ==========  ================
 ``mos_*`` (mosaic in)                west    M4, M6      3.0 to 90.8
-``pyr_*`` (pyramid in)               west    M4, M6      92.9 to 111.6
-``bayer_*`` (Bayer out)              east    M4, M6      23.1 to 63.1
-``flow_in_*``                        north   M5, M7      141.9 to 168.1
-``flow_out_*``                       north   M5, M7      142.9 to 219.3
+``pyr_*`` (pyramid in)               west    M4, M6      92.9 to 113.9
+``bayer_*`` (Bayer out)              east    M4, M6      23.2 to 66.7
+``flow_in_*``                        north   M5, M7      141.9 to 169.2
+``flow_out_*``                       north   M5, M7      196.4 to 219.2
 ``cfg_*`` (register port)            south   M5, M7      3.0 to 134.9
 ``clk``, ``rst_n``                   south   M5, M7      134.9 to 135.0
 ``scan_*``, ``scan_mode``            south   M5, M7      141.9 to 272.5
@@ -56,20 +56,20 @@ The die is 275.562 x 183.600 um. VDD and VSS are pins on the M9 straps, 1.2 um w
 Power
 -----
 
-The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. With those bumps the static drop of release 1.5 is 0.94% on VDD and 1.37% on VSS.
+The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. With those bumps the static drop of release 1.6 is 1.01% on VDD and 1.27% on VSS.
 
-Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and the activity of the testbench's power frame (specification, Power frames), each the mean over three seeds of drawn register and SRAM contents. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios. The figures come from the routed layout of release 1.5 (run record Release 1.5).
+Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and the activity of the testbench's power frame (specification, Power frames), each the mean over three seeds of drawn register and SRAM contents. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios. The figures come from the routed layout of release 1.6 (run record Release 1.6).
 
 =============  ===============  =============
 run            power (mW)       of full load
 =============  ===============  =============
-full load      17.52            100%
-partial load   9.69             55.3%
-idle           1.38             7.9%
+full load      17.17            100%
+partial load   9.57             55.7%
+idle           1.28             7.4%
 SRAMs, stated  18
 =============  ===============  =============
 
-Releases 1.0 to 1.3 gave lower full-load figures (13.91 mW for 1.0), because their full-load run relaxed a tile that lay mostly past the level's edge. Release 1.1's ECO drew 54.3% in partial load on the power frame, and release 1.5 does not carry it.
+Releases 1.0 to 1.3 gave lower full-load figures (13.91 mW for 1.0), because their full-load run relaxed a tile that lay mostly past the level's edge. Release 1.1's ECO drew 54.3% in partial load on the power frame, and releases 1.5 and 1.6 do not carry it.
 
 Views
 -----
@@ -113,7 +113,7 @@ The stand-alone constraints source no script. Each is the project's constraints 
 Scan
 ----
 
-In test, ``scan_mode`` passes both resets straight to the flops and ``scan_en`` shifts the 16 chains. Both clocks run at 100 MHz in shift. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 1 to 14 hold 1,065 flops and chain 15 holds 1,064, all on ``clk``. Chain 0 holds 1,065 flops: 405 on ``clk``, a lockup latch, the 398 on ``cfg_clk``, a second lockup latch and 262 more on ``clk``. The lockup latches hold the last bit of each stretch for half a cycle, so that the chain crosses between the clock trees safely. The SDFH scan flops have only an inverted output, so the data inverts at each flop, as the chain order file and the scan shift simulation take into account. The chain order file lists each chain with its ports, length and clock stretches, then its elements in shift order from ``scan_in``, lockup latches marked.
+In test, ``scan_mode`` passes both resets straight to the flops and ``scan_en`` shifts the 16 chains. Both clocks run at 100 MHz in shift. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 12 hold 1,065 flops and chains 13 to 15 hold 1,064, all on ``clk`` except in chain 1, which holds 452 on ``clk``, a lockup latch, the 398 on ``cfg_clk``, a second lockup latch and 215 more on ``clk``. The lockup latches hold the last bit of each stretch for half a cycle, so that the chain crosses between the clock trees safely. The SDFH scan flops have only an inverted output, so the data inverts at each flop, as the chain order file and the scan shift simulation take into account. The chain order file lists each chain with its ports, length and clock stretches, then its elements in shift order from ``scan_in``, lockup latches marked.
 
 Lane count
 ----------
@@ -140,18 +140,18 @@ Six-lane derivative
 Clocks
 ~~~~~~
 
-The insertion delays of the routed derivative with extracted parasitics (own measurements of ``make signoff`` on the layout of release 1.5, working checkout at a2f1a4e):
+The insertion delays of the routed derivative with extracted parasitics (own measurements of ``make signoff`` on the layout of release 1.6, built from the RTL of e766223):
 
 =============================  ==========  ==========  ==========
 clock, corner                  least (ps)  mean (ps)   most (ps)
 =============================  ==========  ==========  ==========
-``clk``, SS                    276.1       287.3       305.4
-``clk``, FF                    167.0       179.1       190.0
-``cfg_clk``, SS                163.3       176.3       184.0
-``cfg_clk``, FF                109.4       117.2       121.1
+``clk``, SS                    314.9       326.8       336.1
+``clk``, FF                    188.4       200.2       210.6
+``cfg_clk``, SS                184.4       191.0       194.0
+``cfg_clk``, FF                117.2       122.2       124.7
 =============================  ==========  ==========  ==========
 
-The ten SRAM clock pins lie at 286.6 to 305.4 ps at SS and 176.1 to 189.6 ps at FF. F2 is the latest sink at SS.
+The ten SRAM clock pins lie at 320.1 to 331.5 ps at SS and 195.1 to 204.4 ps at FF. W3 is the latest SRAM at SS, and a register of warp and merge the latest sink.
 
 Pins
 ~~~~
@@ -161,11 +161,11 @@ The die is 302.130 x 201.420 um, with the pins on the same edges and layers as t
 ===================================  ======  ==========  ================
 ports                                edge    layers      offset
 ===================================  ======  ==========  ================
-``mos_*`` (mosaic in)                west    M4, M6      3.0 to 99.7
+``mos_*`` (mosaic in)                west    M4, M6      3.0 to 95.7
 ``pyr_*`` (pyramid in)               west    M4, M6      101.7 to 198.4
-``bayer_*`` (Bayer out)              east    M4, M6      32.4 to 99.7
-``flow_in_*``                        north   M5, M7      155.1 to 173.1
-``flow_out_*``                       north   M5, M7      155.9 to 220.4
+``bayer_*`` (Bayer out)              east    M4, M6      30.5 to 97.0
+``flow_in_*``                        north   M5, M7      155.1 to 172.5
+``flow_out_*``                       north   M5, M7      156.1 to 221.9
 ``cfg_*`` (register port)            south   M5, M7      3.0 to 148.2
 ``clk``, ``rst_n``                   south   M5          148.2 to 148.3
 ``scan_*``, ``scan_mode``            south   M5, M7      155.1 to 299.1
@@ -174,23 +174,23 @@ ports                                edge    layers      offset
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-The grid has the four-lane block's straps over the larger die. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i and y = 25 + 50j (i from 0 to 5, j from 0 to 3) and VSS bumps 25 um further in both directions (i from 0 to 4, j from 0 to 2), each feeding the three M9 straps of its net nearest its centre, as ``scripts/bump_map.py`` writes them into the sign-off configuration. That is 24 VDD and 15 VSS bumps, whose 16 um pads lie wholly on the die. With those bumps the static drop of release 1.5 is 1.28% on VDD (8.0 mV) and 1.83% on VSS (11.5 mV). A chip that places the bump array otherwise over the block must sign the drop off at its own placement. The bump list of the four-lane block predates the script and takes the next strap east in some columns.
+The grid has the four-lane block's straps over the larger die. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i and y = 25 + 50j (i from 0 to 5, j from 0 to 3) and VSS bumps 25 um further in both directions (i from 0 to 4, j from 0 to 2), each feeding the three M9 straps of its net nearest its centre, as ``scripts/bump_map.py`` writes them into the sign-off configuration. That is 24 VDD and 15 VSS bumps, whose 16 um pads lie wholly on the die. With those bumps the static drop of release 1.6 is 1.31% on VDD (8.2 mV) and 1.71% on VSS (10.8 mV). A chip that places the bump array otherwise over the block must sign the drop off at its own placement. The bump list of the four-lane block predates the script and takes the next strap east in some columns.
 
 =============  ===============  =============
 run            power (mW)       of full load
 =============  ===============  =============
-full load      35.90            100%
-partial load   19.44            54.1%
-idle           2.04             5.7%
+full load      35.05            100%
+partial load   18.90            53.9%
+idle           1.94             5.5%
 SRAMs, stated  18
 =============  ===============  =============
 
-These are standard cells at SS from the extracted parasitics and the power frame, the mean over three seeds, and estimates as for the four-lane block. The derivative draws about 2.05 times the four-lane block's full-load power on the layouts of release 1.5, most of it in the stream sweep's queues and lanes. Release 1.3 measured 30.61 mW, 18.75 mW (61.3%) and 1.90 mW on the earlier power frames, whose full-load run relaxed a tile that was mostly padding.
+These are standard cells at SS from the extracted parasitics and the power frame, the mean over three seeds, and estimates as for the four-lane block. The derivative draws about 2.04 times the four-lane block's full-load power on the layouts of release 1.6, most of it in the stream sweep's queues and lanes. Release 1.3 measured 30.61 mW, 18.75 mW (61.3%) and 1.90 mW on the earlier power frames, whose full-load run relaxed a tile that was mostly padding.
 
 Scan
 ~~~~
 
-Chains 0 to 4 hold 1,371 flops and chains 5 to 15 hold 1,370. Chain 8 carries the 398 flops on ``cfg_clk`` between two lockup latches: 73 flops on ``clk``, a lockup latch, the 398 on ``cfg_clk``, a second lockup latch and 899 more on ``clk``. One load takes 13.7 us at 100 MHz.
+Chains 0 to 2 hold 1,371 flops and chains 3 to 15 hold 1,370. Chain 6 carries the 398 flops on ``cfg_clk`` between two lockup latches: 971 flops on ``clk``, a lockup latch, the 398 on ``cfg_clk``, a second lockup latch and one more on ``clk``. One load takes 13.7 us at 100 MHz.
 
 Views
 ~~~~~

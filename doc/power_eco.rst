@@ -7,7 +7,7 @@ specification's 60%. Release 1.1 takes power back by a functional ECO on the rou
 limits of what an ECO can reach. The layout, pins, clock tree and timing of 1.0 stay as they are.
 
 The ECO belongs to the routed database of release 1.0 and names its cells and clock buffers.
-Release 1.5 lays the block out again from repaired RTL without it, so the ECO's patches (eco/),
+Releases 1.5 and 1.6 lay the block out again from repaired RTL without it, so the ECO's patches (eco/),
 scripts (``scripts/eco.mk``, ``scripts/eco_patch.py``, ``scripts/eco_design.py``,
 ``scripts/eco_windows.py``, ``flow/func_eco.tcl``), configuration
 (``signoff/flameback_hdr_eco.toml``) and port-trace comparison (``scripts/port_traces.mk``,

@@ -340,7 +340,7 @@ RTL freeze
 
 The RTL was frozen at commit 939e7f3, once the power reports of the routed design and the crossing check of the first sign-off run had been answered. The outline above was derived from the placement of that RTL. A later RTL change needs a reason from a report, a review or a failing test, and the commit message names it.
 
-Release 1.5 repairs three faults in the RTL that both blocks share, each with a testbench run that failed before the repair: the sign of the temporal term (Normalize and gradient), the judgment of the mosaic packet after a frame's last one (Packet errors) and the reset value of ``SLOT_PERIOD`` (Schedule). Its RTL is that of commit 4dda10b, and both blocks were laid out again from it within their frozen outlines.
+Release 1.5 repaired three faults in the RTL that both blocks share, each with a testbench run that failed before the repair: the sign of the temporal term (Normalize and gradient), the judgment of the mosaic packet after a frame's last one (Packet errors) and the reset value of ``SLOT_PERIOD`` (Schedule). Release 1.6 changes that judgment again, so that registers written in a frame end keep their frame, with a testbench run of its own (``frame_end_write``). Its RTL is that of commit e766223, and both blocks were laid out again from it within their frozen outlines.
 
 Six-lane derivative
 -------------------

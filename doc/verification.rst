@@ -331,7 +331,7 @@ On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8, 0bee
 
 The two proved mutants still count as survivors in the sign-off's draw.
 
-The sign-off run of release 1.5 (run record Release 1.5) caught 28 of 30 mutants and 18 of 20 in control logic, with lines at 99.41% (1,849 of 1,860) and branches at 98.47% (707 of 718). Its survivors are the same four mutants, numbered 1, 25, 95 and 106 there, because the control draw moved by one place after the sequencer's lookahead was added. Mutant 92 of the earlier draw is caught as 91. ``make mutant_proofs`` keeps the earlier numbers in its case names. The lookahead changed the sequencer, so the proof of mutant 95 (96 before) has lemmas for it: the lookahead's states and their registered copies, the geometry clock enable that they open, and the level counts that the last tile's mosaic gate reads. At a2f1a4e it proves equal in 3 s, mutant 25 in 7 s, and mutants 0, 2 and 91 differ in 3, 1 and 15 s. Mutant 2 is the same stuck operand of the load request's new expression.
+The sign-off runs of release 1.6 (run record Release 1.6) caught 28 of 30 mutants and 18 of 20 in control logic on the four-lane block, with lines at 99.46% (1,830 of 1,840) and branches at 98.57% (689 of 699), and 27 of 30 and 18 of 20 on the derivative. The four-lane survivors are the same four mutants as in the earlier draws, numbered 2, 25, 95 and 106 there. ``make mutant_proofs`` keeps the numbers of an earlier draw in its case names. The sequencer's wrapper and the lemmas of its proof follow its ports and registers, with the flag that marks the last tile's mosaic packet among the registers held equal. At e766223 it proves m025 and m096 equal by induction of depth 5 in 5 and 2 s, and shows m000, m002 and m092 different in 2, 0 and 2 s.
 
 Mutant 1 of the sign-off's draw on the RTL of release 1.6 inverts ``after_missing`` in the mosaic gate, so its hold path toggles in every cycle, and ``malformed`` catches it on the sign-off's mutated netlist because frame 4 judges its missing mosaic packet one cycle later after the last take than frame 3 does, drops the packet that follows as stale and never finishes (seen with ``+verilator+seed`` 1, 2 and 3).
 

@@ -166,3 +166,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - 67,568, 100,401 routed
      - 11,555, 16,352
+   * - :doc:`13_release_1_6`
+     - e766223 (RTL), 67a6a6c and 0683df3 (sign-off)
+     - release 1.6: both blocks laid out again from the RTL that takes a frame's last mosaic packet as missing, GDS, views, the whole sign-off of both with the record, own measurements
+     - +28.0 (four lanes), +23.2 (derivative)
+     - 0.0
+     - +2.8, +4.7 (FF)
+     - 0
+     - 0
+     - 66,832, 98,929 routed
+     - 11,511, 16,212
