@@ -147,3 +147,10 @@ Not checked
   Verilator it fails 9 of its 3,494 checks on the model of this release and of 4dda10b (for
   example ``gradient a It: got -512, expected 511``) and passes on that of 6174b55, so its
   hand-worked vectors still expect the temporal term's old sign. They were not derived again.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 6701291 with an empty HOME passed 27 of 27 steps in 13.1 minutes
+(788 s), with about 3.1 GB of build. The fault runs step now runs four runs, and ``make lanes``
+runs ``frame_end_write`` at 2, 3, 5 and 6 lanes beside the other runs.
