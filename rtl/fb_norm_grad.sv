@@ -53,6 +53,7 @@ module fb_norm_grad (
     .next_index  (next_slot),
     .next_kind   (1'b0),
     .next_any    (1'b0),
+    .next_known  (1'b1),
     .length      (11'd374),
     .busy        (gate_busy),
     .s_tdata     (s_tdata),

@@ -13,6 +13,7 @@ module fb_packet_gate #(
   input  logic [9:0]        next_index,
   input  logic              next_kind,
   input  logic              next_any,         // any other packet follows the expected one
+  input  logic              next_known,       // next_index and next_any are settled
   input  logic [LEN_W-1:0]  length,
   output logic              busy,
 
@@ -53,6 +54,7 @@ module fb_packet_gate #(
   logic [9:0]        following_index;
   logic              following_kind;
   logic              following_any;
+  logic              following_known;
   logic              after_missing;    // a packet was taken as missing and none taken since
   logic [LEN_W-1:0]  remaining;        // output beats still owed
   logic              taking;           // state is TAKE
@@ -69,9 +71,10 @@ module fb_packet_gate #(
   // The first beat is only looked at in WAIT and taken from the next cycle on,
   // so the index compare stays out of the ready path.
   assign is_expected  = (s_tuser == expected_index) && (s_tdest == expected_kind);
-  // Once the last packet of a frame has been taken as missing because another
-  // packet arrived, no further packet counts as following until one is taken,
-  // so the packet that arrived is either the expected one at its turn or stale.
+  // Once an expected packet has been taken as missing because any packet
+  // counted as following, no further packet counts as following until one is
+  // taken, so the packet that arrived is either the expected one at its turn or
+  // stale.
   assign is_following = !after_missing
                      && (following_any || ((s_tuser == following_index) && (s_tdest == following_kind)));
 
@@ -97,6 +100,8 @@ module fb_packet_gate #(
         if (s_tvalid) begin
           if (is_expected) begin
             state_next = TAKE;
+          end else if (!following_known) begin
+            state_next = WAIT;
           end else if (is_following) begin
             state_next = FILL;
           end else begin
@@ -142,6 +147,7 @@ module fb_packet_gate #(
       following_index <= '0;
       following_kind  <= 1'b0;
       following_any   <= 1'b0;
+      following_known <= 1'b0;
       after_missing   <= 1'b0;
       remaining       <= '0;
       err_stale       <= 1'b0;
@@ -161,12 +167,16 @@ module fb_packet_gate #(
       if (state == IDLE && arm) begin
         expected_index  <= exp_index;
         expected_kind   <= exp_kind;
-        following_index <= next_index;
-        following_kind  <= next_kind;
-        following_any   <= next_any;
         remaining       <= length;
       end else if (out_beat) begin
         remaining <= remaining - LEN_W'(1);
+      end
+
+      if ((state == IDLE && arm) || (!following_known && next_known)) begin
+        following_index <= next_index;
+        following_kind  <= next_kind;
+        following_any   <= next_any;
+        following_known <= next_known;
       end
 
       if (state == WAIT && state_next == FILL && following_any) begin

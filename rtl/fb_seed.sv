@@ -56,6 +56,7 @@ module fb_seed (
     .next_index  (next_index),
     .next_kind   (next_kind),
     .next_any    (1'b0),
+    .next_known  (1'b1),
     .length      (upsample ? 11'(UPSAMPLE_BEATS) : 11'(COPY_BEATS)),
     .busy        (gate_busy),
     .s_tdata     (s_tdata),

@@ -49,7 +49,8 @@ module fb_seq (
   output logic [9:0]       merge_next_index,
   output logic             merge_next_kind,
   output logic [9:0]       mosaic_next_index,
-  output logic             mosaic_next_any,  // last tile: any other packet follows
+  output logic             mosaic_next_any,    // any other packet follows the expected one
+  output logic             mosaic_next_known,  // mosaic_next_index and _any are settled
   output logic             flow_out_start,
   input  logic             flow_out_done,
   output logic             merge_start,     // warp and merge, and infill
@@ -79,6 +80,22 @@ module fb_seq (
   state_t state;
   state_t state_next;
 
+  typedef enum logic [2:0] {
+    AHEAD_IDLE,
+    AHEAD_LOAD,
+    AHEAD_START,
+    AHEAD_SIZING,
+    AHEAD_COUNTING,
+    AHEAD_DONE,        // the next frame's set is loaded and sized
+    AHEAD_NONE         // the set loaded has RUN 0, so the next frame is not configured yet
+  } ahead_t;
+
+  ahead_t ahead;
+  ahead_t ahead_next;
+  logic   ahead_busy;
+  logic   mosaic_next_last;  // the previous tile is the frame's last
+  logic [9:0] mosaic_next_slot;
+
   logic slot_end;
   logic slot_begin;          // registered, one cycle after slot_end
   logic hand_on;             // registered, one cycle after slot_end
@@ -92,13 +109,13 @@ module fb_seq (
   always_comb begin
     state_next = state;
     case (state)
-      LOADING:      if (load_done && run) state_next = SIZING_START;
+      LOADING:      if ((load_done && run) || ahead == AHEAD_DONE) state_next = SIZING_START;
       SIZING_START: state_next = SIZING;
       SIZING:       if (&level_sized) state_next = COUNTING;
       COUNTING:     state_next = FIRST;
       FIRST:        if (prepared) state_next = SLOTS;
       SLOTS:        if (slot_end && next_end) state_next = FRAME_END;
-      FRAME_END:    if (!hand_on && units_idle && outputs_empty) state_next = LOADING;
+      FRAME_END:    if (!hand_on && units_idle && outputs_empty && !ahead_busy) state_next = LOADING;
       default:      state_next = LOADING;
     endcase
   end
@@ -110,7 +127,7 @@ module fb_seq (
       busy         <= 1'b0;
     end else begin
       state        <= state_next;
-      load_request <= state_next == LOADING && !load_done;
+      load_request <= (state_next == LOADING || ahead_next == AHEAD_LOAD) && !load_done;
       if (state == LOADING && state_next != LOADING) begin
         busy <= 1'b1;
       end
@@ -142,6 +159,16 @@ module fb_seq (
   logic in_sizing;
   logic in_counting;
   logic in_first;
+  logic ahead_sizing_start;
+  logic ahead_sizing;
+  logic ahead_counting;
+  logic sizing_start;
+  logic sizing;
+  logic counting;
+
+  assign sizing_start = in_sizing_start || ahead_sizing_start;
+  assign sizing       = in_sizing || ahead_sizing;
+  assign counting     = in_counting || ahead_counting;
 
   // Set by the edge that leaves LOADING, so it stays on clk.
   always_ff @(posedge clk) begin
@@ -174,7 +201,8 @@ module fb_seq (
 
   always_ff @(posedge clk) begin
     geometry_enable <= rst || state_next == SIZING_START || state_next == SIZING
-                    || state_next == COUNTING || state_next == FIRST;
+                    || state_next == COUNTING || state_next == FIRST
+                    || ahead_next == AHEAD_START || ahead_next == AHEAD_SIZING || ahead_next == AHEAD_COUNTING;
   end
 
   fb_clock_gate u_cg_geometry (
@@ -207,12 +235,12 @@ module fb_seq (
     assign level_sized[level] = !x_open && !y_open;
 
     always_ff @(posedge geometry_clk) begin
-      if (in_sizing_start) begin
+      if (sizing_start) begin
         remainder_x[level] <= $signed({2'b00, level_width[level]});
         remainder_y[level] <= $signed({2'b00, level_height[level]});
         columns[level]     <= '0;
         rows[level]        <= '0;
-      end else if (in_sizing) begin
+      end else if (sizing) begin
         if (x_open) begin
           remainder_x[level] <= remainder_x[level] - 13'sd56;
           columns[level]     <= columns[level] + 1'b1;
@@ -225,7 +253,7 @@ module fb_seq (
     end
 
     always_ff @(posedge geometry_clk) begin
-      if (in_counting) begin
+      if (counting) begin
         last_column[level] <= columns[level] - 1'b1;
         last_row[level]    <= rows[level] - 1'b1;
         last_c1x[level]    <= 7'(remainder_x[level] + 13'sd56);
@@ -246,6 +274,53 @@ module fb_seq (
   end
 
   assign last_slot       = 10'(frame_slots - 1'b1);
+
+  // ==== NEXT FRAME'S LOAD ====
+  // The next frame's set is loaded as the frame end begins and sized at once,
+  // so that a mosaic packet waiting for the last one can be judged against the
+  // next frame's first level-0 slot. With RUN 1 that frame runs with exactly
+  // this set, and the load after the frame end is skipped. The last merge
+  // copies its own ratio and shift at the third cycle of the frame end, and the
+  // crossing cannot change the shadow copy before the sixth.
+  always_comb begin
+    ahead_next = ahead;
+    case (ahead)
+      AHEAD_IDLE:     if (state == SLOTS && slot_end && next_end) ahead_next = AHEAD_LOAD;
+      AHEAD_LOAD:     if (load_done) ahead_next = !run ? AHEAD_NONE : merge ? AHEAD_START : AHEAD_DONE;
+      AHEAD_START:    ahead_next = AHEAD_SIZING;
+      AHEAD_SIZING:   if (&level_sized) ahead_next = AHEAD_COUNTING;
+      AHEAD_COUNTING: ahead_next = AHEAD_DONE;
+      AHEAD_DONE:     if (state == LOADING) ahead_next = AHEAD_IDLE;
+      AHEAD_NONE:     if (state == LOADING) ahead_next = AHEAD_IDLE;
+      default:        ahead_next = AHEAD_IDLE;
+    endcase
+  end
+
+  // On clk, because the frame gate is closed in LOADING.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead              <= AHEAD_IDLE;
+      ahead_sizing_start <= 1'b0;
+      ahead_sizing       <= 1'b0;
+      ahead_counting     <= 1'b0;
+    end else begin
+      ahead              <= ahead_next;
+      ahead_sizing_start <= ahead_next == AHEAD_START;
+      ahead_sizing       <= ahead_next == AHEAD_SIZING;
+      ahead_counting     <= ahead_next == AHEAD_COUNTING;
+    end
+  end
+
+  assign ahead_busy = ahead_next != AHEAD_IDLE && ahead_next != AHEAD_DONE && ahead_next != AHEAD_NONE;
+
+  // After the last mosaic packet comes the first level-0 packet of the next
+  // frame, or any packet while that frame does not merge or is not configured.
+  assign mosaic_next_index = mosaic_next_last
+                           ? 10'(((top_level >= 2'd1) ? level_slots[1] : 12'd0)
+                               + ((top_level == 2'd2) ? level_slots[2] : 12'd0))
+                           : mosaic_next_slot;
+  assign mosaic_next_any   = mosaic_next_last && (ahead == AHEAD_NONE || !merge);
+  assign mosaic_next_known = !mosaic_next_last || ahead == AHEAD_DONE || ahead == AHEAD_NONE;
 
   // LEVEL SELECT
   function automatic logic [5:0] column_end(logic [1:0] level);
@@ -353,7 +428,7 @@ module fb_seq (
   logic [9:0] tile_merge_next_index;
   logic       tile_merge_next_kind;
   logic [9:0] tile_mosaic_next_index;
-  logic       tile_mosaic_next_any;
+  logic       tile_mosaic_next_last;
 
   // STEP 0: WALK
   always_ff @(posedge prepare_clk) begin
@@ -433,20 +508,18 @@ module fb_seq (
       if (tile_slot == last_slot) begin
         tile_merge_next_index  <= 10'd0;
         tile_merge_next_kind   <= 1'b0;
-        // The next frame's first level-0 slot follows, which depends on a load that
-        // comes after the frame end: any other packet counts as the following one.
         tile_mosaic_next_index <= 10'd0;
-        tile_mosaic_next_any   <= 1'b1;
+        tile_mosaic_next_last  <= 1'b1;
       end else if (tile_slot + 1'b1 == last_slot) begin
         tile_merge_next_index  <= last_slot;
         tile_merge_next_kind   <= 1'b1;
         tile_mosaic_next_index <= last_slot;
-        tile_mosaic_next_any   <= 1'b0;
+        tile_mosaic_next_last  <= 1'b0;
       end else begin
         tile_merge_next_index  <= tile_slot + 10'd2;
         tile_merge_next_kind   <= 1'b0;
         tile_mosaic_next_index <= tile_slot + 1'b1;
-        tile_mosaic_next_any   <= 1'b0;
+        tile_mosaic_next_last  <= 1'b0;
       end
     end
   end
@@ -560,8 +633,8 @@ module fb_seq (
 
   always_ff @(posedge prev_clk) begin
     if (rst) begin
-      prev_slot       <= '0;
-      mosaic_next_any <= 1'b0;
+      prev_slot        <= '0;
+      mosaic_next_last <= 1'b0;
     end else if (hand_on) begin
       prev_slot         <= tile_slot;
       prev_c0x          <= tile_c0x;
@@ -571,8 +644,8 @@ module fb_seq (
       prev_field        <= tile_result_field;
       merge_next_index  <= tile_merge_next_index;
       merge_next_kind   <= tile_merge_next_kind;
-      mosaic_next_index <= tile_mosaic_next_index;
-      mosaic_next_any   <= tile_mosaic_next_any;
+      mosaic_next_slot  <= tile_mosaic_next_index;
+      mosaic_next_last  <= tile_mosaic_next_last;
     end
   end
 

@@ -17,6 +17,7 @@ module fb_warp_merge (
   input  logic             next_flow_kind,
   input  logic [9:0]       next_mos_index,
   input  logic             next_mos_any,
+  input  logic             next_mos_known,
   output logic             done,
   output logic [3:0]       err_flow,         // missing, long, short, stale
   output logic [3:0]       err_mos,
@@ -105,6 +106,7 @@ module fb_warp_merge (
     .next_index  (next_flow_index),
     .next_kind   (next_flow_kind),
     .next_any    (1'b0),
+    .next_known  (1'b1),
     .length      (flow_length),
     .busy        (flow_busy),
     .s_tdata     (flow_tdata),
@@ -135,6 +137,7 @@ module fb_warp_merge (
     .next_index  (next_mos_index),
     .next_kind   (1'b0),
     .next_any    (next_mos_any),
+    .next_known  (next_mos_known),
     .length      (mos_length),
     .busy        (mos_busy),
     .s_tdata     (mos_tdata),

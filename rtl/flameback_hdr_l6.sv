@@ -234,6 +234,7 @@ module flameback_hdr_l6 #(
   logic        merge_next_kind;
   logic [9:0]  mosaic_next_index;
   logic        mosaic_next_any;
+  logic        mosaic_next_known;
   logic        flow_out_start;
   logic        flow_out_done;
   logic        merge_start;
@@ -300,6 +301,7 @@ module flameback_hdr_l6 #(
     .merge_next_kind   (merge_next_kind),
     .mosaic_next_index (mosaic_next_index),
     .mosaic_next_any   (mosaic_next_any),
+    .mosaic_next_known (mosaic_next_known),
     .flow_out_start    (flow_out_start),
     .flow_out_done     (flow_out_done),
     .merge_start       (merge_start),
@@ -711,6 +713,7 @@ module flameback_hdr_l6 #(
     .next_flow_kind  (merge_next_kind),
     .next_mos_index  (mosaic_next_index),
     .next_mos_any    (mosaic_next_any),
+    .next_mos_known  (mosaic_next_known),
     .done            (warp_merge_done),
     .err_flow        (merge_flow_err),
     .err_mos         (merge_mos_err),

@@ -41,6 +41,7 @@ module fb_seq_frame (
   output logic                merge_next_kind,
   output logic [9:0]          mosaic_next_index,
   output logic                mosaic_next_any,
+  output logic                mosaic_next_known,
   output logic                flow_out_start,
   input  logic                flow_out_done,
   output logic                merge_start,

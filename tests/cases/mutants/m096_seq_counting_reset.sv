@@ -6,6 +6,8 @@ module lemmas (
   (* probe = "gold.u_seq.state" *)                    input [2:0]  state,
   (* probe = "gold.u_seq.frame_enable" *)             input        frame_enable,
   (* probe = "gold.u_seq.geometry_enable" *)          input        geometry_enable,
+  (* probe = "gold.u_seq.ahead" *)                    input [2:0]  ahead,
+  (* probe = "gold.u_seq.mosaic_next_last" *)         input        mosaic_next_last,
   (* probe = "gold.u_seq.in_first" *)                 input        in_first,
   (* probe = "gold.u_seq.hand_on" *)                  input        hand_on,
   (* probe = "gold.u_seq.slot_begin" *)               input        slot_begin,
@@ -63,8 +65,8 @@ module lemmas (
   (* probe = "mutant.u_seq.tile_merge_next_kind" *)   input        mutant_tile_merge_next_kind,
   (* probe = "gold.u_seq.tile_mosaic_next_index" *)   input [9:0]  tile_mosaic_next_index,
   (* probe = "mutant.u_seq.tile_mosaic_next_index" *) input [9:0]  mutant_tile_mosaic_next_index,
-  (* probe = "gold.u_seq.tile_mosaic_next_any" *)     input        tile_mosaic_next_any,
-  (* probe = "mutant.u_seq.tile_mosaic_next_any" *)   input        mutant_tile_mosaic_next_any
+  (* probe = "gold.u_seq.tile_mosaic_next_last" *)     input        tile_mosaic_next_last,
+  (* probe = "mutant.u_seq.tile_mosaic_next_last" *)   input        mutant_tile_mosaic_next_last
 );
 
   localparam [2:0] LOADING      = 3'd0;
@@ -74,6 +76,10 @@ module lemmas (
   localparam [2:0] FIRST        = 3'd4;
   localparam [2:0] SLOTS        = 3'd5;
   localparam [2:0] FRAME_END    = 3'd6;
+
+  localparam [2:0] AHEAD_START    = 3'd2;
+  localparam [2:0] AHEAD_SIZING   = 3'd3;
+  localparam [2:0] AHEAD_COUNTING = 3'd4;
 
   // PREVIOUS CYCLE
   reg reset_before;
@@ -87,7 +93,8 @@ module lemmas (
     if (compared) begin
       assert (frame_enable == (reset_before || state != LOADING));
       assert (geometry_enable == (reset_before || state == SIZING_START || state == SIZING
-                                  || state == COUNTING || state == FIRST));
+                                  || state == COUNTING || state == FIRST || ahead == AHEAD_START
+                                  || ahead == AHEAD_SIZING || ahead == AHEAD_COUNTING));
       assert (in_counting == (state == COUNTING));
       assert (in_first == (state == FIRST));
       assert (!hand_on || state == SLOTS || state == FRAME_END);
@@ -97,7 +104,9 @@ module lemmas (
 
   // REGISTERS THAT THE RESET VALUE REACHES
   // COUNTING loads the level geometry and restarts the preparation, whose three steps then
-  // write the next tile in turn, so from FIRST on the copies agree step by step. The geometry
+  // write the next tile in turn, so from FIRST on the copies agree step by step. A frame's last
+  // tile is handed on after that, and its mosaic follower reads the geometry until the next
+  // frame's first hand-on, through a load and sizing that both copies make alike. The geometry
   // arrays are read as four words, of which the fourth is never written or read.
   wire counted  = state == FIRST || state == SLOTS || state == FRAME_END;
   wire in_slots = state == SLOTS || state == FRAME_END;
@@ -105,11 +114,13 @@ module lemmas (
   always @* begin
     if (compared) begin
       assert (reset_before || mutant_in_counting == in_counting);
-      if (counted) begin
+      if (counted || mosaic_next_last) begin
         assert ({mutant_last_column[17:0], mutant_last_row[20:0], mutant_last_c1x[20:0],
                  mutant_last_c1y[17:0], mutant_level_slots[35:0]}
                 == {last_column[17:0], last_row[20:0], last_c1x[20:0], last_c1y[17:0],
                     level_slots[35:0]});
+      end
+      if (counted) begin
         assert ({mutant_prepare_step, mutant_prepared, mutant_prepare_enable}
               == {prepare_step, prepared, prepare_enable});
       end
@@ -126,10 +137,10 @@ module lemmas (
       if (in_slots || (state == FIRST && prepare_step == 2'd3)) begin
         assert ({mutant_next_pyramid_next, mutant_next_seed_next_index, mutant_next_seed_next_kind,
                  mutant_tile_merge_next_index, mutant_tile_merge_next_kind,
-                 mutant_tile_mosaic_next_index, mutant_tile_mosaic_next_any}
+                 mutant_tile_mosaic_next_index, mutant_tile_mosaic_next_last}
                 == {next_pyramid_next, next_seed_next_index, next_seed_next_kind,
                     tile_merge_next_index, tile_merge_next_kind, tile_mosaic_next_index,
-                    tile_mosaic_next_any});
+                    tile_mosaic_next_last});
       end
     end
   end
