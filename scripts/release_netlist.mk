@@ -1,9 +1,9 @@
 # FOUR-LANE NETLIST AGAINST THE RELEASED LAYOUT
-# The head is synthesized at its default of four lanes and must give the netlist of release 1.6
+# The head is synthesized at its default of four lanes and must give the netlist of release 1.7
 # byte for byte, so that the released layout stands for the head. The release's sources come from
 # the repository's own history, and their make runs in a clean environment so that none of this
 # make's exported settings reach it.
-RELEASE_COMMIT := e766223
+RELEASE_COMMIT := ec4170f
 RELEASE_NETLIST_DIR := $(BUILD_DIR)/release_netlist
 
 .PHONY: release_netlist
