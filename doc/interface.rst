@@ -122,7 +122,7 @@ One for each merged level-0 tile: the Bayer pixels of its core, strip by strip, 
 Packet order and errors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each input waits for one expected packet, identified by its slot index and, on flow in, its kind. The rules for a packet that is long, short, missing or stale are in the specification (Packet errors). A packet for the slot after the expected one is dropped only after two packets missing in a row. After the last packet of a frame, the packet that follows is the next frame's slot 0, and on mosaic in it is any other packet, which then waits for its turn in the next frame. The port buffer may take its first two beats as soon as the previous packet has ended, and the rest waits at the port, with ``_tready`` low, until its slot comes. A packet for any other slot is dropped as stale, because after a reset of the core alone it cannot be told apart from the rest of a packet of the previous frame. The block consumes a waiting input only as fast as the unit behind it runs, so ``_tready`` can be low for long stretches.
+Each input waits for one expected packet, identified by its slot index and, on flow in, its kind. The rules for a packet that is long, short, missing or stale are in the specification (Packet errors). A packet for the slot after the expected one is dropped only after two packets missing in a row. After the last packet of a frame, the packet that follows is the next frame's slot 0. On mosaic in it is the next frame's first level-0 slot, as loaded when the frame end begins, or any other packet when that configuration has ``MERGE`` 0 or ``RUN`` 0. The port buffer may take its first two beats as soon as the previous packet has ended, and the rest waits at the port, with ``_tready`` low, until its slot comes. A packet for any other slot is dropped as stale, because after a reset of the core alone it cannot be told apart from the rest of a packet of the previous frame. The block consumes a waiting input only as fast as the unit behind it runs, so ``_tready`` can be low for long stretches.
 
 The two kinds on flow in are taken in the order given above, and a packet of the wrong kind is stale. Beats on different inputs are independent, and their relative order is free.
 
@@ -147,7 +147,7 @@ address  name          access  reset        fields
 0x34     ERROR         RW1C    0            15:0 sticky packet errors
 =======  ============  ======  ===========  =============================================================
 
-- ``RUN``: while 1, the block runs frames back to back. It is read at each configuration load, so clearing it stops the block after the current frame.
+- ``RUN``: while 1, the block runs frames back to back. It is read at each configuration load, so the block stops after the frame whose frame end loads it as 0 (Configuration loads).
 - ``LEVELS``: number of levels, 1 to 3 (0 is taken as 1). The frame runs levels ``LEVELS - 1`` down to 0.
 - ``MERGE``: 1 merges level-0 tiles and sends Bayer out. With 0 no merge or mosaic packet is expected and no Bayer packet is sent.
 - ``SEED_MODE``: bit ``L`` is 1 when level ``L`` is seeded by upsampling and 0 when it is seeded by copy.
@@ -158,7 +158,7 @@ address  name          access  reset        fields
 Configuration loads
 ~~~~~~~~~~~~~~~~~~~
 
-The core loads all RW registers except ``ERROR`` as one consistent set when it is idle: after its reset and at the end of every frame. A write that completes in the same ``cfg_clk`` cycle as the capture of a load is not part of that load, so it takes effect at the next one. Registers written while a frame runs, its frame end included, take effect at the next frame. Another mosaic packet that arrives while a frame's last one is expected makes that one missing, and is judged at its own turn under a later frame's load (specification, Packet errors). A load takes up to about 8 ``cfg_clk`` cycles, and while ``RUN`` is 0 the core repeats loads.
+The core loads all RW registers except ``ERROR`` as one consistent set. After its reset it loads them while idle. Every later load is requested as a frame end begins, when the frame's last slot ends and before its last tile is merged, and the set it captures is the configuration of the next frame, which the mosaic input's packet rule also uses (specification, Packet errors). A write that completes before that capture therefore takes effect at the next frame, and a later write, in the frame end or after it, at the frame after that. Software that changes the registers for the next frame must write them before the current frame's last slot ends. A write that completes in the same ``cfg_clk`` cycle as the capture of a load is not part of that load, so it takes effect at the next one. If the set has ``RUN`` 0, the core finishes the frame, then repeats loads until one has ``RUN`` 1, and the next frame runs with that one. A load takes up to about 8 ``cfg_clk`` cycles.
 
 Resets
 ------

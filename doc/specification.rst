@@ -23,7 +23,7 @@ A frame visits the levels coarsest first and the tiles of a level in raster orde
 Schedule
 --------
 
-At 60 frames per second and 1.125 GHz a frame lasts 18,750,000 cycles. The frame end after the last slot takes about 2,700 of them (the flow out and merge of a 60x8 core and the configuration load), which leaves at most 36,052 cycles for each of the 520 slots. ``SLOT_PERIOD`` resets to that figure. The slot period is a register (``SLOT_PERIOD``), and it is a minimum: a slot lasts at least that many cycles and longer if its work is not done.
+At 60 frames per second and 1.125 GHz a frame lasts 18,750,000 cycles. The frame end after the last slot takes about 2,700 of them (the flow out and merge of a 60x8 core, with the next configuration loaded alongside), which leaves at most 36,052 cycles for each of the 520 slots. ``SLOT_PERIOD`` resets to that figure. The slot period is a register (``SLOT_PERIOD``), and it is a minimum: a slot lasts at least that many cycles and longer if its work is not done.
 
 Slot ``k`` contains the following work:
 
@@ -34,7 +34,7 @@ Slot ``k`` contains the following work:
 
 A tile with ``N = 0`` is not relaxed and its gradients are never read. Normalize and gradient then takes and checks its pyramid packet at the same pace but leaves its pipeline and the gradient banks still, and the tile's result is its seed.
 
-Slot ``k`` ends when ``SLOT_PERIOD`` cycles have passed since it began and all four kinds of work are complete. The next slot then begins. A stalled flow-out or Bayer stream therefore stretches the slot and never lets a later tile overwrite data still in use. After the last slot of a frame a frame-end phase runs the flow out of the last tile and its merge. The frame end also waits until every packet of the frame has been taken or dropped up to ``tlast``, so a long last packet delays it. Only then is the sequencer idle, the frame counter incremented and the next configuration loaded.
+Slot ``k`` ends when ``SLOT_PERIOD`` cycles have passed since it began and all four kinds of work are complete. The next slot then begins. A stalled flow-out or Bayer stream therefore stretches the slot and never lets a later tile overwrite data still in use. After the last slot of a frame a frame-end phase runs the flow out of the last tile and its merge. The next frame's configuration is loaded and its levels sized as the frame end begins (Packet errors). The frame end also waits until every packet of the frame has been taken or dropped up to ``tlast``, so a long last packet delays it. Only then is the sequencer idle and the frame counter incremented. The next frame starts at once if the configuration loaded has ``RUN`` 1, and otherwise the core repeats loads until one has.
 
 The setup takes about 2,300 cycles, because normalize and gradient takes one pixel per cycle of the 66x34 halo tile (2,244 pixels). One iteration with ``LANES`` lanes takes ``2048 / LANES`` pixel cycles, one prefill cycle and the lane latency, which must not exceed 16 cycles in all. With four lanes and an 11-cycle path from read to write, an iteration takes 524 cycles (512, the prefill cycle and the drain), within the 528 that the limit allows, and
 
@@ -162,7 +162,9 @@ Every input packet carries the slot index of its tile in ``_tuser``. Each input 
 - if it is the packet that follows the expected one, the expected packet is taken as missing and as all zero, and the packet that arrived waits for its own turn;
 - otherwise it is stale and is dropped up to ``tlast``.
 
-Each case sets an error bit (``ERROR``). Every tile therefore still produces its flow and Bayer output in order, one bad packet costs at most one tile, and the streams realign after a reset of the core alone. The last packet of a frame is followed by the first packet of the next frame. On the pyramid input and flow in that is slot 0 whatever the configuration. On mosaic in it is the next frame's first level-0 tile, whose slot depends on that frame's levels and coarser sizes. The core loads them only after the frame end, which waits for the last tile's merge, so that slot is not known while the last mosaic packet is expected, and any other packet that arrives then counts as the one that follows. The last packet is taken as missing and as all zero, and the packet that arrived waits for the next mosaic packet that the core asks for, under the next frame's own configuration load. There it is taken if it is the expected packet and dropped as stale otherwise. Until a packet is taken, no packet counts as the one that follows, so every later packet up to the expected one is dropped too, as after two packets missing in a row. A missing last mosaic packet therefore costs one tile whatever the registers change between the frames, and so does a stale packet that arrives in its place. A stale packet on flow in sets the error bit of the kind that was awaited.
+Each case sets an error bit (``ERROR``). Every tile therefore still produces its flow and Bayer output in order, one bad packet costs at most one tile, and the streams realign after a reset of the core alone. The last packet of a frame is followed by the first packet of the next frame. On the pyramid input and flow in that is slot 0 whatever the configuration. On mosaic in it is the next frame's first level-0 tile, whose slot is the number of tiles in that frame's coarser levels. The core therefore loads the next frame's configuration as the frame end begins, before the last tile's merge, and sizes its levels (interface, Configuration loads). A packet that arrives while the last mosaic packet is expected waits until that is done, and is then judged against the first level-0 slot of that configuration, with which the next frame runs. A missing last mosaic packet therefore costs one tile, and a stale packet ahead of the last one costs none. A stale packet in place of the last one is two errors, a stale and a missing packet. Where the frame's last slot equals the next frame's first level-0 slot, as when level 0 is one tile, nothing tells the next frame's first packet from the missing one, so it is taken in its place. As after two packets missing in a row, that input can then stay one packet behind until a reset of the core.
+
+When the configuration loaded has ``MERGE`` 0 or ``RUN`` 0, the frame that the next mosaic packet belongs to is not configured yet, so any other packet that arrives while the last one is expected counts as the one that follows. The last packet is taken as missing and as all zero, and the packet that arrived waits for the next mosaic packet that the core asks for. There it is taken if it is the expected packet and dropped as stale otherwise. Until a packet is taken, no packet counts as the one that follows, so every later packet up to the expected one is dropped too. A missing last packet then costs one tile. A stale packet ahead of the last one costs that tile too, and no more unless it or the frame's own last packet carries the first level-0 slot of the next frame that merges. A stale packet on flow in sets the error bit of the kind that was awaited.
 
 The block cannot tell a late packet from a missing one. A missing packet that no later packet on its input follows, such as the last one before ``RUN`` is cleared, is waited for until it arrives or the core is reset. After two packets missing in a row on one input, the packet after them is neither the expected one nor the one that follows, so it is dropped as stale, and so is every later packet until one arrives with the awaited slot index (a later frame's, which is then taken for this frame). Only a reset of the core realigns that input.
 
@@ -340,7 +342,7 @@ RTL freeze
 
 The RTL was frozen at commit 939e7f3, once the power reports of the routed design and the crossing check of the first sign-off run had been answered. The outline above was derived from the placement of that RTL. A later RTL change needs a reason from a report, a review or a failing test, and the commit message names it.
 
-Release 1.5 repaired three faults in the RTL that both blocks share, each with a testbench run that failed before the repair: the sign of the temporal term (Normalize and gradient), the judgment of the mosaic packet after a frame's last one (Packet errors) and the reset value of ``SLOT_PERIOD`` (Schedule). Release 1.6 changes that judgment again, so that registers written in a frame end keep their frame, with a testbench run of its own (``frame_end_write``). Its RTL is that of commit e766223, and both blocks were laid out again from it within their frozen outlines.
+Releases 1.5 to 1.7 repaired faults in the RTL that both blocks share, each with a testbench run that failed before the repair (verification notes, Fault runs): the sign of the temporal term (Normalize and gradient), the reset value of ``SLOT_PERIOD`` (Schedule) and, in all three, the judgment of the mosaic packet after a frame's last one (Packet errors). The RTL of release 1.7 is that of commit ec4170f, and both blocks were laid out again from it within their frozen outlines.
 
 Six-lane derivative
 -------------------
