@@ -127,7 +127,8 @@ module fb_seq (
       busy         <= 1'b0;
     end else begin
       state        <= state_next;
-      load_request <= (state_next == LOADING || ahead_next == AHEAD_LOAD) && !load_done;
+      load_request <= ((state_next == LOADING && ahead_next != AHEAD_DONE) || ahead_next == AHEAD_LOAD)
+                   && !load_done;
       if (state == LOADING && state_next != LOADING) begin
         busy <= 1'b1;
       end
