@@ -336,10 +336,12 @@ package fb_bench_pkg;
     logic [15:0] errors_allowed;
     logic [15:0] errors_any [$];
     fb_input_state_t state;       // as the frame before left it, then as this one leaves it
+    fb_packet_t last_follower;    // packet that follows the last one, on mosaic in
+    bit last_any;                 // any other packet follows the last one, on mosaic in
 
     function new(input int index);
       input_index = index;
-      state = '{unfollowed: 1'b0, awaits_offer: 1'b0, consumed: 0};
+      state = '{unfollowed: 1'b0, awaits_offer: 1'b0, awaited: -1, judged_by_next: 1'b0, consumed: 0};
     endfunction
 
     function void add(input int index, input int kind, input int beats, input int content, input int tile);
@@ -359,14 +361,16 @@ package fb_bench_pkg;
       return -1;
     endfunction
 
-    function void resolve(input int frame);
+    function void resolve(input int frame, input fb_config_t next_cfg);
       fb_packet_t offered [$];
       fb_take_t result [$];
       int stale_count;
 
       foreach (offers[n])
         offered.push_back(packet(offers[n].index, offers[n].kind, offers[n].beats));
-      resolve_packets(offered, expected, model_input(), state, result, stale_count);
+      last_any = !(next_cfg.run && next_cfg.merge);
+      last_follower = packet(first_level0_slot(next_cfg), KIND_SEED, 0);
+      resolve_packets(offered, expected, model_input(), next_cfg, state, result, stale_count);
       takes = result;
       foreach (takes[e])
         if (takes[e].offered == -2)
@@ -382,15 +386,20 @@ package fb_bench_pkg;
       endcase
     endfunction
 
-    // Any offer follows the last packet on mosaic in
     function bit passed_over(input int n, input int e);
       fb_packet_t follower;
 
+      // The caller's bound may be evaluated together with this call, so n can lie past the end
+      if (n >= offers.size())
+        return 1'b0;
       if (takes[e].offered >= 0)
         return n < takes[e].offered;
-      if (input_index == INPUT_MOS && e == expected.size() - 1)
-        return 1'b0;
       follower = expected[(e + 1 < expected.size()) ? e + 1 : 0];
+      if (input_index == INPUT_MOS && e == expected.size() - 1) begin
+        if (last_any)
+          return 1'b0;
+        follower = last_follower;
+      end
       return !(offers[n].index == follower.index && offers[n].kind == follower.kind);
     endfunction
 
@@ -443,6 +452,9 @@ package fb_bench_pkg;
     int number;
     fb_settings_t settings;
     fb_config_t cfg;
+    fb_settings_t next_settings;  // registers that the core loads as this frame's frame end begins
+    bit judged_by_next;           // the last mosaic packet's verdict rests on next_settings
+    bit next_checked;
     fb_tile_t tiles [$];
     int style;
     int seed_style;
@@ -454,6 +466,7 @@ package fb_bench_pkg;
     fb_stream flow;
     fb_stream mos;
     fb_tile_data data [$];
+    fb_offer own_mos [int];       // each merged tile's own mosaic packet
     int seed_take [int];          // take of each tile's seed, merge and mosaic packets
     int merge_take [int];
     int mos_take [int];
@@ -473,6 +486,14 @@ package fb_bench_pkg;
       number = frame_number;
       settings = frame_settings;
       cfg = settings_config(settings);
+
+      // Unless a run declares another set, the next frame repeats this one with RUN set. Where the
+      // verdict on the last mosaic packet rests on it, the bench checks it against the registers
+      // and the next frame.
+      next_settings = frame_settings;
+      next_settings.ctrl[0] = 1'b1;
+      judged_by_next = 1'b0;
+      next_checked = 1'b0;
       style = pixel_style;
       seed_style = seeds;
       scene = scene_seed;
@@ -497,11 +518,27 @@ package fb_bench_pkg;
         flow.add(k, KIND_SEED, seed_length(cfg, tiles[k]), CONTENT_SEED, k);
         if (k > 0 && tiles[k-1].merged)
           flow.add(k - 1, KIND_MERGE, merge_length(tiles[k-1]), CONTENT_MERGE, k - 1);
-        if (tiles[k].merged)
+        if (tiles[k].merged) begin
           mos.add(k, 0, mos_length(tiles[k]), CONTENT_MOS, k);
+          own_mos[k] = mos.offers[mos.offers.size()-1];
+        end
       end
       if (tiles[tiles.size()-1].merged)
         flow.add(tiles.size() - 1, KIND_MERGE, merge_length(tiles[tiles.size()-1]), CONTENT_MERGE, tiles.size() - 1);
+    endfunction
+
+    // First merged tile that the model merges with another packet than its own, or -1
+    function int foreign_mosaic();
+      int taken;
+
+      foreach (tiles[k]) begin
+        if (!tiles[k].merged)
+          continue;
+        taken = mos.takes[mos_take[k]].offered;
+        if (taken < 0 || mos.offers[taken] != own_mos[k])
+          return k;
+      end
+      return -1;
     endfunction
 
     function int last_merged();
@@ -728,9 +765,10 @@ package fb_bench_pkg;
       int position;
       int at;
 
-      pyr.resolve(number);
-      flow.resolve(number);
-      mos.resolve(number);
+      pyr.resolve(number, cfg);
+      flow.resolve(number, cfg);
+      mos.resolve(number, settings_config(next_settings));
+      judged_by_next = mos.state.judged_by_next;
       errors_required = pyr.errors_required | flow.errors_required | mos.errors_required;
       errors_allowed = pyr.errors_allowed | flow.errors_allowed | mos.errors_allowed;
       errors_any = flow.errors_any;

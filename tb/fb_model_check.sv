@@ -535,15 +535,19 @@ module fb_model_check;
     fb_packet_t offered [$];
     fb_take_t takes [$];
     fb_input_state_t state;
+    fb_config_t unloaded;
     int stale_count;
 
+    // A next set without RUN, so that any other packet follows a last one on mosaic in
+    unloaded = config_from_registers(32'h0000_000A, 32'd0, 32'd0, 32'd256, 32'd256, 32'd3, 32'h0010_0010,
+                                     32'h0010_0010, 32'h0010_0010);
     for (int n = 0; n < 4; n++)
       expected.push_back(packet(n, 0, 10));
 
     // In order
     offered = expected;
-    state = '{unfollowed: 1'b0, awaits_offer: 1'b0, consumed: 0};
-    resolve_packets(offered, expected, INPUT_PYRAMID, state, takes, stale_count);
+    state = '{unfollowed: 1'b0, awaits_offer: 1'b0, awaited: -1, judged_by_next: 1'b0, consumed: 0};
+    resolve_packets(offered, expected, INPUT_PYRAMID, unloaded, state, takes, stale_count);
     expect_int("clean takes", takes.size(), 4);
     for (int n = 0; n < 4; n++)
       expect_take($sformatf("clean %0d", n), takes[n], n, 10, 0, 0, 0, 0);
@@ -552,7 +556,7 @@ module fb_model_check;
 
     // Long, short, then a missing packet
     offered = '{packet(0, 0, 12), packet(1, 0, 7), packet(3, 0, 10)};
-    resolve_packets(offered, expected, INPUT_PYRAMID, state, takes, stale_count);
+    resolve_packets(offered, expected, INPUT_PYRAMID, unloaded, state, takes, stale_count);
     expect_take("long", takes[0], 0, 10, 0, 0, 1, 0);
     expect_take("short", takes[1], 1, 7, 0, 1, 0, 0);
     expect_take("missing", takes[2], -1, 0, 0, 0, 0, 1);
@@ -562,7 +566,7 @@ module fb_model_check;
     // Stale index, wrong kind, duplicate, and the next frame's first packet
     offered = '{packet(5, 0, 3), packet(0, 1, 10), packet(0, 0, 10), packet(0, 0, 10),
                 packet(1, 0, 10), packet(2, 0, 10), packet(9, 0, 1), packet(0, 0, 10)};
-    resolve_packets(offered, expected, INPUT_PYRAMID, state, takes, stale_count);
+    resolve_packets(offered, expected, INPUT_PYRAMID, unloaded, state, takes, stale_count);
     expect_take("stale then taken", takes[0], 2, 10, 1, 0, 0, 0);
     expect_take("duplicate dropped", takes[1], 4, 10, 1, 0, 0, 0);
     expect_take("plain", takes[2], 5, 10, 0, 0, 0, 0);
@@ -572,7 +576,7 @@ module fb_model_check;
 
     // Offers run out
     offered = '{packet(0, 0, 10)};
-    resolve_packets(offered, expected, INPUT_PYRAMID, state, takes, stale_count);
+    resolve_packets(offered, expected, INPUT_PYRAMID, unloaded, state, takes, stale_count);
     expect_take("only", takes[0], 0, 10, 0, 0, 0, 0);
     expect_take("waiting", takes[1], -2, 0, 0, 0, 0, 0);
     expect_take("still waiting", takes[3], -2, 0, 0, 0, 0, 0);
@@ -583,7 +587,7 @@ module fb_model_check;
                  packet(2, KIND_SEED, 1024), packet(1, KIND_MERGE, 336)};
     offered = '{packet(0, KIND_SEED, 1024), packet(1, KIND_SEED, 1024), packet(1, KIND_MERGE, 336),
                 packet(2, KIND_SEED, 1024), packet(1, KIND_MERGE, 300)};
-    resolve_packets(offered, expected, INPUT_FLOW, state, takes, stale_count);
+    resolve_packets(offered, expected, INPUT_FLOW, unloaded, state, takes, stale_count);
     expect_take("flow in seed 1", takes[1], 1, 1024, 0, 0, 0, 0);
     expect_take("flow in merge 0", takes[2], -1, 0, 1, 0, 0, 1);
     expect_take("flow in seed 2", takes[3], 3, 1024, 0, 0, 0, 0);
@@ -593,47 +597,47 @@ module fb_model_check;
     // Mosaic in: any other packet follows the last one, which the pyramid input would drop
     expected = '{packet(3, 0, 10), packet(4, 0, 10)};
     offered = '{packet(3, 0, 10), packet(1, 0, 10), packet(4, 0, 10)};
-    state = '{unfollowed: 1'b0, awaits_offer: 1'b0, consumed: 0};
-    resolve_packets(offered, expected, INPUT_MOSAIC, state, takes, stale_count);
+    state = '{unfollowed: 1'b0, awaits_offer: 1'b0, awaited: -1, judged_by_next: 1'b0, consumed: 0};
+    resolve_packets(offered, expected, INPUT_MOSAIC, unloaded, state, takes, stale_count);
     expect_take("mosaic first", takes[0], 0, 10, 0, 0, 0, 0);
     expect_take("mosaic last followed", takes[1], -1, 0, 0, 0, 0, 1);
     expect_int("mosaic followed stale", stale_count, 0);
     expect_int("mosaic followed consumed", state.consumed, 1);
     expect_int("mosaic followed unfollowed", state.unfollowed, 1);
     expect_int("mosaic followed awaits", state.awaits_offer, 0);
-    resolve_packets(offered, expected, INPUT_PYRAMID, state, takes, stale_count);
+    resolve_packets(offered, expected, INPUT_PYRAMID, unloaded, state, takes, stale_count);
     expect_take("pyramid last", takes[1], 2, 10, 1, 0, 0, 0);
 
     // The next frame judges what was left with no follower: the packet that waited is stale, and
     // so is the next frame's own second tile, until the first is taken
     expected = '{packet(1, 0, 10), packet(2, 0, 10)};
     offered = '{packet(1, 0, 10), packet(4, 0, 10), packet(2, 0, 10), packet(1, 0, 10), packet(2, 0, 10)};
-    state = '{unfollowed: 1'b0, awaits_offer: 1'b0, consumed: 0};
-    resolve_packets(offered, expected, INPUT_MOSAIC, state, takes, stale_count);
+    state = '{unfollowed: 1'b0, awaits_offer: 1'b0, awaited: -1, judged_by_next: 1'b0, consumed: 0};
+    resolve_packets(offered, expected, INPUT_MOSAIC, unloaded, state, takes, stale_count);
     expect_take("mosaic fresh start", takes[0], 0, 10, 0, 0, 0, 0);
     state.unfollowed = 1'b1;
     offered = '{packet(4, 0, 10), packet(2, 0, 10), packet(1, 0, 10), packet(2, 0, 10)};
-    resolve_packets(offered, expected, INPUT_MOSAIC, state, takes, stale_count);
+    resolve_packets(offered, expected, INPUT_MOSAIC, unloaded, state, takes, stale_count);
     expect_take("waiting packet stale", takes[0], 2, 10, 1, 0, 0, 0);
     expect_take("taken after the stale ones", takes[1], 3, 10, 0, 0, 0, 0);
     expect_int("unfollowed stale", stale_count, 2);
     expect_int("unfollowed cleared", state.unfollowed, 0);
     state.unfollowed = 1'b1;
     offered = '{packet(1, 0, 10), packet(2, 0, 10)};
-    resolve_packets(offered, expected, INPUT_MOSAIC, state, takes, stale_count);
+    resolve_packets(offered, expected, INPUT_MOSAIC, unloaded, state, takes, stale_count);
     expect_take("waiting packet taken", takes[0], 0, 10, 0, 0, 0, 0);
     expect_take("then the last", takes[1], 1, 10, 0, 0, 0, 0);
     expect_int("taken stale", stale_count, 0);
 
     // A last mosaic packet with no offer left is missing once a later frame offers anything
     offered = '{packet(1, 0, 10)};
-    state = '{unfollowed: 1'b0, awaits_offer: 1'b0, consumed: 0};
-    resolve_packets(offered, expected, INPUT_MOSAIC, state, takes, stale_count);
+    state = '{unfollowed: 1'b0, awaits_offer: 1'b0, awaited: -1, judged_by_next: 1'b0, consumed: 0};
+    resolve_packets(offered, expected, INPUT_MOSAIC, unloaded, state, takes, stale_count);
     expect_take("mosaic last without offer", takes[1], -1, 0, 0, 0, 0, 1);
     expect_int("mosaic awaits", state.awaits_offer, 1);
     expect_int("mosaic awaits unfollowed", state.unfollowed, 1);
     offered.delete();
-    resolve_packets(offered, expected, INPUT_MOSAIC, state, takes, stale_count);
+    resolve_packets(offered, expected, INPUT_MOSAIC, unloaded, state, takes, stale_count);
     expect_take("unfollowed waits", takes[1], -2, 0, 0, 0, 0, 0);
     expect_int("unfollowed does not await", state.awaits_offer, 0);
   endtask

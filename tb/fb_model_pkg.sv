@@ -35,6 +35,7 @@ package fb_model_pkg;
 
   // TYPES
   typedef struct {
+    bit run;
     int levels;          // 1..3
     bit merge;
     bit [2:0] seed_mode; // bit L set: level L upsamples
@@ -77,8 +78,10 @@ package fb_model_pkg;
 
   // What an input hands from one frame to the next
   typedef struct {
-    bit unfollowed;      // a last packet was taken as missing, and none has been taken since
+    bit unfollowed;      // a last packet was taken as missing on any offer, and none has been taken since
     bit awaits_offer;    // the last packet is missing only once another offer arrives
+    int awaited;         // slot of that offer, or -1 for any
+    bit judged_by_next;  // the verdict on the last packet rests on the next frame's set
     int consumed;        // offers taken or dropped, from the front
   } fb_input_state_t;
 
@@ -90,6 +93,7 @@ package fb_model_pkg;
     size[0] = level0_size;
     size[1] = level1_size;
     size[2] = level2_size;
+    cfg.run = ctrl[0];
     cfg.levels = (ctrl[2:1] == 2'd0) ? 1 : int'(ctrl[2:1]);
     cfg.merge = ctrl[3];
     cfg.seed_mode = ctrl[6:4];
@@ -143,6 +147,18 @@ package fb_model_pkg;
         end
       end
     end
+  endfunction
+
+  // Slot of the first level-0 tile, after the tiles of levels LEVELS-1 down to 1
+  function automatic int first_level0_slot(input fb_config_t cfg);
+    int levels;
+    int slots;
+
+    levels = (cfg.levels < 1) ? 1 : (cfg.levels > 3) ? 3 : cfg.levels;
+    slots = 0;
+    for (int level = levels - 1; level > 0; level--)
+      slots += tile_columns(cfg.width[level]) * tile_rows(cfg.height[level]);
+    return slots;
   endfunction
 
   function automatic int core_width(input fb_tile_t t);
@@ -659,26 +675,35 @@ package fb_model_pkg;
   endfunction
 
   // On the pyramid input and flow in the last expected packet is followed by the next frame's
-  // slot 0, which is the first one again. On mosaic in any other packet follows it, because the
-  // next frame's first level-0 slot is not known until that frame loads. The packet that arrived
-  // is judged by the next frame with no follower at all, as are those behind it until one is
-  // taken, so the state carries across frames.
+  // slot 0, which is the first one again. On mosaic in it is followed by the first level-0 packet
+  // of the set that the core loads as the frame end begins, when that set has RUN and MERGE. With
+  // any other set the next merging frame is not configured yet, so any other packet follows, and
+  // the packet that arrived is judged by that frame with no follower at all, as are those behind
+  // it until one is taken. That state carries across frames.
   function automatic void resolve_packets(input fb_packet_t offered [$], input fb_packet_t expected [$],
-                                          input int input_port, ref fb_input_state_t state,
-                                          ref fb_take_t takes[$], ref int stale_count);
+                                          input int input_port, input fb_config_t next_cfg,
+                                          ref fb_input_state_t state, ref fb_take_t takes[$], ref int stale_count);
     fb_take_t take;
     fb_packet_t follower;
+    bit last_mosaic;
     bit any_follows;
     int next;
 
     takes.delete();
     stale_count = 0;
     state.awaits_offer = 1'b0;
+    state.awaited = -1;
+    state.judged_by_next = 1'b0;
     next = 0;
     for (int e = 0; e < expected.size(); e++) begin
       take = '{offered: -2, real_beats: 0, stale: 1'b0, short_pkt: 1'b0, long_pkt: 1'b0, missing: 1'b0};
       follower = expected[(e + 1 < expected.size()) ? e + 1 : 0];
-      any_follows = input_port == INPUT_MOSAIC && e == expected.size() - 1;
+      last_mosaic = input_port == INPUT_MOSAIC && e == expected.size() - 1;
+      any_follows = last_mosaic && !(next_cfg.run && next_cfg.merge);
+      if (last_mosaic && !any_follows) begin
+        follower.index = first_level0_slot(next_cfg);
+        follower.kind = KIND_SEED;
+      end
       while (next < offered.size()) begin
         if (same_packet(offered[next], expected[e])) begin
           take.offered = next;
@@ -693,6 +718,8 @@ package fb_model_pkg;
           next++;
           break;
         end
+        if (last_mosaic && !state.unfollowed)
+          state.judged_by_next = 1'b1;
         if (!state.unfollowed && (any_follows || same_packet(offered[next], follower))) begin
           take.offered = -1;
           take.missing = 1'b1;
@@ -704,12 +731,14 @@ package fb_model_pkg;
         next++;
       end
 
-      // The offers ran out: a later frame's first offer will follow
-      if (take.offered == -2 && any_follows && !state.unfollowed) begin
+      // The offers ran out, and the next offer, or the follower if it is known, will follow
+      if (take.offered == -2 && last_mosaic && !state.unfollowed) begin
         take.offered = -1;
         take.missing = 1'b1;
-        state.unfollowed = 1'b1;
+        state.unfollowed = any_follows;
         state.awaits_offer = 1'b1;
+        state.awaited = any_follows ? -1 : follower.index;
+        state.judged_by_next = 1'b1;
       end
       takes.push_back(take);
     end

@@ -68,7 +68,8 @@ module fb_tb;
   fb_offer remnant_mos;
   fb_offer mos_left [$];          // mosaic offers that the last frame launched left at the port
   fb_input_state_t mos_state;
-  int mos_follower_due;           // frame whose last mosaic packet waits for any offer, or -1
+  int mos_follower_due;           // frame whose last mosaic packet waits for the next offer, or -1
+  fb_frame mos_declared;          // frame judged on a declared next frame with RUN, not yet launched
   fb_flow_image no_images [3];
   logic [15:0] errors_required;
   logic [15:0] errors_allowed;
@@ -78,6 +79,15 @@ module fb_tb;
   int status_margin;              // core cycles of status lag allowed
   longint window_start;
   longint window_end;
+
+  // REGISTERS AS WRITTEN
+  typedef struct {
+    longint cycle;
+    fb_settings_t registers;
+  } fb_register_change_t;
+
+  fb_settings_t register_shadow;
+  fb_register_change_t register_changes [$];
 
   // DESIGN
   flameback_hdr dut (
@@ -260,6 +270,8 @@ module fb_tb;
         bench_fail($sformatf("no cfg_ack for the access at address %h", address));
     end while (!cfg_ack);
     rdata = cfg_rdata;
+    if (write)
+      note_write(address, wdata);
     if (!hold)
       cfg_req = 1'b0;
   endtask
@@ -269,6 +281,43 @@ module fb_tb;
 
     cfg_access(1'b1, address, value, ignored);
   endtask
+
+  // The shadow changes as cfg_ack is seen, at most one cfg_clk cycle after the write
+  function automatic void note_registers();
+    register_changes.push_back('{cycle: cycle, registers: register_shadow});
+  endfunction
+
+  function automatic void note_write(input logic [7:0] address, input logic [31:0] value);
+    case (address[7:2])
+      ADDR_CTRL[7:2]: register_shadow.ctrl = value;
+      ADDR_SLOT_PERIOD[7:2]: register_shadow.slot_period = value;
+      ADDR_ITERATIONS[7:2]: register_shadow.iterations = value;
+      ADDR_RATIO[7:2]: register_shadow.ratio = value;
+      ADDR_ALPHA[7:2]: register_shadow.alpha = value;
+      ADDR_MERGE_SHIFT[7:2]: register_shadow.merge_shift = value;
+      ADDR_LEVEL0_SIZE[7:2]: register_shadow.size[0] = value;
+      ADDR_LEVEL1_SIZE[7:2]: register_shadow.size[1] = value;
+      ADDR_LEVEL2_SIZE[7:2]: register_shadow.size[2] = value;
+      default: return;
+    endcase
+    note_registers();
+  endfunction
+
+  function automatic void note_register_reset();
+    register_shadow.ctrl = 32'h0000_003E;
+    register_shadow.slot_period = 32'd36052;
+    register_shadow.iterations = 32'h003F_3F3F;
+    register_shadow.ratio = 32'd256;
+    register_shadow.alpha = 32'd256;
+    register_shadow.merge_shift = 32'd3;
+    register_shadow.size[0] = 32'h021C_03C0;
+    register_shadow.size[1] = 32'h010E_01E0;
+    register_shadow.size[2] = 32'h0087_00F0;
+    note_registers();
+  endfunction
+
+  always @(negedge cfg_rst_n)
+    note_register_reset();
 
   task automatic cfg_read_register(input logic [7:0] address, output logic [31:0] value);
     cfg_access(1'b0, address, 32'd0, value);
@@ -331,8 +380,9 @@ module fb_tb;
   // A reset of the core realigns mosaic in, and the DMA withdraws what was left there
   function automatic void forget_mosaic();
     mos_left.delete();
-    mos_state = '{unfollowed: 1'b0, awaits_offer: 1'b0, consumed: 0};
+    mos_state = '{unfollowed: 1'b0, awaits_offer: 1'b0, awaited: -1, judged_by_next: 1'b0, consumed: 0};
     mos_follower_due = -1;
+    mos_declared = null;
   endfunction
 
   // The DMA keeps the rest of a packet that has begun to move, and withdraws
@@ -365,8 +415,9 @@ module fb_tb;
   // The caller queues the next frame between the two halves, so that the DMA
   // offers a beat on every input in every cycle of the reset and in the first
   // cycle after it.
-  task automatic begin_core_reset(input bit offered_everywhere);
-    @(negedge clk);
+  task automatic begin_core_reset(input bit offered_everywhere, input bit at_once = 1'b0);
+    if (!at_once)
+      @(negedge clk);
     rst_n = 1'b0;
     if (offered_everywhere && !(pyr_tvalid && mos_tvalid && flow_in_tvalid))
       bench_fail($sformatf("bench: an input had no beat to offer at the reset in cycle %0d", cycle));
@@ -437,8 +488,13 @@ module fb_tb;
     // frame's own, is the one that a missing last packet before was waiting for
     for (int n = mos_left.size() - 1; n >= 0; n--)
       f.mos.offers.push_front(mos_left[n]);
-    if (f.mos.offers.size() > 0)
+    expect_declared_frame(f);
+    if (f.mos.offers.size() > 0 && mos_follower_due >= 0) begin
+      if (mos_state.awaited >= 0 && !(f.mos.offers[0].index == mos_state.awaited && f.mos.offers[0].kind == KIND_SEED))
+        bench_fail($sformatf("bench: frame %0d's last mosaic packet was taken as missing when the offers ran out, which the block does only when slot %0d is offered next, but the next offer is slot %0d",
+                             mos_follower_due, mos_state.awaited, f.mos.offers[0].index));
       mos_follower_due = -1;
+    end
     f.mos.state = mos_state;
     f.finish();
     mos_state = f.mos.state;
@@ -447,6 +503,11 @@ module fb_tb;
       mos_left.push_back(f.mos.offers[n]);
     if (mos_state.awaits_offer)
       mos_follower_due = f.number;
+    if (f.judged_by_next)
+      $display("frame %0d: last mosaic packet judged on a next frame with RUN %0d, MERGE %0d and level 0 from slot %0d",
+               f.number, f.next_settings.ctrl[0], f.next_settings.ctrl[3], first_level0_slot(settings_config(f.next_settings)));
+    if (f.judged_by_next && f.next_settings.ctrl[0])
+      mos_declared = f;
 
     f.first_pyr_offer = push_offers(f.pyr);
     if (!own_flow)
@@ -483,6 +544,64 @@ module fb_tb;
     frames.push_back(f);
     $display("frame %0d: %0d slots, %0d flow-out and %0d Bayer beats expected, errors expected %h", f.number,
              f.tiles.size(), f.flow_beats, f.bayer_beats, f.errors_required);
+  endfunction
+
+  // DECLARED NEXT FRAME
+  function automatic bit same_next(input fb_config_t held, input fb_config_t declared);
+    if (held.run != declared.run)
+      return 1'b0;
+    if (!held.run)
+      return 1'b1;
+    if (held.merge != declared.merge)
+      return 1'b0;
+    return !held.merge || first_level0_slot(held) == first_level0_slot(declared);
+  endfunction
+
+  function automatic string next_text(input fb_config_t c);
+    return $sformatf("RUN %0d MERGE %0d level 0 from slot %0d", c.run, c.merge, first_level0_slot(c));
+  endfunction
+
+  // The frame launched after one that was judged on a declared next frame must be that frame
+  function automatic void expect_declared_frame(input fb_frame f);
+    fb_config_t declared;
+
+    if (mos_declared == null)
+      return;
+    declared = settings_config(mos_declared.next_settings);
+    if (f.cfg.merge != declared.merge || (f.cfg.merge && first_level0_slot(f.cfg) != first_level0_slot(declared)))
+      bench_fail($sformatf("bench: frame %0d's last mosaic packet was judged on a next frame with %s, but frame %0d has MERGE %0d and level 0 from slot %0d",
+                           mos_declared.number, next_text(declared), f.number, f.cfg.merge, first_level0_slot(f.cfg)));
+    mos_declared = null;
+  endfunction
+
+  // The core loads the next frame's registers a few cfg_clk cycles after a frame end begins, and
+  // the frame end begins a few cycles before the first flow-out beat of the last tile. Every set
+  // that the registers held within CAPTURE_MARGIN cycles of that beat must be the declared one,
+  // so a write close to the load fails the run rather than leave the load undecided.
+  localparam int CAPTURE_MARGIN = 200;
+
+  function automatic void check_loaded_set(input fb_frame f);
+    fb_config_t declared;
+    fb_config_t held;
+    longint begun;
+    int key;
+
+    key = f.number * 1024 + f.tiles.size() - 1;
+    if (!u_flow_out.packet_start.exists(key))
+      bench_fail($sformatf("bench: frame %0d's last mosaic packet was judged on its next frame, but its frame end was never seen", f.number));
+    begun = u_flow_out.packet_start[key];
+    declared = settings_config(f.next_settings);
+    foreach (register_changes[n]) begin
+      if (register_changes[n].cycle > begun + CAPTURE_MARGIN)
+        break;
+      if (n + 1 < register_changes.size() && register_changes[n + 1].cycle <= begun - CAPTURE_MARGIN)
+        continue;
+      held = settings_config(register_changes[n].registers);
+      if (!same_next(held, declared))
+        bench_fail($sformatf("bench: frame %0d's last mosaic packet was judged on a next frame with %s, but from cycle %0d the registers held %s, within %0d cycles of the frame end that began by cycle %0d",
+                             f.number, next_text(declared), register_changes[n].cycle, next_text(held), CAPTURE_MARGIN, begun));
+    end
+    f.next_checked = 1'b1;
   endfunction
 
   // An input may take the first beats of a packet early, into its skid
@@ -536,6 +655,8 @@ module fb_tb;
     f.done = frame_finished(f);
     if (f.started < 0)
       f.started = frame_started(f);
+    if (f.judged_by_next && !f.next_checked)
+      check_loaded_set(f);
   endtask
 
   // STATUS
@@ -613,6 +734,12 @@ module fb_tb;
     if (mos_follower_due >= 0)
       bench_fail($sformatf("bench: frame %0d was checked with its last mosaic packet missing, but no mosaic packet followed it",
                            mos_follower_due));
+    if (mos_declared != null)
+      bench_fail($sformatf("bench: frame %0d's last mosaic packet was judged on a next frame that was never launched",
+                           mos_declared.number));
+    foreach (frames[n])
+      if (frames[n].judged_by_next && !frames[n].next_checked)
+        check_loaded_set(frames[n]);
     repeat (300) @(posedge clk);
     if (!u_pyr.idle() || !u_flow_in.idle() || !u_mos.idle())
       bench_fail($sformatf("packets left unread at the inputs: pyramid %0d, flow in %0d, mosaic %0d beats",
@@ -1173,8 +1300,9 @@ module fb_tb;
     end
     begin_core_reset(1'b1);
 
-    // Third load runs to the end
+    // Third load runs to the end, with RUN cleared before its frame end
     third = plan(3, third_settings, STYLE_SCENE, SEED_RANDOM, no_images);
+    third.next_settings.ctrl[0] = 1'b0;
     launch(third);
     end_core_reset(4, 1'b1);
     wait_started(third, 3000);
@@ -1814,6 +1942,7 @@ module fb_tb;
     cfg_write_register(ADDR_SLOT_PERIOD, early.slot_period);
     first = plan(1, early, STYLE_SCENE, SEED_DERIVED, no_images);
     first.mos.offers.delete(first.mos.find(0, 0));
+    first.next_settings = later;
     launch(first);
     release_core();
     wait_started(first, 2000);
@@ -1863,11 +1992,12 @@ module fb_tb;
     finish_run();
   endtask
 
-  // REGISTERS WRITTEN IN A FRAME END
+  // REGISTERS WRITTEN BEFORE AND INSIDE A FRAME END
   // Frame 0 is one 44x20 tile whose mosaic packet the DMA leaves out, and the mosaic packet of
-  // frame 1 slot 1 waits at the port from the start. Frame 1's registers are written once frame 0's
-  // flow out has left, while its frame end still merges, and they move frame 1's first level-0 tile
-  // to slot 1.
+  // frame 1 slot 1 waits at the port from the start. Frame 1's registers, which move its first
+  // level-0 tile to slot 1, are written in frame 0's only slot, and frame 2's inside frame 0's frame
+  // end, after the load, so they reach frame 2 and not frame 1.
+  localparam int END_WRITE_PERIOD = 4000; // frame 0's slot, long enough for frame 1's writes
   localparam int END_MERGE_LIMIT = 8000;  // cycles from flow out to the end of a 44x20 merge
 
   function automatic real microseconds(input longint from, input longint at);
@@ -1876,9 +2006,11 @@ module fb_tb;
 
   task automatic run_frame_end_write();
     fb_settings_t early;
+    fb_settings_t middle;
     fb_settings_t later;
     fb_frame first;
     fb_frame second;
+    fb_frame third;
     logic [31:0] error_bits;
     logic [31:0] status_before;
     logic [31:0] status_after;
@@ -1888,19 +2020,26 @@ module fb_tb;
     longint flow_done;
     longint deadline;
 
-    early = make_settings(1, 1'b1, 3'b000, 0, 0, 0, 0, 44, 20, 480, 270, 240, 135);
+    early = make_settings(1, 1'b1, 3'b000, END_WRITE_PERIOD, 0, 0, 0, 44, 20, 480, 270, 240, 135);
     early.ratio = 256;
     early.alpha = 256;
-    later = early;
-    later.ctrl = 32'h0000_000D;
-    later.size[1] = size_word(36, 24);
+    middle = early;
+    middle.slot_period = 0;
+    middle.ctrl = 32'h0000_000D;
+    middle.size[1] = size_word(36, 24);
+    later = make_settings(1, 1'b1, 3'b000, 0, 0, 0, 0, 68, 16, 480, 270, 240, 135);
+    later.ratio = 3000;
+    later.alpha = 256;
+    later.merge_shift = 5;
     power_up(1'b1);
     first = plan(0, early, STYLE_SCENE, SEED_DERIVED, no_images);
     first.mos.offers.delete(first.mos.find(0, 0));
+    first.next_settings = middle;
     launch(first);
-    second = plan(1, later, STYLE_SCENE, SEED_DERIVED, first.current);
+    second = plan(1, middle, STYLE_SCENE, SEED_DERIVED, first.current);
     if (second.tiles.size() != 2 || second.tiles[0].level != 1 || !second.tiles[1].merged)
       bench_fail("bench: frame 1 is not a level-1 tile in slot 0 and a merged level-0 tile in slot 1");
+    second.next_settings = later;
     launch(second);
     release_core();
     released = cycle;
@@ -1910,33 +2049,51 @@ module fb_tb;
     $display("frame 0 registers written from %0.2f to %0.2f us after the release, CTRL %h last",
              microseconds(released, write_start), microseconds(released, cycle), early.ctrl);
 
+    // Frame 1's registers, in frame 0's slot
+    wait_started(first, 2000);
+    write_start = cycle;
+    write_settings(middle, 1'b1);
+    written = cycle;
+    $display("frame 1 registers written from %0.2f to %0.2f us, CTRL %h last", microseconds(released, write_start),
+             microseconds(released, written), middle.ctrl);
+    if (u_flow_out.received != 0)
+      bench_fail($sformatf("frame 1's registers were not written inside frame 0's slot: %0d flow-out beats of frame 0 had moved when the last write was acknowledged at %0.2f us",
+                           u_flow_out.received, microseconds(released, written)));
+
     // Frame end of frame 0, which begins with the flow out of its only tile
-    deadline = cycle + 10000;
+    deadline = cycle + END_WRITE_PERIOD + 10000;
     while (!u_flow_out.frame_done.exists(first.number)) begin
       @(posedge clk);
       if (cycle > deadline)
         bench_fail($sformatf("frame 0 sent no complete flow-out packet by cycle %0d: %s", cycle, port_state()));
     end
     flow_done = u_flow_out.frame_done[first.number];
-    $display("frame 0: frame end begun at %0.2f us, flow out complete at %0.2f us",
-             microseconds(released, u_flow_out.packet_start[first.number * 1024]), microseconds(released, flow_done));
+    $display("frame 0: frame end begun at %0.2f us, %0d cycles after frame 1's registers, flow out complete at %0.2f us",
+             microseconds(released, u_flow_out.packet_start[first.number * 1024]),
+             u_flow_out.packet_start[first.number * 1024] - written, microseconds(released, flow_done));
+    if (u_flow_out.packet_start[first.number * 1024] - written < CAPTURE_MARGIN)
+      bench_fail($sformatf("frame 1's registers were acknowledged only %0d cycles before frame 0's flow out began",
+                           u_flow_out.packet_start[first.number * 1024] - written));
 
-    // Frame 1's registers. The frame end lasts until frame 0's last Bayer beat has moved, so a
+    // Frame 2's registers. The frame end lasts until frame 0's last Bayer beat has moved, so a
     // write that completes before that beat lies inside it whatever the status lag.
     cfg_read_register(ADDR_STATUS, status_before);
     write_start = cycle;
     write_settings(later, 1'b1);
     written = cycle;
     cfg_read_register(ADDR_STATUS, status_after);
-    $display("frame 1 registers written from %0.2f to %0.2f us, STATUS %h before and %h after",
+    $display("frame 2 registers written from %0.2f to %0.2f us, STATUS %h before and %h after",
              microseconds(released, write_start), microseconds(released, written), status_before, status_after);
     if (status_before != 32'h0000_0001 || status_after != 32'h0000_0001
         || (u_bayer.frame_done.exists(first.number) && u_bayer.frame_done[first.number] <= written))
-      bench_fail($sformatf("frame 1's registers were not written inside frame 0's frame end: STATUS reads %h before and %h after, and frame 0's Bayer packet %s",
+      bench_fail($sformatf("frame 2's registers were not written inside frame 0's frame end: STATUS reads %h before and %h after, and frame 0's Bayer packet %s",
                            status_before, status_after,
                            u_bayer.frame_done.exists(first.number)
                              ? $sformatf("ended at %0.2f us", microseconds(released, u_bayer.frame_done[first.number]))
                              : "has not ended"));
+    third = plan(2, later, STYLE_SCENE, SEED_DERIVED, second.current);
+    third.next_settings.ctrl[0] = 1'b0;
+    launch(third);
 
     // Frame 0's tile is merged with a zero mosaic
     deadline = flow_done + END_MERGE_LIMIT;
@@ -1962,14 +2119,201 @@ module fb_tb;
       bench_fail($sformatf("ERROR reads %h after frame 0: the mosaic packet of frame 0 is not reported missing", error_bits));
     check_errors(1'b0);
 
-    // Frame 1 runs with the registers written in the frame end and takes the packet that waited
+    // Frame 1 runs with the registers written in frame 0's slot and takes the packet that waited,
+    // and frame 2 with those written in frame 0's frame end
     wait_started(second, 3000);
     $display("frame 1 begun at %0.2f us", microseconds(released, second.started));
-    stop_after_frame(later);
     wait_done(second, 20000, 1'b1);
     $display("frame 1 finished at %0.2f us", microseconds(released, second.done));
-    expect_idle(2);
+    wait_started(third, 3000);
+    stop_after_frame(later);
+    wait_done(third, 20000, 1'b1);
+    $display("frame 2 finished at %0.2f us", microseconds(released, third.done));
+    expect_idle(3);
     check_errors();
+    finish_run();
+  endtask
+
+  // STALE PACKET AHEAD OF A LAST MOSAIC PACKET
+  // Three frames of one 36x19 tile, so the last slot of each is the next frame's first level-0
+  // slot. A two-beat packet for slot 321, which no tile has, stands on mosaic in ahead of frame 0's
+  // own packet.
+  localparam int STALE_SLOT = 321;
+  localparam longint STALE_CYCLES = 40000;
+
+  // Only the registers that the run sets, CTRL last
+  task automatic write_level0_settings(input fb_settings_t s);
+    cfg_write_register(ADDR_SLOT_PERIOD, s.slot_period);
+    cfg_write_register(ADDR_ITERATIONS, s.iterations);
+    cfg_write_register(ADDR_RATIO, s.ratio);
+    cfg_write_register(ADDR_ALPHA, s.alpha);
+    cfg_write_register(ADDR_MERGE_SHIFT, s.merge_shift);
+    cfg_write_register(ADDR_LEVEL0_SIZE, s.size[0]);
+    cfg_write_register(ADDR_CTRL, s.ctrl);
+  endtask
+
+  // Each frame merges its own mosaic packet, and the ERROR bits of mosaic in are the ones given
+  task automatic expect_own_mosaic(input fb_frame f);
+    if (f.foreign_mosaic() >= 0)
+      bench_fail($sformatf("bench: frame %0d tile %0d would be merged with another mosaic packet than its own", f.number,
+                           f.foreign_mosaic()));
+  endtask
+
+  task automatic expect_mosaic_errors(input bit stale, input bit missing, input string when);
+    logic [31:0] error_bits;
+
+    cfg_read_register(ADDR_ERROR, error_bits);
+    if (error_bits[4 * INPUT_MOS + ERROR_STALE] != stale || error_bits[4 * INPUT_MOS + ERROR_MISSING] != missing)
+      bench_fail($sformatf("ERROR reads %h %s: mosaic stale %b and missing %b, expected %b and %b", error_bits, when,
+                           error_bits[4 * INPUT_MOS + ERROR_STALE], error_bits[4 * INPUT_MOS + ERROR_MISSING], stale,
+                           missing));
+  endtask
+
+  task automatic run_stale_last_mosaic();
+    fb_settings_t s;
+    fb_frame frame [3];
+    fb_frame planned;
+    fb_offer offer;
+
+    cycle_limit = STALE_CYCLES;
+    s = make_settings(1, 1'b1, 3'b110, 0, 1, 0, 0, 36, 19, 480, 270, 240, 135);
+    s.ratio = 256;
+    s.alpha = 256;
+    s.merge_shift = 3;
+    power_up(1'b1);
+    write_level0_settings(s);
+    // Each frame is changed through a handle of its own, because Verilator 5.046 loses a push to
+    // a member queue reached through a fixed array of handles
+    for (int n = 0; n < 3; n++) begin
+      planned = plan(n, s, STYLE_SCENE, SEED_DERIVED, (n == 0) ? no_images : frame[n - 1].current);
+      if (planned.tiles.size() != 1 || !planned.tiles[0].merged)
+        bench_fail("bench: the frame is not one merged tile");
+      if (n == 0) begin
+        offer = new(STALE_SLOT, 0, 2, CONTENT_JUNK, -1);
+        planned.mos.offers.push_front(offer);
+      end
+      launch(planned);
+      expect_own_mosaic(planned);
+      frame[n] = planned;
+    end
+    release_core();
+    wait_started(frame[0], 2000);
+    wait_done(frame[0], 15000, 1'b1);
+    $display("frame 0: Bayer packet complete at cycle %0d", frame[0].done);
+    repeat (status_margin) @(posedge clk);
+    expect_mosaic_errors(1'b1, 1'b0, "after frame 0");
+
+    // The registers again as frames 1 and 2 begin, and RUN cleared in frame 2
+    wait_started(frame[1], 3000);
+    write_level0_settings(s);
+    wait_done(frame[1], 15000, 1'b1);
+    wait_started(frame[2], 3000);
+    write_level0_settings(s);
+    stop_after_frame(s);
+    wait_done(frame[2], 15000, 1'b1);
+    $display("frames 1 and 2: Bayer packets complete at cycles %0d and %0d", frame[1].done, frame[2].done);
+    expect_idle(3);
+    expect_mosaic_errors(1'b1, 1'b0, "after frame 2");
+    check_errors(1'b0);
+    finish_run();
+  endtask
+
+  // REST OF A MOSAIC PACKET AFTER A RESET OF THE CORE
+  // Frame A has two 56-wide tiles, and the core is reset while the merge of its last tile reads
+  // the mosaic packet of slot 1. The DMA keeps the rest of that packet, and three frames of one
+  // tile follow, so the rest stands ahead of the first frame's own packet of slot 0.
+  localparam int REST_CUT_BEATS = 145;
+  localparam int REST_LOW_CYCLES = 12;
+  localparam longint REST_CYCLES = 60000;
+
+  task automatic run_reset_core_rest();
+    fb_settings_t cut;
+    fb_settings_t after;
+    fb_frame cut_frame;
+    fb_frame frame [3];
+    fb_frame planned;
+    longint released;
+    longint reset_at;
+    int cut_offer;
+
+    cycle_limit = REST_CYCLES;
+    cut = make_settings(1, 1'b1, 3'b000, 0, 0, 0, 0, 112, 32, 480, 270, 240, 135);
+    cut.ratio = 256;
+    cut.alpha = 256;
+    after = make_settings(1, 1'b1, 3'b101, 0, 1, 0, 0, 52, 17, 480, 270, 240, 135);
+    after.ratio = 256;
+    after.alpha = 256;
+    power_up(1'b1);
+    cfg_write_register(ADDR_SLOT_PERIOD, cut.slot_period);
+    cfg_write_register(ADDR_ITERATIONS, cut.iterations);
+    cfg_write_register(ADDR_LEVEL0_SIZE, cut.size[0]);
+    cfg_write_register(ADDR_CTRL, cut.ctrl);
+    cut_frame = plan(0, cut, STYLE_SCENE, SEED_DERIVED, no_images);
+    if (cut_frame.tiles.size() != 2 || mos_length(cut_frame.tiles[1]) != 1192)
+      bench_fail("bench: frame A is not two tiles with a mosaic packet of 1,192 beats in slot 1");
+    cut_offer = mos_offers_pushed + 1;
+    launch(cut_frame);
+    release_core();
+    released = cycle;
+    wait_started(cut_frame, 2000);
+    stop_after_frame(cut);
+
+    // The reset lands at the falling edge after the beat that makes the count
+    while (!(u_mos.first_accepted.exists(cut_offer) && u_mos.beats_into_packet >= REST_CUT_BEATS)) begin
+      @(negedge clk);
+      if (cycle > released + 20000)
+        bench_fail($sformatf("frame A's mosaic packet of slot 1 did not reach %0d beats by cycle %0d: %s", REST_CUT_BEATS,
+                             cycle, port_state()));
+    end
+    if (u_mos.beats_into_packet != REST_CUT_BEATS)
+      bench_fail($sformatf("bench: the reset comes %0d beats into the mosaic packet of slot 1, not %0d",
+                           u_mos.beats_into_packet, REST_CUT_BEATS));
+    reset_at = cycle;
+    begin_core_reset(1'b0, 1'b1);
+
+    // The port buffer of flow in may already hold two beats of the merge packet of slot 1, and
+    // the DMA withdraws its rest too, so that the mosaic rest is all that stays
+    if (remnant_flow != null) begin
+      $display("the DMA withdraws the rest of flow-in packet %s as well", describe(remnant_flow));
+      u_flow_in.queue.delete();
+      remnant_flow = null;
+    end
+    if (remnant_mos == null || remnant_mos.index != 1 || remnant_mos.beats != 1192 - REST_CUT_BEATS
+        || remnant_pyr != null || remnant_flow != null)
+      bench_fail("bench: the DMA did not keep the rest of the mosaic packet of slot 1 alone");
+    for (int n = 0; n < 3; n++) begin
+      planned = plan(n + 1, after, STYLE_SCENE, SEED_DERIVED, (n == 0) ? no_images : frame[n - 1].current);
+      if (planned.tiles.size() != 1 || !planned.tiles[0].merged)
+        bench_fail("bench: the frame after the reset is not one merged tile");
+      launch(planned);
+      expect_own_mosaic(planned);
+      frame[n] = planned;
+    end
+    end_core_reset(REST_LOW_CYCLES, 1'b0);
+    $display("rst_n low from %0.3f to %0.3f us after the release (cycles %0d to %0d), %0d beats of the mosaic packet of slot 1 moved",
+             microseconds(released, reset_at), microseconds(released, cycle - 1), reset_at - released,
+             cycle - 1 - released, REST_CUT_BEATS);
+
+    // Three frames with the settings written after the reset, RUN cleared in the third
+    cfg_write_register(ADDR_SLOT_PERIOD, after.slot_period);
+    cfg_write_register(ADDR_ITERATIONS, after.iterations);
+    cfg_write_register(ADDR_LEVEL0_SIZE, after.size[0]);
+    cfg_write_register(ADDR_CTRL, after.ctrl);
+    wait_started(frame[0], 3000);
+    wait_done(frame[0], 15000, 1'b1);
+    $display("frame 1: Bayer packet complete at %0.2f us", microseconds(released, frame[0].done));
+    repeat (status_margin) @(posedge clk);
+    expect_mosaic_errors(1'b1, 1'b0, "after the first frame after the reset");
+    wait_started(frame[1], 3000);
+    wait_done(frame[1], 15000, 1'b1);
+    wait_started(frame[2], 3000);
+    stop_after_frame(after);
+    wait_done(frame[2], 15000, 1'b1);
+    $display("frames 2 and 3: Bayer packets complete at %0.2f and %0.2f us", microseconds(released, frame[1].done),
+             microseconds(released, frame[2].done));
+    expect_idle(3);
+    expect_mosaic_errors(1'b1, 1'b0, "after the third frame after the reset");
+    check_errors(1'b0);
     finish_run();
   endtask
 
@@ -2095,6 +2439,7 @@ module fb_tb;
     flow_offers_pushed = 0;
     mos_offers_pushed = 0;
     forget_mosaic();
+    note_register_reset();
     foreach (no_images[n])
       no_images[n] = null;
     if (!$value$plusargs("power_fault=%s", power_fault))
@@ -2122,6 +2467,8 @@ module fb_tb;
       "warp_direction": run_warp_direction();
       "missing_mosaic": run_missing_mosaic();
       "frame_end_write": run_frame_end_write();
+      "stale_last_mosaic": run_stale_last_mosaic();
+      "reset_core_rest": run_reset_core_rest();
       "frame_budget": run_frame_budget();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase

@@ -21,7 +21,7 @@ LANES_RUNS ?= $(shell python3 -c 'import json, re; entries = json.load(open("des
 # as do the fault runs, each written against a fault that the RTL had (verification notes, Fault
 # runs).
 LANES_POWER_RUNS := power_full power_partial power_idle
-LANES_FAULT_RUNS := warp_direction missing_mosaic frame_budget frame_end_write
+LANES_FAULT_RUNS := warp_direction missing_mosaic frame_budget frame_end_write stale_last_mosaic reset_core_rest
 
 .PHONY: lanes ci_lanes power_frames_bad fault_runs
 .PRECIOUS: $(LANES_DIR)/%/flameback_hdr.sv
