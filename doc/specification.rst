@@ -342,7 +342,7 @@ RTL freeze
 
 The RTL was frozen at commit 939e7f3, once the power reports of the routed design and the crossing check of the first sign-off run had been answered. The outline above was derived from the placement of that RTL. A later RTL change needs a reason from a report, a review or a failing test, and the commit message names it.
 
-Releases 1.5 to 1.7 repaired faults in the RTL that both blocks share, each with a testbench run that failed before the repair (verification notes, Fault runs): the sign of the temporal term (Normalize and gradient), the reset value of ``SLOT_PERIOD`` (Schedule) and, in all three, the judgment of the mosaic packet after a frame's last one (Packet errors). The RTL of release 1.7 is that of commit ec4170f, and both blocks were laid out again from it within their frozen outlines.
+Releases 1.5 to 1.7 repaired faults in the RTL that both blocks share, each with a testbench run that failed before the repair (verification notes, Fault runs): the sign of the temporal term (Normalize and gradient), the reset value of ``SLOT_PERIOD`` (Schedule) and, in all three, the judgment of the mosaic packet after a frame's last one (Packet errors). The RTL of release 1.7 is that of commit dedf0dd, and both blocks were laid out again from it within their frozen outlines.
 
 Six-lane derivative
 -------------------

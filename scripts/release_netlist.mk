@@ -3,7 +3,7 @@
 # byte for byte, so that the released layout stands for the head. The release's sources come from
 # the repository's own history, and their make runs in a clean environment so that none of this
 # make's exported settings reach it.
-RELEASE_COMMIT := ec4170f
+RELEASE_COMMIT := dedf0dd
 RELEASE_NETLIST_DIR := $(BUILD_DIR)/release_netlist
 
 .PHONY: release_netlist
