@@ -8,18 +8,18 @@ Clocks and resets
 
 - ``clk`` runs at 1.125 GHz and ``cfg_clk`` at up to 200 MHz, with no phase relation. The neighbouring ISP stages balance their trees to the insertion delay of the block's own, which is at most 350 ps to every sink.
 
-The insertion delays of the routed block, from the clock port to every register and SRAM clock pin with extracted parasitics, are given below (own measurements of ``make signoff`` on the layout of release 1.6, built from the RTL of e766223). The port budgets of the constraints count from a register near the mean.
+The insertion delays of the routed block, from the clock port to every register and SRAM clock pin with extracted parasitics, are given below (own measurements of ``make signoff`` on the layout of release 1.7, built from the RTL of dedf0dd). The port budgets of the constraints count from a register near the mean.
 
 =============================  ==========  ==========  ==========
 clock, corner                  least (ps)  mean (ps)   most (ps)
 =============================  ==========  ==========  ==========
-``clk``, SS                    279.1       292.9       311.3
-``clk``, FF                    174.5       186.9       205.2
-``cfg_clk``, SS                128.1       134.3       136.3
-``cfg_clk``, FF                76.4        80.2        82.0
+``clk``, SS                    295.8       312.0       333.1
+``clk``, FF                    178.3       191.4       210.1
+``cfg_clk``, SS                112.3       119.3       121.9
+``cfg_clk``, FF                68.3        72.7        75.9
 =============================  ==========  ==========  ==========
 
-The ten SRAM clock pins lie at 289.6 to 310.2 ps at SS and 182.5 to 199.8 ps at FF, and F1 is the latest SRAM.
+The ten SRAM clock pins lie at 305.0 to 331.6 ps at SS and 182.7 to 200.4 ps at FF, and F2 is the latest SRAM.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted at any time and independently, and each must be held low for at least four cycles of its clock with the clock running. The block synchronizes their release.
 
 Streams and the DMA
@@ -56,20 +56,20 @@ The die is 275.562 x 183.600 um. VDD and VSS are pins on the M9 straps, 1.2 um w
 Power
 -----
 
-The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. With those bumps the static drop of release 1.6 is 1.01% on VDD and 1.27% on VSS.
+The block has one supply. The grid is fed from the chip's bumps, 50 um apart for each rail, each of which must reach the M9 straps of its net under a pad of at least 16 um. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i (snapped to the straps) and y = 25 + 50j, and VSS bumps 25 um further in both directions, in block coordinates. With those bumps the static drop of release 1.7 is 0.97% on VDD and 1.21% on VSS.
 
-Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and the activity of the testbench's power frame (specification, Power frames), each the mean over three seeds of drawn register and SRAM contents. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios. The figures come from the routed layout of release 1.6 (run record Release 1.6).
+Standard-cell power follows the load. The figures below are at SS from the extracted parasitics and the activity of the testbench's power frame (specification, Power frames), each the mean over three seeds of drawn register and SRAM contents. They are estimates, because the SRAMs are abstract models whose read data and pin loads stand in for real ones. The ten SRAMs add about 18 mW at full activity, stated apart and in none of the ratios. The figures come from the routed layout of release 1.7 (run record Release 1.7).
 
 =============  ===============  =============
 run            power (mW)       of full load
 =============  ===============  =============
-full load      17.17            100%
-partial load   9.57             55.7%
-idle           1.28             7.4%
+full load      17.07            100%
+partial load   9.43             55.2%
+idle           1.29             7.6%
 SRAMs, stated  18
 =============  ===============  =============
 
-Releases 1.0 to 1.3 gave lower full-load figures (13.91 mW for 1.0), because their full-load run relaxed a tile that lay mostly past the level's edge. Release 1.1's ECO drew 54.3% in partial load on the power frame, and releases 1.5 and 1.6 do not carry it.
+Releases 1.0 to 1.3 gave lower full-load figures (13.91 mW for 1.0), because their full-load run relaxed a tile that lay mostly past the level's edge. Release 1.1's ECO drew 54.3% in partial load on the power frame, and releases 1.5 to 1.7 do not carry it.
 
 Views
 -----
@@ -113,7 +113,7 @@ The stand-alone constraints source no script. Each is the project's constraints 
 Scan
 ----
 
-In test, ``scan_mode`` passes both resets straight to the flops and ``scan_en`` shifts the 16 chains. Both clocks run at 100 MHz in shift. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 12 hold 1,065 flops and chains 13 to 15 hold 1,064, all on ``clk`` except in chain 1, which holds 452 on ``clk``, a lockup latch, the 398 on ``cfg_clk``, a second lockup latch and 215 more on ``clk``. The lockup latches hold the last bit of each stretch for half a cycle, so that the chain crosses between the clock trees safely. The SDFH scan flops have only an inverted output, so the data inverts at each flop, as the chain order file and the scan shift simulation take into account. The chain order file lists each chain with its ports, length and clock stretches, then its elements in shift order from ``scan_in``, lockup latches marked.
+In test, ``scan_mode`` passes both resets straight to the flops and ``scan_en`` shifts the 16 chains. Both clocks run at 100 MHz in shift. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold 1,066 flops and chains 7 to 15 hold 1,065, all on ``clk`` except in chain 0, which holds 372 on ``clk``, a lockup latch, the 398 on ``cfg_clk``, a second lockup latch and 296 more on ``clk``. The lockup latches hold the last bit of each stretch for half a cycle, so that the chain crosses between the clock trees safely. The SDFH scan flops have only an inverted output, so the data inverts at each flop, as the chain order file and the scan shift simulation take into account. The chain order file lists each chain with its ports, length and clock stretches, then its elements in shift order from ``scan_in``, lockup latches marked.
 
 Lane count
 ----------
@@ -190,7 +190,7 @@ These are standard cells at SS from the extracted parasitics and the power frame
 Scan
 ~~~~
 
-Chains 0 to 2 hold 1,371 flops and chains 3 to 15 hold 1,370. Chain 6 carries the 398 flops on ``cfg_clk`` between two lockup latches: 971 flops on ``clk``, a lockup latch, the 398 on ``cfg_clk``, a second lockup latch and one more on ``clk``. One load takes 13.7 us at 100 MHz.
+Chains 0 to 12 hold 1,371 flops and chains 13 to 15 hold 1,370. Chain 6 carries the 398 flops on ``cfg_clk`` between two lockup latches: 972 flops on ``clk``, a lockup latch, the 398 on ``cfg_clk``, a second lockup latch and one more on ``clk``. One load takes 13.7 us at 100 MHz.
 
 Views
 ~~~~~

@@ -130,7 +130,7 @@ The power measurement simulates the netlist of each run from register and SRAM c
 Fault runs
 ~~~~~~~~~~
 
-Four runs check rules that earlier RTL broke: the direction of the flow, a missing mosaic packet at a frame boundary, the frame budget at the reset value of ``SLOT_PERIOD``, and registers written in a frame end while another mosaic packet waits for the frame's last one. Each failed on the RTL before its repair (run records Release 1.5 and Release 1.6). Like the power runs they lie outside the sign-off's list of twelve. ``make lanes`` runs them at every lane count beside the other runs, and ``make fault_runs`` runs the four alone at four lanes with a line for each.
+Six runs check rules that earlier RTL broke: the direction of the flow, a missing mosaic packet at a frame boundary, the frame budget at the reset value of ``SLOT_PERIOD``, registers written before and inside a frame end while another mosaic packet waits for the frame's last one, a stale mosaic packet ahead of a frame's last one, and the rest of a mosaic packet cut by a reset of the core. Each failed on the RTL before its repair (run records Release 1.5, Release 1.6 and Release 1.7). Like the power runs they lie outside the sign-off's list of twelve. ``make lanes`` runs them at every lane count beside the other runs, and ``make fault_runs`` runs the six alone at four lanes with a line for each.
 
 .. list-table::
    :header-rows: 1
@@ -149,28 +149,39 @@ Four runs check rules that earlier RTL broke: the direction of the flow, a missi
      - One level of 176x36 (3x2 tiles, the last core 60x8 as at 960x540), merge on, 64 iterations (32, 48, 79 and 94 with two, three, five and six lanes), SLOT_PERIOD left at its reset value. The run ends as the next frame's slot 0 begins.
      - Every beat of the frame. Slots are timed between the third beats of their pyramid packets, since the port buffer may take the first two early, and each must last SLOT_PERIOD as read back (slot 0 within 4 cycles, because the buffer is still empty as it begins). The frame end with the configuration load is the time from the third beat of the last slot to that of the next frame's slot 0, less one slot. 520 slots and that frame end must fit in the 18,750,000 cycles of a frame at 60 frames per second (specification, Schedule).
    * - ``frame_end_write``
-     - Frame 0 is one 44x20 tile in slot 0 with no iteration, merge on, SLOT_PERIOD 0, and its registers are written 0.04 us after the release of ``rst_n`` with CTRL 0x0B last. The DMA offers frame 0's pyramid, seed and merge packets and leaves out its mosaic packet. It offers every packet of frame 1 from the start too, so the mosaic packet of frame 1 slot 1 (886 beats) waits at the port. Once frame 0's flow out has left, while its frame end still merges, every register is written again with LEVEL1_SIZE 36x24 and CTRL 0x0D last, so frame 1 has a level-1 tile in slot 0 and its level-0 tile in slot 1.
-     - The writes must complete inside frame 0's frame end, so STATUS must read BUSY 1 and FRAMES 0 before and after them, and frame 0's last Bayer beat must not have moved when the last write is acknowledged. The packet of slot 1 follows the missing one, so frame 0's tile is merged with an all-zero mosaic, ERROR bit 7 is set and bit 4 is not (specification, Packet errors). The packet then waits for frame 1, which runs in full with the registers written in the frame end (interface, Configuration loads). Every beat of both frames against the model, and FRAMES 2 once idle. The run fails if frame 0's Bayer packet has not ended 8,000 cycles after its flow out, more than twice the 3,763 cycles that it takes.
+     - Frame 0 is one 44x20 tile in slot 0 with no iteration, merge on, SLOT_PERIOD 4,000, and its registers are written 0.04 us after the release of ``rst_n`` with CTRL 0x0B last. The DMA offers frame 0's pyramid, seed and merge packets and leaves out its mosaic packet. It offers every packet of frame 1 from the start too, so the mosaic packet of frame 1 slot 1 (886 beats) waits at the port. In frame 0's only slot every register is written again with LEVEL1_SIZE 36x24 and CTRL 0x0D last, so frame 1 has a level-1 tile in slot 0 and its level-0 tile in slot 1. Once frame 0's flow out has left, while its frame end still merges, the registers are written a third time for frame 2 (level 0 of 68x16, RATIO 3000, MERGE_SHIFT 5). RUN is cleared during frame 2.
+     - Frame 1's writes must complete before any flow-out beat of frame 0, and frame 2's inside frame 0's frame end, with STATUS at BUSY 1 and FRAMES 0 before and after them and frame 0's last Bayer beat not yet moved. The packet of slot 1 is the first level-0 packet of frame 1's set, loaded as frame 0's frame end begins, so frame 0's tile is merged with an all-zero mosaic, ERROR bit 7 is set and bit 4 is not (specification, Packet errors). Frame 1 then runs in full with its own set, its last merge included, although frame 2's set is loaded during that merge, and frame 2 runs with the registers written in frame 0's frame end (interface, Configuration loads). Every beat of the three frames against the model, and FRAMES 3 once idle. The run fails if frame 0's Bayer packet has not ended 8,000 cycles after its flow out.
+   * - ``stale_last_mosaic``
+     - Three frames of one 36x19 tile in slot 0, CTRL 0x6B, ITERATIONS 1, SLOT_PERIOD 0, RATIO and ALPHA 256, MERGE_SHIFT 3, the registers written again as each frame starts and RUN cleared during the third. Pyramid and flow in carry every packet in order. Mosaic in offers a 2-beat packet for slot 321, which no tile has, then the slot-0 packets of frames 0, 1 and 2.
+     - The packet of slot 321 is not the first level-0 packet of the next frame, so it is dropped as stale at frame 0's last tile (ERROR bit 4, not bit 7), and every frame merges its own mosaic packet. Every beat against the model.
+   * - ``reset_core_rest``
+     - Frame A has two level-0 tiles (112x32, CTRL 0x0B, no iteration, SLOT_PERIOD 0), and RUN is cleared once it runs. ``rst_n`` is held low for 12 cycles once 145 of the 1,192 beats of its slot-1 mosaic packet have moved. The DMA keeps the rest of that packet (1,047 beats, slot 1) and withdraws everything else. After the release three frames of one 52x17 tile run (CTRL 0x5B, ITERATIONS 1), their packets offered behind the rest.
+     - The rest carries neither frame 0's slot 0 nor the next frame's first level-0 slot, so it is dropped as stale at frame 0's last tile (ERROR bit 4), and every frame merges its own mosaic packet, so the input realigns after a reset of the core alone. Every beat against the model.
 
-The watchdogs are 45,000 cycles for ``missing_mosaic`` and ``frame_end_write``, 300,000 for ``frame_budget`` and seven slots of ``2,400 + 40 (2048 / LANES + 16)`` cycles and 10,000 more for ``warp_direction`` (174,640 with four lanes).
+The watchdogs are 45,000 cycles for ``missing_mosaic`` and ``frame_end_write``, 40,000 for ``stale_last_mosaic``, 60,000 for ``reset_core_rest``, 300,000 for ``frame_budget`` and seven slots of ``2,400 + 40 (2048 / LANES + 16)`` cycles and 10,000 more for ``warp_direction`` (174,640 with four lanes).
 
-On the RTL of release 1.6 (e766223) all four pass at every count from 2 to 6 (``make lanes_run_4`` and ``make lanes``, Verilator 5.046, seed 1):
+On the RTL of release 1.7 (dedf0dd) all six pass at every count from 2 to 6 (``make lanes_run_4`` and ``make lanes``, Verilator 5.046, seed 1):
 
-================  ==========================================================================
-run               result
-================  ==========================================================================
-warp_direction    mean flow (-0.473, -0.354) px, residual 0.64 against 7.72 without a warp
-missing_mosaic    frame 1 merged with a zero mosaic (ERROR 0x80), its Bayer packet complete
-                  5,653 to 6,333 cycles after reset, frame 2 in full, FRAMES 2
-frame_budget      every slot 36,052 cycles, frame end 2,698, 520 x 36,052 + 2,698 =
-                  18,749,738 cycles
-frame_end_write   registers of frame 1 written 2.59 to 2.68 us after the release, STATUS
-                  0x00000001 before and after, frame 0 merged with a zero mosaic (ERROR
-                  0x80), its Bayer packet complete 3,763 cycles after its flow out, frame 1 in
-                  full, FRAMES 2, 16,279 cycles
-================  ==========================================================================
+=================  ==========================================================================
+run                result
+=================  ==========================================================================
+warp_direction     mean flow (-0.473, -0.354) px, residual 0.64 against 7.72 without a warp
+missing_mosaic     frame 1 merged with a zero mosaic (ERROR 0x80), its Bayer packet complete
+                   5,681 to 6,362 cycles after reset, frame 2 in full, FRAMES 2
+frame_budget       every slot 36,052 cycles, frame end 2,673, 520 x 36,052 + 2,673 =
+                   18,749,713 cycles
+frame_end_write    frame 1's registers written 0.26 to 0.34 us after the release, inside
+                   frame 0's slot, frame 2's at 4.14 to 4.23 us, inside its frame end (STATUS
+                   0x00000001 before and after), frame 0 merged with a zero mosaic (ERROR
+                   0x80) 3,794 cycles after its flow out, frames 1 and 2 in full with their
+                   own sets, 26,448 cycles
+stale_last_mosaic  the slot-321 packet dropped as stale (ERROR 0x10), frames 0, 1 and 2
+                   merged with their own packets, 18,973 to 21,009 cycles
+reset_core_rest    the rest dropped as stale (ERROR 0x10), frames 1, 2 and 3 merged with
+                   their own packets, 33,917 to 35,953 cycles
+=================  ==========================================================================
 
-Only the figure of ``missing_mosaic`` varies with the count, through the relaxation of its one tile. The frame end of ``frame_end_write`` begins with frame 0's flow out at 2.19 us and reaches frame 0's last Bayer beat at 5.93 us (4,202 cycles), and frame 1 is 16 beats into its first pyramid packet at 6.04 us.
+The figures of ``missing_mosaic``, ``stale_last_mosaic`` and ``reset_core_rest`` vary with the count, through the relaxation of their tiles. The frame end of ``frame_end_write`` begins with frame 0's flow out at 3.74 us and reaches frame 0's last Bayer beat at 7.51 us (4,233 cycles), and frame 1 begins at 7.59 us.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -266,12 +277,12 @@ Where the documents leave room, the bench takes this reading:
 - The read value of width bits 1:0 in LEVELn_SIZE is not compared.
 - A frame is complete when its last flow-out and Bayer beats have moved at the ports, so a beat held in an output register keeps the frame busy.
 - The interface says that a packet for a later slot waits with ``_tready`` low, and the integration notes put a skid buffer behind every port. The bench accepts that an input takes the first beats of a packet before its slot and does not check when an input becomes ready.
-- On mosaic in, any other packet that arrives while a frame's last mosaic packet is expected makes that packet missing. The packet that arrived is judged by the next frame that merges, and until a packet is taken none counts as the one that follows (``missing_mosaic``, ``frame_end_write``). Where the DMA has nothing left to offer, the bench takes the last packet as missing and fails the run if no later frame offers a mosaic packet. A reset of the core ends that state.
+- On mosaic in, the packet that follows a frame's last mosaic packet is the first level-0 packet of the set loaded as that frame's frame end begins, when that set has RUN 1 and MERGE 1. Such a packet makes the last one missing and waits for the next frame, and any other packet is stale. When the set has RUN 0 or MERGE 0, any other packet makes the last one missing and is judged by the next frame that merges, and until a packet is taken none counts as the one that follows (``missing_mosaic``, ``frame_end_write``, ``stale_last_mosaic``, ``reset_core_rest``). Each frame declares that set to the model, by default its own settings with RUN 1. Where a verdict rests on it, the bench checks that the frame launched next has the declared MERGE and first level-0 slot, and that the registers held the declared set around the first flow-out beat of the frame's last tile. Where the DMA has nothing left to offer, the bench takes the last packet as missing only if the next offer is the packet that follows, and fails the run otherwise. A reset of the core ends that state.
 
 Results
 -------
 
-Cycles were measured on the RTL of release 1.6 (e766223) with Verilator 5.046 and seed 1 (``make lanes_run_4``). The seconds come from a build at default optimization (``--binary --timing``), on the RTL of release 1.5 except for ``reset_core``. The four-state simulator gave the same results for seeds 1 to 4 on the RTL of release 1.5 and was not run on that of release 1.6. All twelve runs take about 12 seconds together.
+Cycles were measured on the RTL of release 1.7 (dedf0dd) with Verilator 5.046 and seed 1 (``make lanes_run_4``). The seconds come from a build at default optimization (``--binary --timing``), on the RTL of release 1.5, and for ``reset_core`` on that of release 1.6. The four-state simulator gave the same results for seeds 1 to 4 on the RTL of release 1.5 and was not run on those of releases 1.6 and 1.7. All twelve runs take about 12 seconds together.
 
 ================  ===========  =========  =============================================
 run               cycles       seconds    result
@@ -280,10 +291,10 @@ workload          29,643       1.07       pass, ``lanes`` 4
 idle              28,501       1.23       pass
 partial           29,069       1.33       pass
 throughput        12,095       0.66       pass, ``iteration_cycles`` 524, ``lanes`` 4
-two_frame         24,525       1.15       pass
-malformed         61,797                  pass, seconds not measured since frames 3 and 4 were added
-reset_core        32,072       1.01       pass
-reset_cfg         24,311       1.23       pass
+two_frame         24,502       1.15       pass
+malformed         61,741                  pass, seconds not measured since frames 3 and 4 were added
+reset_core        32,100       1.01       pass
+reset_cfg         24,288       1.23       pass
 backpressure      17,804       0.69       pass
 edges             25,964       1.18       pass
 registers         6,842        0.31       pass
@@ -294,7 +305,7 @@ On the power frame of release 1.4 every slot lasted 9,600 cycles at every lane c
 
 Until the bench wrote the flow of each level through a handle of its own, every seed derived from the model's flow was zero under Verilator. Verilator 5.046 loses a write to an element of a member array reached through a fixed array of class handles, which is how the bench kept that flow, so every upsampled seed and every seed copied from an earlier frame was zero in the offers and in the model alike, and the runs passed. The upsampled seeds of ``partial``, ``throughput``, ``two_frame`` and ``backpressure`` now come from the model's flow, and all fifteen runs of the function and power lists pass at every lane count from 2 to 6, at four lanes with the cycle counts above. The sign-off run of release 1.5 measured coverage and mutants again with the seeds derived (Mutants).
 
-In ``reset_core`` the second reset cuts the mosaic packet of slot 1, and the DMA keeps its rest. That rest waits at the port when the third frame asks for the mosaic packet of its last tile, slot 2, so it counts as the packet that follows, and the tile is merged with an all-zero mosaic (ERROR bit 7). Neither the rest nor the third frame's own packet of slot 2 is judged later, because the DMA withdraws both at the resets that follow the third frame. The run takes 32,072 cycles at four lanes and 30,734 to 36,178 at the other counts.
+In ``reset_core`` the second reset cuts the mosaic packet of slot 1, and the DMA keeps its rest. That rest waits at the port when the third frame asks for the mosaic packet of its last tile, slot 2. RUN is cleared during the third frame, so the set loaded as its frame end begins has RUN 0 and the next frame is not configured. The rest therefore counts as the packet that follows, and the tile is merged with an all-zero mosaic (ERROR bit 7). Neither the rest nor the third frame's own packet of slot 2 is judged later, because the DMA withdraws both at the resets that follow the third frame. ``reset_core_rest`` cuts a mosaic packet where the next frame is configured, and there the rest is dropped as stale.
 
 The bench was seen to fail on bad input. An earlier version of the RTL counted frame 1 and cleared BUSY while the bench held back its last Bayer beat, and ``two_frame`` failed on it. The bench also failed on a flipped bit in an expected flow-out or Bayer beat, an expected ERROR bit moved, and a behavioural stand-in of the block with each of these faults: FRAMES counted before the frame-end merge, ``cfg_ack`` high for two cycles, ``mos_tready`` high in reset, SLOT_PERIOD ignored, a missing packet reported as short, and a register reset that leaves CTRL unchanged. The power runs failed with 24 iterations a slot, where the slot outlasts the period, with the power frame programmed 3,000 cycles below the period it is checked against, and with SLOT_PERIOD 14,200, where ``workload`` runs past 30,000 cycles.
 
