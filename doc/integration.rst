@@ -140,18 +140,18 @@ Six-lane derivative
 Clocks
 ~~~~~~
 
-The insertion delays of the routed derivative with extracted parasitics (own measurements of ``make signoff`` on the layout of release 1.6, built from the RTL of e766223):
+The insertion delays of the routed derivative with extracted parasitics (own measurements of ``make signoff`` on the layout of release 1.7, built from the RTL of dedf0dd):
 
 =============================  ==========  ==========  ==========
 clock, corner                  least (ps)  mean (ps)   most (ps)
 =============================  ==========  ==========  ==========
-``clk``, SS                    314.9       326.8       336.1
-``clk``, FF                    188.4       200.2       210.6
-``cfg_clk``, SS                184.4       191.0       194.0
-``cfg_clk``, FF                117.2       122.2       124.7
+``clk``, SS                    299.8       317.2       325.5
+``clk``, FF                    193.1       203.7       212.2
+``cfg_clk``, SS                163.7       174.1       178.2
+``cfg_clk``, FF                104.7       112.4       117.4
 =============================  ==========  ==========  ==========
 
-The ten SRAM clock pins lie at 320.1 to 331.5 ps at SS and 195.1 to 204.4 ps at FF. W3 is the latest SRAM at SS, and a register of warp and merge the latest sink.
+The ten SRAM clock pins lie at 315.1 to 325.1 ps at SS and 201.2 to 209.9 ps at FF. W1 is the latest SRAM, and a register of seeding the latest sink at SS.
 
 Pins
 ~~~~
@@ -174,18 +174,18 @@ ports                                edge    layers      offset
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-The grid has the four-lane block's straps over the larger die. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i and y = 25 + 50j (i from 0 to 5, j from 0 to 3) and VSS bumps 25 um further in both directions (i from 0 to 4, j from 0 to 2), each feeding the three M9 straps of its net nearest its centre, as ``scripts/bump_map.py`` writes them into the sign-off configuration. That is 24 VDD and 15 VSS bumps, whose 16 um pads lie wholly on the die. With those bumps the static drop of release 1.6 is 1.31% on VDD (8.2 mV) and 1.71% on VSS (10.8 mV). A chip that places the bump array otherwise over the block must sign the drop off at its own placement. The bump list of the four-lane block predates the script and takes the next strap east in some columns.
+The grid has the four-lane block's straps over the larger die. The sign-off's drop analysis assumes VDD bumps at x = 23.6 + 50i and y = 25 + 50j (i from 0 to 5, j from 0 to 3) and VSS bumps 25 um further in both directions (i from 0 to 4, j from 0 to 2), each feeding the three M9 straps of its net nearest its centre, as ``scripts/bump_map.py`` writes them into the sign-off configuration. That is 24 VDD and 15 VSS bumps, whose 16 um pads lie wholly on the die. With those bumps the static drop of release 1.7 is 1.25% on VDD (7.9 mV) and 1.81% on VSS (11.4 mV). A chip that places the bump array otherwise over the block must sign the drop off at its own placement. The bump list of the four-lane block predates the script and takes the next strap east in some columns.
 
 =============  ===============  =============
 run            power (mW)       of full load
 =============  ===============  =============
-full load      35.05            100%
-partial load   18.90            53.9%
-idle           1.94             5.5%
+full load      35.80            100%
+partial load   19.41            54.2%
+idle           2.06             5.8%
 SRAMs, stated  18
 =============  ===============  =============
 
-These are standard cells at SS from the extracted parasitics and the power frame, the mean over three seeds, and estimates as for the four-lane block. The derivative draws about 2.04 times the four-lane block's full-load power on the layouts of release 1.6, most of it in the stream sweep's queues and lanes. Release 1.3 measured 30.61 mW, 18.75 mW (61.3%) and 1.90 mW on the earlier power frames, whose full-load run relaxed a tile that was mostly padding.
+These are standard cells at SS from the extracted parasitics and the power frame, the mean over three seeds, and estimates as for the four-lane block. The derivative draws about 2.10 times the four-lane block's full-load power on the layouts of release 1.7, most of it in the stream sweep's queues and lanes. Release 1.3 measured 30.61 mW, 18.75 mW (61.3%) and 1.90 mW on the earlier power frames, whose full-load run relaxed a tile that was mostly padding.
 
 Scan
 ~~~~

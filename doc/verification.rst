@@ -342,7 +342,7 @@ On the frozen RTL with all twelve runs, the whole sign-off runs at 6a9eaf8, 0bee
 
 The two proved mutants still count as survivors in the sign-off's draw.
 
-The sign-off runs of release 1.6 (run record Release 1.6) caught 28 of 30 mutants and 18 of 20 in control logic on the four-lane block, with lines at 99.46% (1,830 of 1,840) and branches at 98.57% (689 of 699), and 27 of 30 and 18 of 20 on the derivative. The four-lane survivors are the same four mutants as in the earlier draws, numbered 2, 25, 95 and 106 there. ``make mutant_proofs`` keeps the numbers of an earlier draw in its case names. The sequencer's wrapper and the lemmas of its proof follow its ports and registers, with the flag that marks the last tile's mosaic packet among the registers held equal. At e766223 it proves m025 and m096 equal by induction of depth 5 in 5 and 2 s, and shows m000, m002 and m092 different in 2, 0 and 2 s.
+The sign-off runs of release 1.7 (run record Release 1.7) caught 28 of 30 mutants and 18 of 20 in control logic on the four-lane block, with lines at 99.41% (1,860 of 1,871) and branches at 98.49% (717 of 728), and 27 of 30 and 18 of 20 (lines 99.04%, branches 98.40%) on the derivative. The four-lane survivors are the same four mutants as in the earlier draws, numbered 2, 25, 95 and 106 there. ``make mutant_proofs`` keeps the numbers of an earlier draw in its case names. The sequencer's wrapper and the lemmas of its proof follow its ports and registers. The lemmas hold the level geometry equal while the flag that marks the last tile's mosaic packet is set, since the next frame's first level-0 slot is read from it then, and they count the sizing in the frame end among the geometry clock's enables. At dedf0dd it proves m025 and m096 equal by induction of depth 5 in 7 and 4 s, and shows m000, m002 and m092 different in 2, 0 and 3 s.
 
 Mutant 1 of the sign-off's draw on the RTL of release 1.6 inverts ``after_missing`` in the mosaic gate, so its hold path toggles in every cycle, and ``malformed`` catches it on the sign-off's mutated netlist because frame 4 judges its missing mosaic packet one cycle later after the last take than frame 3 does, drops the packet that follows as stale and never finishes (seen with ``+verilator+seed`` 1, 2 and 3).
 

@@ -176,3 +176,13 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - 66,832, 98,929 routed
      - 11,511, 16,212
+   * - :doc:`14_release_1_7`
+     - dedf0dd (RTL), f8fe971 (sign-off)
+     - release 1.7: both blocks laid out again from the RTL that loads the next frame's set as the frame end begins and judges the mosaic packet after a frame's last one against it, GDS, views, the whole sign-off of both with the record, own measurements
+     - +23.6 (four lanes), +21.3 (derivative)
+     - 0.0
+     - +7.4, +8.3 (FF)
+     - 0
+     - 0
+     - 66,514, 100,356 routed
+     - 11,483, 16,345
