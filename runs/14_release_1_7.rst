@@ -118,6 +118,10 @@ and caught 28 of 30 mutants and 18 of 20 in control logic, with the survivors of
 (2, 25, 95 and 106). The only new uncovered point is the default branch of the load-ahead state
 machine. The derivative reached 99.04% and 98.40% and caught 27 of 30 and 18 of 20, the survivors again those of earlier draws (verification notes, Mutants).
 
+The own measurements passed 6 of 6 on each block, the view checks 4 of 4 with their bad cases
+failing 4 of 4, and ``make release_netlist`` found the head's four-lane netlist equal to that of
+dedf0dd.
+
 Power
 -----
 
